@@ -44,7 +44,7 @@ module fdts_read_control (
     SETTLE
   } state_t;
 
-  // Cover the chain latency, the sampled c1_ready and the credit return
+  // Cover the chain latency and the credit return
   localparam logic [3:0] SKID_DEPTH = 4'd8;
 
   state_t      state;

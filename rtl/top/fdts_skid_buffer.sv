@@ -21,22 +21,14 @@ module fdts_skid_buffer (
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH:0]   count;
-  logic                     ready_sampled;
-  logic                     pending;
-  logic                     taken;
-  logic [POINTER_WIDTH-1:0] head_pointer;
+  logic                     load;
+  logic                     pop;
 
-  // Sample c1_ready at the port
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ready_sampled <= 1'b0;
-    end else begin
-      ready_sampled <= c1_ready;
-    end
-  end
-
-  // A beat shown in the previous cycle moved if c1_ready was high at that edge
-  assign taken = pending & ready_sampled;
+  // The output register loads when its beat moves or when it is empty, so c1_valid
+  // and c1_data hold under back-pressure. c1_ready arrives late in the cycle and
+  // reaches the enables of the output flops and the read pointer directly.
+  assign load = c1_ready | ~c1_valid;
+  assign pop  = load & (count != '0);
 
   // Store beats from the read chain
   always_ff @(posedge clk) begin
@@ -56,37 +48,36 @@ module fdts_skid_buffer (
       read_pointer <= '0;
       count        <= '0;
     end else begin
-      if (taken) begin
+      if (pop) begin
         read_pointer <= read_pointer + 1'b1;
       end
-      count <= count + (POINTER_WIDTH+1)'(beat_valid) - (POINTER_WIDTH+1)'(taken);
+      count <= count + (POINTER_WIDTH+1)'(beat_valid) - (POINTER_WIDTH+1)'(pop);
     end
   end
 
-  assign head_pointer = taken ? read_pointer + 1'b1 : read_pointer;
-
-  // Show the head for one cycle, then wait a cycle for the sampled c1_ready
+  // Output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
-      c1_data  <= '0;
-      pending  <= 1'b0;
-    end else begin
-      pending  <= c1_valid;
-      c1_valid <= 1'b0;
-      if (!c1_valid) begin
-        c1_valid <= taken ? count > (POINTER_WIDTH+1)'(1) : count != '0;
-        c1_data  <= entry[head_pointer];
-      end
+    end else if (load) begin
+      c1_valid <= count != '0;
     end
   end
 
-  // Return the credit of a transferred beat to the west end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_data <= '0;
+    end else if (pop) begin
+      c1_data <= entry[read_pointer];
+    end
+  end
+
+  // Return the credit of a beat that left the buffer for the output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
     end else begin
-      credit_return <= taken;
+      credit_return <= pop;
     end
   end
 
