@@ -70,7 +70,7 @@ ci:
 SIGNOFF_JOBS ?= 6
 HANDOFF ?= build/handoff
 
-.PHONY: signoff signoff-lane signoff-top handoff
+.PHONY: signoff signoff-lane signoff-top handoff pin-table
 
 signoff-lane:
 	$(MAKE) --no-print-directory -f flow/lane.mk lane-views
@@ -80,11 +80,19 @@ signoff-top:
 	$(MAKE) --no-print-directory -f flow/top.mk top-views
 	$(SIGNOFF) run signoff/fdts_top.toml -j $(SIGNOFF_JOBS)
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+# Hand-off views of both levels: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode.
+# The manifest check runs even when writing failed, so that its verdict is always seen.
 handoff:
 	$(PYTHON) flow/scripts/handoff.py --out $(HANDOFF) \
 	  --level fdts_lane=$(LANE_RESULTS),$(LANE_VIEWS) \
-	  --level fdts_top=$(TOP_RESULTS),$(TOP_VIEWS)
+	  --level fdts_top=$(TOP_RESULTS),$(TOP_VIEWS); \
+	written=$$?; \
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF)/MANIFEST.json && test $$written -eq 0
+
+# Pin table of the top's abstract, included by the integration notes
+pin-table:
+	$(PYTHON) scripts/pin_table.py --lef $(TOP_VIEWS)/fdts_top.lef --out doc/integration_pins.rst \
+	  $(if $(PIN_RUN),--run '$(PIN_RUN)')
 
 signoff:
 	failed=""; \
