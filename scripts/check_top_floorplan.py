@@ -19,6 +19,12 @@ CONFIG = os.path.join(ROOT, "flow", "top", "config.mk")
 
 WIDEST_CHANNEL = 12.0
 PORT_TOLERANCE = 0.05
+# A strip buffer's centre may stand this far beside its port, under half of the lanes'
+# 0.93 um south pin pitch, so that no buffer stands nearer another port than its own
+BUFFER_TOLERANCE = 0.3
+SOUTH_PINS = 400
+LANE_CLOCK = "lane_clk"
+TAP_DISTANCE = 25.0
 HIGHEST_UTILIZATION = 70.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
@@ -39,10 +45,49 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
 
 
+def inside(box, row):
+    return row[0] - 1e-3 <= box[0] and box[2] <= row[2] + 1e-3 and abs(box[1] - row[1]) < 1e-3 \
+        and abs(box[3] - row[3]) < 1e-3
+
+
+def signal_pins(inst):
+    return [i for i in inst.getITerms() if i.getNet() is not None and i.getMTerm().getSigType() not in ("POWER", "GROUND")]
+
+
+def south_paths(block, lanes):
+    """Each south lane pin with its port, and the strip buffer between them if there is one."""
+    paths = []
+    for lane in lanes:
+        for iterm in signal_pins(lane):
+            if iterm.getBBox().yMin() != lane.getBBox().yMin():
+                continue
+            net = iterm.getNet()
+            path = {"pin": iterm, "lane_net": net, "buffer": None, "port": None, "problem": None}
+            paths.append(path)
+            if net.getBTerms():
+                path["port"] = net.getBTerms()[0]
+                continue
+            others = [i for i in net.getITerms() if i.getInst().getName() != lane.getName()]
+            if len(others) != 1:
+                path["problem"] = f"{net.getName()} reaches {len(others)} pins besides the lane's"
+                continue
+            buffer = others[0].getInst()
+            far = [i for i in signal_pins(buffer) if i.getMTerm().getName() != others[0].getMTerm().getName()]
+            if len(far) != 1 or len(far[0].getNet().getBTerms()) != 1:
+                path["problem"] = f"{buffer.getName()} does not lead to one port"
+                continue
+            path["buffer"], path["port_net"] = buffer, far[0].getNet()
+            path["port"] = far[0].getNet().getBTerms()[0]
+            path["lane_side_drives"] = others[0].isOutputSignal()
+    return paths
+
+
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: check_top_floorplan.py PLACED_ODB")
-    path = sys.argv[1]
+    arguments = [a for a in sys.argv[1:] if a != "--self-test"]
+    self_test = "--self-test" in sys.argv[1:]
+    if len(arguments) != 1:
+        sys.exit("usage: check_top_floorplan.py [--self-test] PLACED_ODB")
+    path = arguments[0]
     for needed in (path, LIMITS, CONFIG):
         if not os.path.exists(needed):
             print(f"MISS input: {needed} does not exist")
@@ -53,6 +98,35 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
+    judge(block)
+    if not self_test:
+        return
+
+    # Move one strip buffer a micron east, which the check must fail on, and on nothing else
+    print("Self-test: the check again with one strip buffer moved 1 um east")
+    found = misses[:]
+    misses.clear()
+    lanes = sorted((i for i in block.getInsts() if i.getMaster().getName() == "fdts_lane"), key=lambda i: natural(i.getName()))
+    buffer = next((p["buffer"] for p in south_paths(block, lanes) if p["buffer"] is not None), None)
+    if buffer is None:
+        caught = False
+    else:
+        x, y = buffer.getLocation()
+        status = buffer.getPlacementStatus()
+        buffer.setPlacementStatus("PLACED")
+        buffer.setLocation(x + block.getDbUnitsPerMicron(), y)
+        buffer.setPlacementStatus(status)
+        print(f"     {buffer.getName()} moved from x = {x / block.getDbUnitsPerMicron():.3f} um")
+        judge(block)
+        caught = "south buffers" not in found and set(misses) == set(found) | {"south buffers"}
+    misses[:] = found
+    print(f"SELF-TEST {'PASS' if caught else 'FAIL'}: "
+          + ("the moved buffer fails south buffers alone" if caught else "the moved buffer was not caught alone"))
+    if not caught:
+        misses.append("self-test")
+
+
+def judge(block):
     dbu = block.getDbUnitsPerMicron()
     die = box_um(block.getDieArea(), dbu)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -79,10 +153,45 @@ def main():
     strip = lane_boxes[0][1] - die[1]
     level = all(abs(b[1] - lane_boxes[0][1]) < 1e-3 for b in lane_boxes)
     check("south strip", level and 1.5 <= strip <= 2.5, f"{strip:.3f} um between the south edge and the lanes")
+    lane_bottom = lane_boxes[0][1]
     lane_top = max(b[3] for b in lane_boxes)
-    low_cells = [i.getName() for i in cells if i.isPlaced() and i.getBBox().yMin() / dbu < lane_top - 1e-3]
-    check("strip and lanes free of cells", not low_cells,
-          f"{len(low_cells)} cells below the lanes' north edge" + (f", first {low_cells[0]}" if low_cells else ""))
+
+    # Strip rows in the middle of the strip, at least a row clear of the die edge and of the lanes,
+    # since a cell's rails reach past its row
+    rows = sorted(box_um(r.getBBox(), dbu) for r in block.getRows() if r.getBBox().yMax() / dbu <= lane_bottom + 1e-3)
+    height = block.getRows()[0].getSite().getHeight() / dbu if block.getRows() else 0.27
+    if rows:
+        below, above = rows[0][1] - die[1], lane_bottom - rows[-1][3]
+        stacked = all(abs(rows[n + 1][1] - rows[n][3]) < 1e-3 for n in range(len(rows) - 1))
+        full = all(r[0] <= die[0] + 1e-3 and r[2] >= die[2] - 1e-3 for r in rows)
+        check("strip rows", len(rows) <= 2 and stacked and full and min(below, above) >= height - 1e-3
+              and abs(above - below) <= height + 1e-3,
+              f"{len(rows)} rows from {rows[0][1]:.3f} to {rows[-1][3]:.3f} um across the die, "
+              f"{below:.3f} um above the die edge and {above:.3f} um below the lanes")
+    else:
+        check("strip rows", False, "no rows below the lanes")
+
+    # Cells in the strip stand in its rows, and none in the lanes
+    strip_cells = [i for i in cells if i.isPlaced() and i.getBBox().yMin() / dbu < lane_bottom - 1e-3]
+    astray = [i.getName() for i in strip_cells if not any(inside(box_um(i.getBBox(), dbu), r) for r in rows)]
+    check("strip cells in rows", not astray, f"{len(strip_cells)} cells in the strip, {len(astray)} outside its rows"
+          + (f", first {astray[0]}" if astray else ""))
+    in_lanes = [i.getName() for i in cells if i.isPlaced() and i.getBBox().yMax() / dbu > lane_bottom + 1e-3
+                and i.getBBox().yMin() / dbu < lane_top - 1e-3]
+    check("lanes free of cells", not in_lanes,
+          f"{len(in_lanes)} cells over the lanes" + (f", first {in_lanes[0]}" if in_lanes else ""))
+
+    # Taps in every strip row, and a tap within the tap distance of every strip cell in its row
+    taps = [i for i in strip_cells if i.getMaster().getType() == "CORE_WELLTAP"]
+    far = []
+    for row in rows:
+        centres = [(t.getBBox().xMin() + t.getBBox().xMax()) / 2 / dbu for t in taps if inside(box_um(t.getBBox(), dbu), row)]
+        for inst in strip_cells:
+            box = box_um(inst.getBBox(), dbu)
+            if inside(box, row) and (not centres or min(abs((box[0] + box[2]) / 2 - c) for c in centres) > TAP_DISTANCE):
+                far.append(inst.getName())
+    check("strip taps", taps and not far, f"{len(taps)} taps in {len(rows)} rows, {len(far)} cells over "
+          f"{TAP_DISTANCE:g} um from a tap in their row" + (f", first {far[0]}" if far else ""))
 
     # SRAM pairs stand upright above their lane, back to back, pin edges facing the open fields
     check("srams", len(srams) == 8, f"{len(srams)} fakeregfile_128x64 instances")
@@ -114,29 +223,56 @@ def main():
           + ", ".join(f"{f:.3f}" for f in fields) + f" um; west end {sram_boxes[0][0] - die[0]:.3f} um, "
           f"east end {die[2] - sram_boxes[7][2]:.3f} um")
 
-    # South ports sit on their lane pins
-    south, off = 0, []
-    for bterm in block.getBTerms():
-        net = bterm.getNet()
-        if net is None or net.getSigType() in ("POWER", "GROUND"):
+    # South ports sit on their lane pins, and each but a lane clock reaches its pin through one buffer
+    # that stands in the strip above the port and below the pin, fixed and kept from repair
+    paths = south_paths(block, lanes)
+    off, astray, worst, clocks, buffered = [], [], 0.0, 0, set()
+    for path in paths:
+        pin = box_um(path["pin"].getBBox(), dbu)
+        name = path["port"].getName() if path["port"] else path["lane_net"].getName()
+        clock = path["pin"].getMTerm().getName() == LANE_CLOCK
+        clocks += clock
+        if path["problem"]:
+            astray.append(path["problem"])
             continue
-        for iterm in net.getITerms():
-            inst = iterm.getInst()
-            if inst.getMaster().getName() != "fdts_lane" or iterm.getBBox().yMin() != inst.getBBox().yMin():
-                continue
-            south += 1
-            pin = box_um(iterm.getBBox(), dbu)
-            layer = iterm.getMTerm().getMPins()[0].getGeometry()[0].getTechLayer().getName()
-            boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
-            if not boxes:
-                off.append(f"{bterm.getName()} unplaced")
-                continue
-            port = box_um(boxes[0], dbu)
-            shift = abs((port[0] + port[2]) / 2 - (pin[0] + pin[2]) / 2)
-            if shift > PORT_TOLERANCE or boxes[0].getTechLayer().getName() != layer or port[1] > die[1] + 1e-3:
-                off.append(f"{bterm.getName()} {shift:.3f} um off on {boxes[0].getTechLayer().getName()}")
-    check("south ports", south == 400 and not off,
-          f"{south} ports on their lane pins within {PORT_TOLERANCE} um" + (f"; {len(off)} off, first {off[0]}" if off else ""))
+        layer = path["pin"].getMTerm().getMPins()[0].getGeometry()[0].getTechLayer().getName()
+        boxes = [box for bpin in path["port"].getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            off.append(f"{name} unplaced")
+            continue
+        port = box_um(boxes[0], dbu)
+        shift = abs((port[0] + port[2]) / 2 - (pin[0] + pin[2]) / 2)
+        if shift > PORT_TOLERANCE or boxes[0].getTechLayer().getName() != layer or port[1] > die[1] + 1e-3:
+            off.append(f"{name} {shift:.3f} um off on {boxes[0].getTechLayer().getName()}")
+        buffer = path["buffer"]
+        if buffer is None:
+            if not clock:
+                astray.append(f"{name} has no buffer")
+            continue
+        if clock:
+            astray.append(f"lane clock {name} is buffered")
+        box = box_um(buffer.getBBox(), dbu)
+        beside = abs((box[0] + box[2]) / 2 - (port[0] + port[2]) / 2)
+        worst = max(worst, beside)
+        inward = path["port"].getIoType() == "INPUT"
+        kept = buffer.isDoNotTouch() and path["lane_net"].isDoNotTouch() and path["port_net"].isDoNotTouch()
+        master = buffer.getMaster().getName()
+        if beside > BUFFER_TOLERANCE or not port[3] <= box[1] < box[3] <= pin[1]:
+            astray.append(f"{buffer.getName()} {beside:.3f} um beside {name}, at y {box[1]:.3f} um")
+        elif buffer.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            astray.append(f"{buffer.getName()} is {buffer.getPlacementStatus()}")
+        elif not kept:
+            astray.append(f"{buffer.getName()} or its nets not marked don't-touch")
+        elif path["lane_side_drives"] != inward or not master.startswith("BUF") or master.endswith("_SL"):
+            astray.append(f"{buffer.getName()} ({master}) does not carry {name} {'inward' if inward else 'outward'}")
+        elif buffer.getName() in buffered:
+            astray.append(f"{buffer.getName()} serves two ports")
+        buffered.add(buffer.getName())
+    check("south ports", len(paths) == SOUTH_PINS and not off,
+          f"{len(paths)} ports on their lane pins within {PORT_TOLERANCE} um" + (f"; {len(off)} off, first {off[0]}" if off else ""))
+    check("south buffers", clocks == len(lanes) and len(buffered) == len(paths) - clocks and not astray,
+          f"{len(buffered)} ports through one buffer each, at most {worst:.3f} um beside the port "
+          f"(limit {BUFFER_TOLERANCE}), {clocks} lane clocks straight" + (f"; {len(astray)} wrong, first {astray[0]}" if astray else ""))
 
     # Other ports by edge
     edges = {"west": [], "east": [], "north": [], "south": []}

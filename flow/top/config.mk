@@ -66,15 +66,19 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export POST_SYNTH_TCL = $(TOP_FLOW)/synth_post.tcl
 
 # Floorplan
-# Four lanes abut from x = 0 above a south strip of 8 rows (2.16 um) that
-# lies outside the core, so it holds no rows and no cells. The north region
-# is the fewest whole rows that hold an SRAM (33.6 um) above an 11.5 um
-# routing band: 168 rows, 45.36 um, which leaves 11.76 um under the SRAMs.
-# With the 95.472 x 89.1 um lane the die is 381.888 x 136.62 um (2.80:1).
+# Four lanes abut from x = 0 above a south strip of 8 rows (2.16 um). The
+# core reaches 3 rows down into the strip, and the strip's middle 2 rows
+# (0.81 to 1.35 um) hold a top buffer for every south port but the lane
+# clocks. The rows stay a row or more from the die edge and the lanes,
+# because a cell's rails reach 9 nm past its row. The north region is the
+# fewest whole rows that hold an SRAM (33.6 um) above an 11.5 um routing
+# band: 168 rows, 45.36 um, which leaves 11.76 um under the SRAMs. With the
+# 95.472 x 89.1 um lane the die is 381.888 x 136.62 um (2.80:1).
 # outline.py repeats this sum for the lane abstract in use.
 TOP_OUTLINE = $(TOP_PYTHON) $(TOP_FLOW)/outline.py $(LANE_LEF) $(SRAM_LEF)
 export DIE_AREA := $(shell $(TOP_OUTLINE) die || echo MISSING_OUTLINE)
 export CORE_AREA := $(shell $(TOP_OUTLINE) core || echo MISSING_OUTLINE)
+export TOP_STRIP_HEIGHT := $(shell $(TOP_OUTLINE) strip || echo MISSING_OUTLINE)
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan_post.tcl
@@ -83,7 +87,8 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW)/macro_place_post.tcl
 # Rows keep 1.08 um from the SRAMs' sides, which leaves room to reach the
 # SRAM pins on M4. Above and below a macro they keep 1.62 um, so that no row
 # reaches into the routing band under the SRAMs, and the lanes' north pins
-# have free tracks above them.
+# have free tracks above them. tapcell.tcl puts the strip rows back after
+# the cut.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.62
 
@@ -91,6 +96,12 @@ export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# South port buffers
+# An input buffer drives about 1 um of wire and one lane pin (0.7 fF). An
+# output buffer drives the 10 fF that the SDC puts on every output port.
+export TOP_SOUTH_INPUT_BUFFER = BUFx2_ASAP7_75t_R
+export TOP_SOUTH_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
 
 # Placement
 # The top's cells fill about a third of the free north region, so the

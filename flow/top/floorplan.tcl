@@ -17,22 +17,27 @@ if {[llength $lanes] != 4} {
   utl::error FLW 101 "expected 4 fdts_lane instances, found [llength $lanes]"
 }
 
-# Abut the lanes on the core's south edge
-# The die below the core is the south routing strip, so it holds no rows and no cells.
+# Abut the lanes on the south strip
+# The core reaches into the strip for the port buffer rows, so the lanes stand on the
+# strip's top edge and not on the core's.
 set lane_width [[[lindex $lanes 0] getMaster] getWidth]
 set lane_height [[[lindex $lanes 0] getMaster] getHeight]
 if {4 * $lane_width > [$die dx]} {
   utl::error FLW 102 "four lanes of [expr {$lane_width / double($dbu)}] um do not fit the die"
 }
+set lane_y [expr {[$die yMin] + round($::env(TOP_STRIP_HEIGHT) * $dbu)}]
+if {$lane_y < [$core yMin]} {
+  utl::error FLW 105 "the lanes at [expr {$lane_y / double($dbu)}] um would stand below the core"
+}
 set x [$die xMin]
 foreach inst $lanes {
   $inst setOrient R0
-  $inst setLocation $x [$core yMin]
+  $inst setLocation $x $lane_y
   $inst setPlacementStatus FIRM
-  puts "Lane [$inst getName] at [expr {$x / double($dbu)}] [expr {[$core yMin] / double($dbu)}]"
+  puts "Lane [$inst getName] at [expr {$x / double($dbu)}] [expr {$lane_y / double($dbu)}]"
   incr x $lane_width
 }
-set lane_top [expr {[$core yMin] + $lane_height}]
+set lane_top [expr {$lane_y + $lane_height}]
 
 # Pin sizes follow each layer's minimum width and area
 proc pin_size {layer_name direction} {
@@ -53,9 +58,10 @@ proc place_port {name layer x y size} {
 }
 
 # South ports
-# Each port joins one lane pin on the lane's south edge, so it is drawn straight below
-# that pin, as wide and on the same layer, from the die edge into the strip. This holds
-# even where a lane's origin leaves its tracks off the top's grid.
+# Each port serves one lane pin on the lane's south edge, so it is drawn straight below
+# that pin, as wide and on the same layer, from the die edge into the strip. Its buffer
+# in the strip rows then stands between the two. This holds even where a lane's origin
+# leaves its tracks off the top's grid.
 set south_names {}
 foreach inst $lanes {
   foreach iterm [$inst getITerms] {

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Top outline from the lane and SRAM abstracts: prints DIE_AREA and CORE_AREA."""
+"""Top outline from the lane and SRAM abstracts: prints DIE_AREA, CORE_AREA or the strip height."""
 
 import math
 import os
@@ -8,6 +8,8 @@ import sys
 
 ROW = 0.27
 STRIP_ROWS = 8
+# Rows in the middle of the strip that hold the south port buffers
+STRIP_CELL_ROWS = 2
 # Routing band under the SRAMs, in um; TOP_BAND_UM sets another for a trial
 BAND = float(os.environ.get("TOP_BAND_UM", "11.5"))
 
@@ -22,23 +24,27 @@ def size(lef, macro):
 
 
 def main():
-    if len(sys.argv) != 4 or sys.argv[3] not in ("die", "core"):
-        sys.exit("usage: outline.py LANE_LEF SRAM_LEF die|core")
+    if len(sys.argv) != 4 or sys.argv[3] not in ("die", "core", "strip"):
+        sys.exit("usage: outline.py LANE_LEF SRAM_LEF die|core|strip")
     lane_width, lane_height = size(sys.argv[1], "fdts_lane")
     sram_height = size(sys.argv[2], "fakeregfile_128x64")[1]
 
     # South strip, four abutted lanes, and a north region of whole rows that holds
     # the upright SRAMs above a routing band
     strip = STRIP_ROWS * ROW
+    strip_core = (STRIP_ROWS - STRIP_CELL_ROWS) // 2 * ROW
     width = 4 * lane_width
     north_rows = math.ceil((sram_height + BAND) / ROW)
     lane_rows = math.ceil(lane_height / ROW - 1e-6)
     height = strip + (lane_rows + north_rows) * ROW
 
+    # The core starts in the strip, as far below the lanes as its rows lie above the die edge
     if sys.argv[3] == "die":
         print(f"0 0 {width:.3f} {height:.3f}")
+    elif sys.argv[3] == "strip":
+        print(f"{strip:.3f}")
     else:
-        print(f"0 {strip:.3f} {width:.3f} {height:.3f}")
+        print(f"0 {strip_core:.3f} {width:.3f} {height:.3f}")
 
 
 if __name__ == "__main__":

@@ -7,8 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
-# M1 and M2 rails and M5 and M6 straps serve the north region, whose rows are the only
-# ones in the core. M7 straps run over the whole die and carry the lanes' supply.
+# M1 and M2 rails and M5 and M6 straps serve the rows of the north region and of the
+# south strip. The core reaches down into the strip, so its rows take the same grid
+# as the north rows and need no second grid kept in step with this one. M7 straps run
+# over the whole die and carry the lanes' supply.
+# Straps count from the core's edge at 0.81 um, so the M6 offset of 0.513 um puts
+# one pair in the strip (VSS at 1.18 um over the upper row, VDD at 1.56 um), 0.3 um
+# clear of the lanes, where the M7 straps pick it up.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
