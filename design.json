@@ -111,7 +111,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=group",
+      "+test=follow",
       "+test=adapt",
       "+test=reset_core",
       "+test=reset_lane",
