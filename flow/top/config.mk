@@ -129,6 +129,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 10
+export TOP_CLOCK_SLEW_TARGET = 62
 
 # Routing
 # The technology LEF has no antenna rules, so antenna repair has nothing to
@@ -137,6 +138,10 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_post.tcl
+
+# Nets that cross an SRAM column are repaired to 75% of the slew limit on
+# global-route wires (global_route_post.tcl).
+export TOP_CROSSING_SLEW_MARGIN = 25
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl

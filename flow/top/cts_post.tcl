@@ -5,14 +5,62 @@ source $::env(FLOW_SCRIPTS)/timing_summary.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Hang each SRAM clock pin on the leaf net of the nearest scan flop
-# The SRAM then sees the latency of the flops that write and read it.
+# Split tree nets that reach across an SRAM column
+# The tree builder clusters sinks by distance and does not see the SRAMs, so a leaf
+# can hold flops on both sides of a pair. Routed around the pair through the band,
+# such a leaf read 103 ps at TT (limit 60 ps) where every leaf within one column
+# read under 45 ps. Each far column gets a copy of the net's buffer, driven from the
+# same parent net and placed among its own pins, so the two stay at the same level.
+source $::env(TOP_FLOW)/columns.tcl
+columns::setup
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  set groups [columns::far_loads $net]
+  if {![dict size $groups]} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set parent [[$driver findITerm A] getNet]
+  dict for {column group} $groups {
+    set name [$net getName]_column$column
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType CLOCK
+    set copy [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    lassign [columns::centre $group] x y
+    $copy setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $parent
+    [$copy findITerm Y] connect $copy_net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
+    puts [format "%s: %d pins in column %d moved to %s_buffer at %.1f %.1f" [$net getName] [llength $group] \
+      $column $name $x $y]
+  }
+}
+puts "Tree nets split at SRAM columns: $copies buffer copies"
+
+# Clock each SRAM from a leaf buffer of its own
+# The buffer takes the input net of the nearest scan flop's leaf buffer, so the SRAM sees
+# the latency of the flops that write and read it. Both clock pins of an SRAM load 50 fF,
+# and hung on that leaf net they slowed its flops' edges to 115 ps at TT (limit 60 ps).
 set flops {}
 foreach inst $::sram_neighbours {
   lappend flops [concat [$inst getLocation] [[$inst findITerm CLK] getNet]]
 }
+set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set srams {}
 foreach iterm $::sram_clock_pins {
-  set box [$iterm getBBox]
+  dict lappend srams [$iterm getInst] $iterm
+}
+dict for {sram pins} $srams {
+  set box [[lindex $pins 0] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
@@ -25,9 +73,39 @@ foreach iterm $::sram_clock_pins {
       set nearest $net
     }
   }
-  $iterm connect $nearest
-  puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [$nearest getName] [expr {$best / double($dbu)}]]
+
+  # Find the leaf buffer's input net
+  set leaf_buffer ""
+  foreach net_iterm [$nearest getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set leaf_buffer [$net_iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq ""} {
+    error "cts_post.tcl: leaf net [$nearest getName] has no driver"
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  # Place the buffer beside the SRAM's pin edge, outside the SRAM
+  set name [string map {. _} [$sram getName]]_clock
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+  set gap [expr {round(0.54 * $dbu)}]
+  if {[$sram getOrient] eq "MY"} {
+    set buffer_x [expr {[[$sram getBBox] xMax] + $gap}]
+  } else {
+    set buffer_x [expr {[[$sram getBBox] xMin] - $gap - [$leaf_master getWidth]}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts [format "%s clock pins on %s_buffer, beside leaf %s of the flop %.1f um away" [$sram getName] $name \
+    [$leaf_buffer getName] [expr {$best / double($dbu)}]]
 }
 
 # Time with the built tree
@@ -87,6 +165,27 @@ puts [format "Register tree balanced with %d delay buffers: registers %.1f ps, l
 
 # Record the tree before repair
 clock_report::write $::env(REPORTS_DIR)/top_cts_clocks.txt
+
+# Report clock pin slew against the target at SS
+# Sign-off holds clock pins to 60 ps at TT. On run F's routed leaves the SS slew was
+# 1.04 to 1.31 times the TT slew, so a pin at 62 ps or less at SS meets 60 ps at TT.
+set worst 0.0
+set worst_pin ""
+set over 0
+set srams [get_cells -filter "ref_name == fakeregfile_128x64" *]
+set sram_pins [concat [get_pins -of_objects $srams -filter "name == wclk"] [get_pins -of_objects $srams -filter "name == rclk"]]
+foreach pin [concat $register_pins $sram_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $::env(TOP_CLOCK_SLEW_TARGET)} {
+    incr over
+  }
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "Clock pin slew at SS: worst %.1f ps at %s, %d pins over the %s ps target" $worst $worst_pin $over \
+  $::env(TOP_CLOCK_SLEW_TARGET)]
 
 # Repair setup and hold, then legalize
 repair_timing_helper

@@ -143,8 +143,12 @@ foreach iterm [$core_net getITerms] {
 set ::regs_tap [trunk_buffer clk_core_regs_tap $trunk_master $centre_x $row_y $nets(clk_core_trunk_centre) $regs_net]
 puts "clk_core trunk: [llength $buffers] buffers, register tap with [llength [$regs_net getITerms]] pins"
 
-# Route the trunk at double width and spacing
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# Route the trunk at double spacing
+# The rule keeps each layer's own width. At twice the width, the trunk's M4 jogs broke
+# M4.W.3, which forbids an even multiple of the minimum width, and with M4 alone at
+# its minimum width the router left Rect Only markers where an M4 jog met a wide M5
+# wire.
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach name $::trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
