@@ -1,36 +1,269 @@
 Astilbe-FDTS integration notes
 ==============================
 
-``fdts_top`` is a hard block of 381.24 x 127.44 um (placed outline, see the
-plan's "Sizes and floorplan"). It routes on M1 to M7 and takes its supplies
-on M7 straps across the whole die. These notes list what the chip must
-provide around it.
+``fdts_top`` is a hard block of 381.888 x 136.62 um. Four ``fdts_lane``
+partitions of 95.472 x 89.10 um abut along its south edge from x = 0, above
+a 2.16 um strip, and the north region of 45.36 um holds the eight SRAMs and
+the top's own logic (Astilbe-FDTS plan, "RTL freeze"). The block routes on
+M1 to M7 and takes its supplies on M7 straps across the whole die. These
+notes give what you need to place it in the chip: the views, the pins, the
+clocks, the port rules, the resets, the power feed and the test modes.
 
-Clocks and resets
------------------
+The design is not signed off. The latest routed top is run E (routed at
+commit defc02e in ``build/flow_top``, judged ``SIGNOFF OPEN`` at 2aace2f with
+four items pending), and the lane passed its full sign-off run on the
+builds of d21b125. Every figure below names its run. The final run of the
+top, with the south-port buffers, replaces these figures when it is judged.
 
-``clk_core`` enters at the northwest corner and must arrive there as a
-1.0 GHz clock whose insertion delay the chip counts from that pin: the
-block's own budget is 600 ps of insertion and 100 ps of skew across the
-hierarchy. Each ``lane_clkN`` is forwarded by its front-end cluster and
-enters at the middle of lane N on the south edge, up to 120.6 MHz.
-``reg_clk`` runs at 100 MHz on the west edge. The three kinds of clock are
-asynchronous to one another. Every reset pin is active low and
-asynchronous; each is synchronized inside the block, and ``scan_mode``
-bypasses the synchronizers for test.
-
-Edges
+Views
 -----
 
-The south ports sit directly under their lane pins, on the lanes' pin
-layer, at the bottom of a 2.16 um strip without cells. Route the front-end
-buses straight into them. The register, reset and scan ports are on the
-west edge, the C1 port on the east edge. Port budgets are in the interfaces
-document; every input assumes a ``BUFx4_ASAP7_75t_R`` driver and every
+``make handoff`` writes the views of both levels into ``build/handoff``
+(``HANDOFF``), one folder per level, from the final stage of each flow
+(``LANE_WORK`` and ``TOP_WORK`` name the build folders). It is also the last
+step of ``make signoff``. Nothing in the hand-off is kept in the
+repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - source
+   * - ``NAME.gds``
+     - layout, the lanes included in the top's
+     - the flow's ``6_final.gds``
+   * - ``NAME.lef``
+     - abstract with pins, supply straps and obstructions
+     - the views step (``write_abstract_lef``)
+   * - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
+     - timing model of the routed level, one corner each
+     - the views step (``write_timing_model``), one session per corner
+   * - ``NAME.v``
+     - final gate netlist
+     - the flow's ``6_final.v``
+   * - ``NAME_SS.spef``, ``NAME_TT.spef``, ``NAME_FF.spef``
+     - parasitics
+     - the flow's ``6_final.spef``, extracted in its final step
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``
+     - constraints of one mode
+     - ``constraints/NAME.sdc``, written out by ``write_sdc``
+
+The SRAM cells (``fakeregfile_128x64``) are empty in the top's GDS, because
+the kit gives that memory as LEF, Liberty and a simulation model only. The
+lanes' layout is merged into the top's GDS in full.
+
+The kit's extraction rules hold a single RC corner, so one extraction
+serves all three corners, and the three SPEF files of a level carry the
+same extraction. For run E the flow's SPEF matched the SPEF that the sign-off command
+extracted for each corner, line for line apart from the date. The SPEF is
+taken from the flow because the sign-off command empties its output folder
+on every run, including partial ones, while the flow writes its SPEF beside
+the database it came from.
+
+Each SDC file is written by ``flow/scripts/handoff_sdc.tcl`` from the routed
+database and its SPEF, with the SS and FF Liberty loaded together, with
+``FDTS_FLOW`` unset so that the flow's own settings for ``scan_en`` and
+``scan_mode`` are left out, and with every clock propagated. The port
+budgets that the constraints give against the mean clock arrival are
+written with the register that ``at_mean_arrival`` picked as
+``-reference_pin``, the one nearest the mean at both corners. Each file is
+then read back on the hand-off netlist in OpenSTA, and any warning fails
+the step. The SDC files time the block's own netlist with its SPEF. In the
+chip you time the block through its Liberty view, or flat with the netlists
+and SPEF of both levels under ``u_lane0`` to ``u_lane3``.
+
+Use the views by corner as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - Liberty and SPEF
+     - used for
+   * - SS (0.63 V, 100 C)
+     - ``NAME_SS.lib``, ``NAME_SS.spef``
+     - setup, slew and capacitance
+   * - FF
+     - ``NAME_FF.lib``, ``NAME_FF.spef``
+     - hold
+   * - TT
+     - ``NAME_TT.lib``, ``NAME_TT.spef``
+     - power and IR drop, and clock-pin slew
+
+The SRAM model has a typical view only, so the top's SS and FF views time
+the SRAM paths with the typical model, and every SRAM figure at SS or FF is
+an estimate. The constraints give the SRAM 10% of derate either way instead
+of 5% for that reason. The views step reads the flow's constraints, in
+which ``scan_en`` and ``scan_mode`` are free, so the Liberty views keep the
+arcs through the scan multiplexers and the reset bypass. Set the case of
+the two test controls in the chip's own constraints. The views leave out
+the port driving cells and count the clock trees from the clock pins.
+
+``make handoff`` ends with ``scripts/check_handoff.py``, which reads
+``MANIFEST.json`` and fails on a missing or empty view, a size or checksum
+that differs from the manifest, a file that is not the view its entry
+names, a file in the folder that the manifest does not list, and any
+problem that the writing step reported. The manifest gives for every file
+its size, SHA-256, the build folder (the run), the stage database and its
+checksum, and the commit, with a note when build inputs were uncommitted.
+Note that the commit is that of the checkout at hand-off time, which is the
+build's own only when the flow and the hand-off run from one checkout, as
+in ``make signoff``. ``scripts/check_handoff.py --self-test`` damages small
+hand-offs in four ways and must see each fail.
+
+Pins
+----
+
+Every signal pin is on one edge, at the positions below. The register,
+reset, scan and test pins are on the west edge, the C1 port is on the east
+edge, ``clk_core`` enters at the northwest corner, and each lane's ports are
+on the south edge under that lane. Port budgets are given in the interfaces
+document. Every input assumes a ``BUFx4_ASAP7_75t_R`` driver and every
 output a 10 fF load.
+
+.. include:: integration_pins.rst
+
+The south ports sit on the lanes' pin layer (M3), each directly under its
+lane pin, at the bottom of the strip. Route the front-end buses straight
+into them from the south. In the final top every south port except the four
+lane clocks drives or is driven by one buffer of the top, in a row in the
+middle of the strip directly above its port, so the top owns each port's
+pin capacitance and drive. The lane clocks go straight to their lane pins.
+Run E has no such buffers, and its south ports meet the lanes' own port
+buffers. Its SS view gives 0.71 to 1.63 fF on the ``laneN_sample`` pins,
+0.72 fF on ``laneN_frame``, 0.79 fF on ``laneN_valid``, 2.38 fF on
+``lane_clkN`` and 4.57 fF on ``rst_laneN_n`` (estimates, since they rest on
+the lane's abstract). Take the final figures from the final
+``fdts_top_SS.lib``.
+
+Clocks
+------
+
+The three kinds of clock are asynchronous to one another. ``clk_core`` must
+arrive at its pin as a 1.0 GHz clock. Each ``lane_clkN`` is forwarded by its
+front-end cluster at up to 120.6 MHz, and ``reg_clk`` runs at 100 MHz. In
+``shift`` every clock runs at 100 MHz.
+
+Balance the chip's clocks against the insertion delay below, counted from
+each clock pin to the register and SRAM clock pins that it reaches, without
+the port driver and without derates. The figures are run E's, measured flat
+across both levels by ``scripts/clock_tree_report.py`` on the sign-off
+extraction at d21b125 (``make sta-checks``, reported in the hierarchy
+timing checks document).
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - entry
+     - sinks
+     - insertion at SS (ps)
+     - insertion at FF (ps)
+   * - ``clk_core``
+     - north edge, M5, x = 2.028 um
+     - 22,346 (top, SRAMs, four lanes)
+     - 378.3 to 440.2, skew 61.9
+     - 256.0 to 308.2, skew 52.2
+   * - ``lane_clk0`` to ``lane_clk3``
+     - south edge, M3, at the middle of each lane
+     - 673 per lane
+     - 82.2 to 90.5, skew 8.4
+     - 53.1 to 61.2, skew 8.1
+   * - ``reg_clk``
+     - west edge, M4, y = 135.132 um
+     - 88
+     - 48.8 to 50.9, skew 2.1
+     - 32.3 to 34.4, skew 2.1
+
+The latest ``clk_core`` sinks are the SRAM clock pins (412.8 to 440.2 ps at
+SS), so the upper ``clk_core`` figures are estimates. The top's registers
+span 378.3 to 434.7 ps and the lanes' registers 386.0 to 412.9 ps at SS.
+The block's budget is 600 ps of ``clk_core`` insertion and 100 ps of skew
+across the hierarchy, and 350 ps and 80 ps for each lane clock
+(Astilbe-FDTS plan, "Clock trees and budgets").
+
+C1 port
+-------
+
+The C1 port is a valid and ready handshake on ``clk_core``. A beat moves at
+a rising edge of ``clk_core`` at which ``c1_valid`` and ``c1_ready`` are both
+high. Once ``c1_valid`` is high it stays high, with ``c1_data`` unchanged,
+until such an edge. The C1 decoder may wait for ``c1_valid`` before it
+raises ``c1_ready``. ``c1_ready`` drives the load enable of the port's output
+register without a register of its own, so it must meet the port's input
+budget. The beat order, the data format and the budgets are given in the
+interfaces document ("C1 port" and "Port timing").
+
+``c1_valid`` falls without a transfer only when the core enters reset. The
+beat on the port and the rest of its frame are then lost, and the stream
+resumes with the first beat of the next frame. The C1 decoder must
+therefore be reset with ``rst_core_n``. ``c1_valid`` stays low while the core
+is in reset and while no frame is open.
+
+Resets
+------
+
+Every reset pin is active low and asynchronous at the pin. Each reaches only
+a reset synchronizer inside the block, the lanes' inside the lanes, and its
+release is synchronized to the domain's clock. Keep the clock of a domain
+running while its reset is asserted, because every register behind the
+synchronizer has a synchronous reset. Hold each reset low for at least
+50 ns (50 ``clk_core`` cycles, five ``reg_clk`` cycles, six ``lane_clkN``
+cycles), which is how the testbench brings the block up, with every reset
+asserted together and every clock running. Shorter pulses are not part of
+the verified use.
+
+The order in which you release the resets is free. The synchronized core
+reset passes through two register stages to every ``clk_core`` register, so
+the whole core leaves reset in one cycle. Each lane's two asynchronous
+FIFOs leave reset through a round trip between their two sides, which
+takes about three cycles of each clock and needs both clocks running. A
+side whose clock is stopped holds the other side in reset, and
+``LANE_STATUS`` bit 0 shows the elastic buffer's core side in reset. A
+register request that is high when the core leaves reset is performed then.
+
+A reset of one domain alone does the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - at the ports
+   * - ``rst_core_n``
+     - resets all ``clk_core`` logic: track state, lane and top registers,
+       deskew state, the core sides of every lane's FIFOs and the core side
+       of the register handshake. Through the FIFO round trips the lane
+       clock sides follow. The ``reg_clk`` holding registers keep their
+       values.
+     - ``c1_valid`` is low from the second rising edge of ``clk_core``
+       after the pin falls. ``reg_ack`` stays low and no request is taken.
+       Every ``laneN_error`` word is 0.
+   * - ``rst_laneN_n``
+     - resets lane N's capture registers and the lane clock sides of its
+       FIFOs, and through the round trip their core sides. Track state and
+       coefficients are kept. The next word the core takes raises the lost
+       flag, so the top makes the lane's eight tracks absent until their
+       next sync marks.
+     - samples that arrive meanwhile are dropped, and ``laneN_error`` sends
+       zero words.
+   * - ``rst_reg_n``
+     - resets the register side of the handshake. An access that the core
+       had already started completes in the core.
+     - ``reg_ack`` and ``reg_rdata`` are 0 from the first ``reg_clk`` edge
+       after the pin falls until the reset ends.
+
+In ``shift`` (``scan_mode`` = 1) every reset pin bypasses its synchronizer,
+and the reset stages after it are scan flops that the chains control.
 
 Power
 -----
+
+The supply pins are M7 straps of 0.544 um on a 10.88 um pitch per rail, from
+y = 2.151 um to the north edge: 36 ``VSS`` straps from x = 1.728 um and 35
+``VDD`` straps from x = 2.4 um (run E's abstract). They also carry the
+lanes' supply, whose pins are M6 straps crossed by the top's M7 straps.
 
 The static drop allowed is 3% per rail, shared as 1% inside a lane and 2%
 in the top level, with 4 mW per SRAM. The chip grid must contact every M7
@@ -41,10 +274,107 @@ within 10 um of the south edge and the last within 10 um of the north edge
 drop added. Lines 40 um apart leave the north edge 35 um from the last line
 and give 3.9% and 4.2% at the top, over its share.
 
+These drops are run E's, from ``make power-checks`` at d21b125 (power and
+area document). They are estimates, because the top's activity is
+OpenSTA's default with no simulation behind it.
+
 Test
 ----
 
-Scan runs in 23 chains at 100 MHz: chains 5N to 5N+3 are lane N's
-``clk_core`` chains, 5N+4 its ``lane_clkN`` chain, 20 and 21 the top's
-``clk_core`` chains and 22 its ``reg_clk`` chain. In shift mode both
-``scan_en`` and ``scan_mode`` are 1; in functional mode both are 0.
+Scan runs in 23 chains at 100 MHz, each inside one clock domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - ``5N`` to ``5N+3`` (lane N)
+     - ``clk_core``
+     - inside lane N
+   * - ``5N+4`` (lane N)
+     - ``lane_clkN``
+     - lane N's ``lane_clk`` logic
+   * - 20 and 21
+     - ``clk_core``
+     - the top's own logic
+   * - 22
+     - ``reg_clk``
+     - the register handshake
+
+``scan_in`` and ``scan_out`` are on the west edge and have 4.0 ns of input
+and output delay against their chain's clock in ``shift``. The two test
+controls select the mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - what it does
+   * - ``func``
+     - 0
+     - 0
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - the chains shift, every clock gate is enabled and every reset pin
+       bypasses its synchronizer
+
+Clock gates are ICG cells whose test enable is ``scan_en``. In run E the
+top's chains 20 to 22 hold 2,292, 2,292 and 86 flops. A scan shift
+simulation through all 23 chains passed on the routed netlists of run E and
+the lane (gate-level simulations document).
+
+What was checked
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - full sign-off, ``fdts_lane``
+     - ``SIGNOFF PASS``: +37.4 ps setup at SS, +7.9 ps hold at FF
+     - lane routed at fe7fcff, judged again on the builds of d21b125
+   * - full sign-off, ``fdts_top``
+     - ``SIGNOFF OPEN``: +4.1 ps setup at SS, +2.1 ps hold at FF, open on
+       data slew at SS, clock-pin slew at TT, 8 M4.W.3 markers and the
+       port-buffer check
+     - run E, judged at 2aace2f
+   * - flat timing over both levels
+     - no violation in ``func`` and ``shift`` at SS and FF
+     - run E, hierarchy timing checks document
+   * - Gray pointer crossings, every bus flat at SS and FF
+     - within the 150 ps spread and 1.0 ns bit delay (table in the hierarchy
+       timing checks document)
+     - run E
+   * - sustained workload, lane clocks at 8.29 ns with 200 bytes of track
+       skew
+     - 965.0 MS/s per lane, no elastic-buffer overflow, at least 7 of 8
+       entries free
+     - RTL testbench at d826bc9 (run records, "Testbench and mutants")
+   * - scan shift and four-state reset simulation
+     - passed on both final netlists
+     - run E and the lane
+   * - static IR drop with the feed above
+     - see Power
+     - run E
+   * - hand-off manifest
+     - ``scripts/check_handoff.py`` passed on the views of run E and the lane,
+       and its self-test failed each damaged hand-off
+     - ``build/handoff_dev``
+
+The following were not checked. The hand-off SDC files were read back on
+the netlists but not timed against the sign-off results path by path, and
+the sign-off command reads ``constraints/`` itself. The top's Liberty views
+were not compared with a flat analysis at the block's ports, while the
+lane's views are checked against the lane's database when they are
+written. The top's activity in the IR analysis is OpenSTA's propagated
+default, since only the lane has a workload from simulation. No SRAM corner
+other than typical exists. The south-port buffers and the fixes for the
+four open sign-off items wait for the final top run, whose hand-off, pin
+table and Gray table will replace run E's.
