@@ -107,6 +107,17 @@ the lane alone and on the flat top at the slow and fast corners, and at the
 typical corner when a typical SPEF is present. A bus with a missing bit, or a
 bit without exactly one launching register, fails.
 
+The table below gives the routed timing of every crossing, flat across the
+hierarchy, at SS and FF. ``make gray-table`` writes it into
+``doc/hierarchy_gray.rst`` with ``scripts/gray_bus_report.py --rst``, from the
+same inputs as ``make gray-bus``, and names the layout runs and the commit.
+Set ``GRAY_RUN`` to the run's name in the run records (``make gray-table
+GRAY_RUN="run E"``). The file is written only when both corners were
+measured flat. A failing bus stays in the table with ``FAIL``, and the
+target then fails.
+
+.. include:: hierarchy_gray.rst
+
 Running the checks
 ------------------
 
@@ -126,6 +137,9 @@ lists its options.
      - ``scripts/clock_tree_report.py``, flat and lane alone, or the lane alone
    * - ``gray-bus``, ``gray-bus-lane``
      - ``scripts/gray_bus_report.py``, flat and lane alone, or the lane alone
+   * - ``gray-table``
+     - ``scripts/gray_bus_report.py`` at SS and FF, writing the table of
+       every crossing into ``doc/hierarchy_gray.rst``
    * - ``port-buffers``
      - ``scripts/port_buffers.py`` on both levels' final Verilog from the flow
    * - ``sta-checks``
@@ -294,7 +308,8 @@ SS (110.0 to 124.6 ps, 14.6 ps at FF), and each lane clock reaches its
 registers at 82.2 to 90.5 ps from the top's port with 8.4 ps of skew (53.1
 to 61.2 ps, 8.1 ps at FF). The 16 Gray buses give the same figures flat as
 in the lane alone: the longest bit 119.0 ps and the largest spread 19.7 ps
-(``u_eb/read_gray``) at SS.
+(``u_eb/read_gray``) at SS. The table in "Gray pointer crossings" gives
+every bus at SS and FF.
 
 The port-buffer check found 601 top port bits: 201 meet a buffer of the
 top, and 400 meet a lane pin whose port bit meets the lane's own buffer.

@@ -38,6 +38,15 @@ gray-bus-lane:
 	$(STA_PYTHON) scripts/gray_bus_report.py --level lane $(STA_LANE_INPUTS) \
 	  --out $(STA_CHECKS_OUT)/gray_bus_lane
 
+# Table of every crossing, flat at SS and FF, for the hierarchy checks document
+GRAY_TABLE ?= doc/hierarchy_gray.rst
+GRAY_RUN ?=
+
+.PHONY: gray-table
+gray-table:
+	$(STA_PYTHON) scripts/gray_bus_report.py $(STA_LANE_INPUTS) $(STA_TOP_INPUTS) --corners slow,fast \
+	  --out $(STA_CHECKS_OUT)/gray_table --rst $(GRAY_TABLE) $(if $(GRAY_RUN),--run-label '$(GRAY_RUN)')
+
 # Top ports that go straight to a lane pin meet the lane's own port buffer
 STA_TOP_FLOW_NETLIST ?= build/flow_top/results/asap7/fdts_top/base/6_final.v
 STA_LANE_FLOW_NETLIST ?= build/flow_lane/results/asap7/fdts_lane/base/6_final.v
