@@ -127,10 +127,13 @@ output a 10 fF load.
 The south ports sit on the lanes' pin layer (M3), each directly under its
 lane pin, at the bottom of the strip. Route the front-end buses straight
 into them from the south. In the final top every south port except the four
-lane clocks drives or is driven by one buffer of the top, in a row in the
-middle of the strip directly above its port, so the top owns each port's
-pin capacitance and drive. The lane clocks go straight to their lane pins.
-Run E has no such buffers, and its south ports meet the lanes' own port
+lane clocks drives or is driven by one buffer of the top, so the top owns
+each port's pin capacitance and drive. The 396 buffers (268 ``BUFx2`` on
+the inputs and 128 ``BUFx4`` on the ``laneN_error`` outputs, RVT) stand
+fixed in the strip's middle two rows (y = 0.81 to 1.35 um), each within
+0.18 um of the x of its port, between the port and its lane pin (commit
+42e9d13). The lane clocks go straight to their lane pins. Run E has no such
+buffers, and its south ports meet the lanes' own port
 buffers. Its SS view gives 0.71 to 1.63 fF on the ``laneN_sample`` pins,
 0.72 fF on ``laneN_frame``, 0.79 fF on ``laneN_valid``, 2.38 fF on
 ``lane_clkN`` and 4.57 fF on ``rst_laneN_n`` (estimates, since they rest on
