@@ -105,8 +105,7 @@
       "tb"
     ],
     "data": [
-      "tests/cases",
-      "tests/limits"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [

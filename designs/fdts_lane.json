@@ -66,8 +66,7 @@
       "tb"
     ],
     "data": [
-      "tests/cases",
-      "tests/limits"
+      "tests/cases"
     ],
     "seconds": 40,
     "instance": "dut.u_lane0",

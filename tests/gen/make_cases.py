@@ -423,12 +423,11 @@ def main():
     ffe_c, fb_d, rms = train()
     log('trained FFE_C %s FB_D %s, rms error %.2f' % (ffe_c, fb_d, rms))
 
-    # remove old case folders, keep the README
-    if os.path.isdir(CASES):
-        for entry in os.listdir(CASES):
-            path = os.path.join(CASES, entry)
-            if os.path.isdir(path):
-                shutil.rmtree(path)
+    # Remove the old folders of these cases only, since limits/ comes from make_limits.py
+    for name in ('short', 'pattern', 'sustained', 'adapt'):
+        path = os.path.join(CASES, name)
+        if os.path.isdir(path):
+            shutil.rmtree(path)
 
     frame_case('short', 11, [40, 56], 16 * 12, ffe_c, fb_d)
     frame_case('pattern', 13, [16], 0, ffe_c, fb_d, pattern=track_pattern)
