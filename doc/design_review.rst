@@ -52,7 +52,7 @@ First review
      - serious
      - The read request travels east with the data, one stage per SRAM
        pair, with equal latency and credit for the skid buffer.
-     - ``test=group``
+     - ``test=follow`` (first frame), ``test=group``
    * - R5
      - With a lane clock stopped, a core reset clears the read pointer but
        not the write pointer, so stale entries are read and the Gray
@@ -178,3 +178,50 @@ Second review
      - Each error word carries a valid bit and its track number, and 0 is
        sent when the FIFO is empty or in reset.
      - ``test=workload`` (error words against the model)
+
+Findings on the frozen RTL
+--------------------------
+
+These findings were raised against the RTL frozen at commit 322cd48. The
+runs are recorded in Testbench and mutants (section "C1 port on
+the frozen RTL").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The C1 output stage showed each beat for one cycle, then dropped
+       ``c1_valid`` for a cycle while it waited for a registered
+       ``c1_ready``. A C1 decoder that raises ``c1_ready`` one cycle after it
+       sees ``c1_valid`` never receives a beat.
+     - serious
+     - The output register loads when ``c1_ready`` is high or ``c1_valid``
+       is low, and a credit returns when its beat leaves the 8-entry buffer
+       for the output register (commit f0b432d).
+     - ``test=follow``, hold check in every run
+   * - F4
+     - The testbench could not show F1. Its C1 driver set ``c1_ready`` from
+       a mode alone, never from ``c1_valid``, and no monitor checked that
+       ``c1_valid`` and ``c1_data`` hold while ``c1_ready`` is low.
+     - serious
+     - A C1 decoder mode that raises ``c1_ready`` one cycle after it sees
+       ``c1_valid``, and a check in every run that ``c1_valid`` and
+       ``c1_data`` hold across an edge with ``c1_ready`` low. Both fail on
+       the RTL of 322cd48 and pass on that of f0b432d.
+     - ``test=follow``, hold check in every run
+   * - F5
+     - The valid/ready rule of the C1 port had no clause for a core reset,
+       in which ``c1_valid`` falls without a transfer.
+     - minor
+     - Astilbe-FDTS interfaces (section "C1 port") states that ``c1_valid``
+       falls without a transfer only when the core enters reset, and that
+       the C1 decoder must be reset with ``rst_core_n``. The hold check
+       leaves out the four cycles after ``rst_core_n`` was last low.
+     - ``test=follow`` (core reset with a beat held against ``c1_ready``
+       low), ``test=reset_core``

@@ -599,15 +599,28 @@ C1 port
 -------
 
 The top sends word g of tracks 0 to 31 of a frame as 32 beats in track order,
-then word g+1, with byte 8g + j of a track's frame in bits 8j+7:8j. A beat
-moves when ``c1_valid`` and ``c1_ready`` are both high at a rising edge of
-``clk_core``. ``c1_valid`` and ``c1_data`` come from registers and
-``c1_ready`` goes straight into a register, so the port learns one cycle late
-whether a beat moved. After each beat it therefore shows no beat for one
-cycle, and it shows the beat again if it did not move. The port carries at
-most one beat every two cycles (500 M beats/s), against the 40 M beats/s
-that 32 tracks at 10 MB/s need. A
-track that is absent in the frame is sent as a zero word, and a track whose
-frame is shorter than the frame sends zero words after its last one; bytes
-after a track's last byte in its last word are 0. ``c1_valid`` stays low
-while the core is in reset and while no frame is open.
+then word g+1, with byte 8g + j of a track's frame in bits 8j+7:8j. A track
+that is absent in the frame is sent as a zero word, and a track whose frame is
+shorter than the frame sends zero words after its last one. Bytes after a
+track's last byte in its last word are 0.
+
+A beat moves at a rising edge of ``clk_core`` at which ``c1_valid`` and
+``c1_ready`` are both high. Once ``c1_valid`` is high, it stays high and
+``c1_data`` keeps its value until such an edge, so your C1 decoder may wait
+for ``c1_valid`` before it raises ``c1_ready``. ``c1_valid`` and ``c1_data``
+come from the output register, which loads when ``c1_ready`` is high or
+``c1_valid`` is low. ``c1_ready`` reaches that load enable without a register
+of its own and must meet the port's input delay (see "Port timing"). While
+``c1_ready`` stays high, beats move on consecutive edges for as long as the
+buffer behind the output register holds them.
+
+That buffer has 8 entries. The read side issues the SRAM reads of a beat only
+against a free entry, and the entry's credit returns when its beat leaves the
+buffer for the output register. The credit loop takes about 10 cycles, so the
+port carries 8 beats in 10 cycles (800 M beats/s), twenty times the
+40.2 M beats/s that 32 tracks need at 120.6 Msamples/s.
+
+``c1_valid`` is low while no frame is open and while the core is in reset. It
+falls without a transfer only when the core enters reset. The beat on the port
+and the rest of its frame are then lost, and the stream resumes with the first
+beat of the next frame, so you must reset the C1 decoder with ``rst_core_n``.

@@ -452,10 +452,16 @@ Read chain and C1 output
 
 A read request starts at the west end and travels east with the data, one
 register stage per SRAM pair. Track t's SRAM is read when the request passes
-its pair, and every beat reaches the skid buffer at the east edge with the
-same latency. Reads are issued only against free skid-buffer credit, sized
-for that latency plus the registered ``c1_ready``. By the ready rule a read
-never targets a word in the cycle in which that word is written.
+its pair, and every beat reaches the 8-entry C1 buffer at the east edge with
+the same latency. Reads are issued only against free buffer credit, and a
+credit returns when its beat leaves the buffer for the output register. That
+register loads when ``c1_ready`` is high or ``c1_valid`` is low, so a beat
+and ``c1_valid`` hold until the C1 decoder takes it. The credit loop of about
+10 cycles against 8 entries carries 8 beats in 10 cycles, twenty times the
+40.2 M beats/s needed. ``c1_valid`` falls without a transfer only when the
+core enters reset, so the C1 decoder must be reset with ``rst_core_n``. By
+the ready rule a read never targets a word in the cycle in which that word
+is written.
 
 Register block and configuration bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
