@@ -20,7 +20,7 @@ def main():
     if not checks:
         sys.exit("timing_modules.py: no paths in " + sys.argv[1])
 
-    print(f"{'slack ps':>9}  {'start':<48} {'end':<48} logic by module (ps)")
+    print(f"{'slack ps':>9}  {'start':<48} {'end':<48} {'cells':>5} {'bufs':>4}  logic by module (ps)")
     for check in checks:
         slack = check["slack"] * 1e12
         steps = collections.OrderedDict()
@@ -32,9 +32,17 @@ def main():
                 steps[module] = steps.get(module, 0.0) + arrival - previous
             previous = arrival
         split = ", ".join(f"{module} {delay:.0f}" for module, delay in steps.items())
+
+        # Count the cells between launch and capture, and the repair buffers among them
+        cells = []
+        for point in check["source_path"][1:-1]:
+            instance = point.get("instance")
+            if instance and (not cells or cells[-1] != instance):
+                cells.append(instance)
+        buffers = sum(1 for name in cells if name.split("/")[-1].startswith(("place", "rebuffer", "split", "wire")))
         start = check["startpoint"].rsplit("/", 1)[0]
         end = check["endpoint"].rsplit("/", 1)[0]
-        print(f"{slack:9.1f}  {start:<48} {end:<48} {split}")
+        print(f"{slack:9.1f}  {start:<48} {end:<48} {len(cells):5d} {buffers:4d}  {split}")
 
 
 if __name__ == "__main__":

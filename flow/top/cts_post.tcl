@@ -5,17 +5,20 @@ source $::env(FLOW_SCRIPTS)/timing_summary.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Split tree nets that reach across an SRAM column
+# Split leaf nets that reach across an SRAM column
 # The tree builder clusters sinks by distance and does not see the SRAMs, so a leaf
 # can hold flops on both sides of a pair. Routed around the pair through the band,
 # such a leaf read 103 ps at TT (limit 60 ps) where every leaf within one column
-# read under 45 ps. Each far column gets a copy of the net's buffer, driven from the
-# same parent net and placed among its own pins, so the two stay at the same level.
+# read under 45 ps. Each far column gets a copy of the leaf buffer, driven from the
+# same parent net and placed among its own flops, so the two stay at the same level.
+# Nets above the leaves drive buffers only and are left as built: a copy there sits
+# at the end of its parent's longest wire and delays a whole subtree, which put 70 ps
+# of skew on the reset flop's paths in a trial.
 source $::env(TOP_FLOW)/columns.tcl
 columns::setup
 set copies 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} continue
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} continue
   set groups [columns::far_loads $net]
   if {![dict size $groups]} continue
   foreach iterm [$net getITerms] {
@@ -44,7 +47,7 @@ foreach net [$block getNets] {
       $column $name $x $y]
   }
 }
-puts "Tree nets split at SRAM columns: $copies buffer copies"
+puts "Leaf nets split at SRAM columns: $copies buffer copies"
 
 # Clock each SRAM from a leaf buffer of its own
 # The buffer takes the input net of the nearest scan flop's leaf buffer, so the SRAM sees
