@@ -1,5 +1,7 @@
 # Top floorplan: lanes and ports
 
+source $::env(TOP_FLOW)/south_buffers.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -63,27 +65,23 @@ proc place_port {name layer x y size} {
 # in the strip rows then stands between the two. This holds even where a lane's origin
 # leaves its tracks off the top's grid.
 set south_names {}
-foreach inst $lanes {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    if {[$box yMin] > [[$inst getBBox] yMin] + $dbu / 2} continue
-    set bterms [$net getBTerms]
-    if {[llength $bterms] != 1} {
-      utl::error FLW 103 "[$inst getName]/[[$iterm getMTerm] getName] reaches [llength $bterms] ports, expected one"
-    }
-    set bterm [lindex $bterms 0]
-    set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
-    set length [expr {round([lindex [pin_size [$layer getName] vertical] 1] * $dbu)}]
-    foreach old [$bterm getBPins] {
-      odb::dbBPin_destroy $old
-    }
-    set pin [odb::dbBPin_create $bterm]
-    odb::dbBox_create $pin $layer [$box xMin] [$die yMin] [$box xMax] [expr {[$die yMin] + $length}]
-    $pin setPlacementStatus FIRM
-    lappend south_names [$bterm getName]
+foreach iterm [south::lane_pins $block] {
+  set net [$iterm getNet]
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1} {
+    utl::error FLW 103 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches [llength $bterms] ports, expected one"
   }
+  set bterm [lindex $bterms 0]
+  set box [$iterm getBBox]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set length [expr {round([lindex [pin_size [$layer getName] vertical] 1] * $dbu)}]
+  foreach old [$bterm getBPins] {
+    odb::dbBPin_destroy $old
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer [$box xMin] [$die yMin] [$box xMax] [expr {[$die yMin] + $length}]
+  $pin setPlacementStatus FIRM
+  lappend south_names [$bterm getName]
 }
 puts "South ports placed at their lane pins: [llength $south_names]"
 

@@ -73,3 +73,4 @@ tapcell \
 
 # Buffer the south ports in the strip rows
 source $::env(TOP_FLOW)/south_buffers.tcl
+south::insert
