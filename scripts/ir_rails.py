@@ -124,18 +124,23 @@ def activity_window(path):
 
 
 def annotation(text):
-    """Pins that the activity file annotated, and all pins, from report_activity_annotation."""
+    """Pins that the activity file annotated, all pins and the names of the others, from report_activity_annotation."""
     found = re.search(r"^IR_ANNOTATION_BEGIN$(.*?)^IR_ANNOTATION_END$", text, re.M | re.S)
     if not found:
         return None
-    counts = {}
+    counts, unannotated = {}, []
+    listing = False
     for line in found.group(1).splitlines():
         fields = line.split()
         if len(fields) == 2 and fields[1].isdigit():
             counts[fields[0]] = int(fields[1])
-    if "unannotated" not in counts:
+        elif line.startswith("Unannotated pins:"):
+            listing = True
+        elif listing and len(fields) == 1:
+            unannotated.append(fields[0])
+    if "unannotated" not in counts or len(unannotated) != counts["unannotated"]:
         return None
-    return counts.get("vcd", 0) + counts.get("saif", 0), sum(counts.values())
+    return counts.get("vcd", 0) + counts.get("saif", 0), sum(counts.values()), unannotated
 
 
 def beside(odb, suffix):
@@ -407,11 +412,14 @@ def main():
             if counts is None:
                 failures.append(f"{level}: no report_activity_annotation in the session")
             else:
-                annotated, pins = counts
+                annotated, pins, unannotated = counts
                 share = 100.0 * annotated / pins if pins else 0.0
                 passed = share >= arguments.min_annotation
                 say(f"  {'ok  ' if passed else 'FAIL'} activity annotation {annotated} of {pins} pins, {share:.2f} % "
                     f"(at least {arguments.min_annotation:g} %)")
+                if unannotated:
+                    more = f" and {len(unannotated) - 3} more" if len(unannotated) > 3 else ""
+                    say(f"       not annotated: {', '.join(unannotated[:3])}{more}")
                 if not passed:
                     failures.append(f"{level}: {share:.2f} % of pins annotated from {activity}, "
                                     f"below {arguments.min_annotation:g} %")

@@ -36,7 +36,7 @@ switch -glob -- $::env(IR_ACTIVITY) {
 # Count the pins that an activity file annotated
 if {[regexp {\.(vcd|saif)(\.gz)?$} $::env(IR_ACTIVITY)]} {
   puts "IR_ANNOTATION_BEGIN"
-  report_activity_annotation
+  report_activity_annotation -report_unannotated
   puts "IR_ANNOTATION_END"
 }
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Workload VCD of one lane"""
+"""Workload VCD of a lane or of the top"""
 
 import argparse
 import math
@@ -7,6 +7,7 @@ import os
 import re
 import subprocess
 import sys
+import threading
 import time
 
 SCRIPTS = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -17,9 +18,13 @@ from sim.netlist import Connectivity, NetlistError, clean_name, pin_directions, 
 
 TAG = "workload_vcd"
 ROOT = tools.ROOT
-LANE_NETLIST = "build/flow_lane/results/asap7/fdts_lane/base/6_final.v"
+NETLISTS = {"lane": "build/flow_lane/results/asap7/fdts_lane/base/6_final.v",
+            "top": "build/flow_top/results/asap7/fdts_top/base/6_final.v"}
+BENCH = "tb/fdts_tb.sv"
 LANE_RTL_MODULE = "fdts_lane_rtl"
+SRAM = "fakeregfile_128x64"
 LANES = 4
+SRAMS = 8
 TRACKS_PER_LANE = 8
 LANE_PERIOD_NS = 8.29
 
@@ -34,8 +39,8 @@ def log(text):
     tools.progress(TAG, text)
 
 
-def case_window(case_folder, lane_index, margin, window_ns):
-    """First and last line of the window inside the first frame's data of every track of the lane."""
+def case_window(case_folder, lanes, margin, window_ns):
+    """First and last line of the window inside the first frame's data of every track of the lanes."""
     path = tools.require_file(os.path.join(case_folder, "info.txt"), "case description")
     text = open(path).read()
     frames = re.search(r"^frames \(bytes\):\s*([\d ]+)$", text, re.M)
@@ -44,9 +49,10 @@ def case_window(case_folder, lane_index, margin, window_ns):
         raise tools.CheckError(f"{path}: no frame lengths or track skews")
     first_frame = int(frames.group(1).split()[0])
     skews = [int(value) for value in skews.group(1).split()]
-    skews = skews[lane_index * TRACKS_PER_LANE:(lane_index + 1) * TRACKS_PER_LANE]
-    if len(skews) != TRACKS_PER_LANE:
-        raise tools.CheckError(f"{path}: no skews for the tracks of lane {lane_index}")
+    skews = [skews[track] for lane in lanes for track in range(lane * TRACKS_PER_LANE, (lane + 1) * TRACKS_PER_LANE)
+             if track < len(skews)]
+    if len(skews) != len(lanes) * TRACKS_PER_LANE:
+        raise tools.CheckError(f"{path}: no skews for the tracks of lanes {lanes}")
     data_start = ERASED_LEAD + PREAMBLE + SYNC_BITS
     first = data_start + max(skews)
     last = data_start + first_frame * BITS_PER_BYTE - 1 + min(skews)
@@ -133,6 +139,35 @@ def check_ports(netlist_module, rtl_path):
         different = sorted(set(gate.items()) ^ set(behaviour.items()))
         raise tools.CheckError(f"the netlist's ports differ from the lane RTL's: {different[:6]}")
     return len(gate)
+
+
+def block_models(lanes):
+    """Port lists of the modules that the top's netlist holds as blocks."""
+    models = {}
+    for path, name in ((lanes, "fdts_lane"), (tools.SRAM_MODEL, SRAM)):
+        module = read_modules(path, ports_only=True).get(name)
+        if module is None:
+            raise tools.CheckError(f"{path} holds no {name}")
+        models[name] = module
+    return models
+
+
+def check_blocks(connectivity, models):
+    """Every block pin of the netlist must be a port of its model, of the model's width."""
+    counts = {}
+    for instance, cell in sorted(connectivity.cells.items()):
+        model = models.get(cell)
+        if model is None:
+            continue
+        counts[cell] = counts.get(cell, 0) + 1
+        pins = connectivity.pins[instance]
+        for pin, bits in pins.items():
+            if pin not in model.directions or len(bits) != model.width(pin):
+                raise tools.CheckError(f"{instance}/{pin} has {len(bits)} bits, which {cell}'s model does not match")
+        open_inputs = [port for port in model.port_order if model.directions[port] == "input" and port not in pins]
+        if open_inputs:
+            raise tools.CheckError(f"inputs of {instance} on no net: {', '.join(open_inputs)}")
+    return counts
 
 
 def write_dump_module(path, scope, lane_index, vcd):
@@ -242,15 +277,17 @@ def read_header(handle, scope):
     raise tools.CheckError("the simulator's VCD has no end of definitions")
 
 
-def pin_vcd(raw, output, netlist, module_name, scope, library, comment, database):
-    """Rewrite a VCD of the lane's nets as one of its instance pins, for OpenSTA's read_vcd.
+def pin_vcd(raw, output, connectivity, directions, models, scope, comment, database):
+    """Rewrite a VCD of a netlist's nets as one of its instance pins, for OpenSTA's read_vcd.
 
     read_vcd takes each variable as a pin path under the scope, so a net alone
     annotates nothing but a port. Every pin gets a variable that shares the
     identifier of its net bit, so the value changes are written once a net.
+    A block's bus pin gets one variable a bit, named by the model's range.
+    Model pins that the netlist leaves open count as missing, as OpenSTA
+    counts them.
     """
-    module = read_modules(netlist)[module_name]
-    connectivity = Connectivity(module, pin_directions(library))
+    module = connectivity.module
     with open(raw) as handle:
         header, variables = read_header(handle, scope)
         timescale = re.search(r"\$timescale\s+(\S+)\s*\$end", "".join(header).replace("\n", " "))
@@ -273,13 +310,18 @@ def pin_vcd(raw, output, netlist, module_name, scope, library, comment, database
                     names.append((codes[key], bit))
         pins, missing = 0, []
         for instance in sorted(connectivity.pins):
+            cell = connectivity.cells[instance]
+            model = models.get(cell)
+            for pin in directions.get(cell, {}):
+                if pin not in connectivity.pins[instance]:
+                    missing += [f"{instance}/{name} (no net)" for name in (model.port_bits(pin) if model else [pin])]
             for pin, bits in connectivity.pins[instance].items():
-                for bit in bits:
+                for name, bit in zip(model.port_bits(pin) if model else [pin], bits):
                     key = bit_of.get(bit) if bit else None
                     if key is None:
-                        missing.append(f"{instance}/{pin} ({bit})")
+                        missing.append(f"{instance}/{name} ({bit or 'no net'})")
                         continue
-                    names.append((codes[key], f"{database.get(instance, instance)}/{pin}"))
+                    names.append((codes[key], f"{database[instance]}/{name}"))
                     pins += 1
 
         # Write the header
@@ -331,61 +373,142 @@ def pin_vcd(raw, output, netlist, module_name, scope, library, comment, database
             "first": first_time, "last": last_time, "timescale": timescale.group(1) if timescale else "1ps"}
 
 
+def simulate(command, log_path, timeout, cwd):
+    """Run vvp with its output in a log, passing on the dump module's lines as they come."""
+    tools.require_tool(command[0])
+    started = time.time()
+    lines = []
+    with open(log_path, "w") as handle:
+        handle.write(" ".join(command) + "\n")
+        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=cwd)
+        watchdog = threading.Timer(timeout, process.kill)
+        watchdog.start()
+        try:
+            for line in process.stdout:
+                handle.write(line)
+                handle.flush()
+                lines.append(line.rstrip("\n"))
+                if line.startswith("workload_dump: "):
+                    log(line[len("workload_dump: "):].rstrip())
+            code = process.wait()
+        finally:
+            watchdog.cancel()
+    seconds = time.time() - started
+    if seconds >= timeout:
+        raise tools.CheckError(f"vvp timed out after {timeout} s (log {log_path})")
+    if code != 0:
+        raise tools.CheckError(f"vvp exited with {code} (log {log_path})")
+    return lines, seconds
+
+
+def lane_sources(netlist, gate_lane, out, timeout):
+    """Sources of the run with one lane at gate level, and the lane netlist's connectivity."""
+    modules = read_modules(netlist)
+    if list(modules) != ["fdts_lane"]:
+        raise tools.CheckError(f"{netlist} holds {', '.join(modules) or 'no module'}, not fdts_lane alone")
+    log("elaborating the lane RTL for the other lanes")
+    other_lanes = lane_rtl(os.path.join(out, "lane_rtl"), timeout)
+    log(f"the netlist's fdts_lane has the lane RTL's {check_ports(modules['fdts_lane'], other_lanes)} ports")
+
+    # Elaborate the top with the lane as a black box
+    log("elaborating the top RTL")
+    stubs = tools.require_file(os.path.join(out, "lane_rtl", "blackboxes.v"), "black boxes")
+    top = place_lanes(elaborate_top(netlist, stubs, os.path.join(out, "top_rtl"), timeout),
+                      gate_lane, os.path.join(out, "fdts_top_mixed.v"))
+    library = cells.build_library(os.path.join(out, "cells"))
+    directions = pin_directions(library)
+    connectivity = Connectivity(modules["fdts_lane"], directions)
+    return [top, other_lanes, tools.SRAM_MODEL] + library + [netlist], connectivity, directions, {}
+
+
+def top_sources(netlist, out, timeout):
+    """Sources of the run with the top at gate level, and the top netlist's connectivity."""
+    modules = read_modules(netlist)
+    if list(modules) != ["fdts_top"]:
+        raise tools.CheckError(f"{netlist} holds {', '.join(modules) or 'no module'}, not fdts_top alone")
+    log("elaborating the lane RTL for the four lanes")
+    _, lanes = tools.elaborate_rtl("designs/fdts_lane.json", os.path.join(out, "lane_rtl"), timeout)
+    models = block_models(lanes)
+    library = cells.build_library(os.path.join(out, "cells"))
+
+    # Check the blocks against their models
+    directions = pin_directions(library)
+    directions.update({name: dict(model.directions) for name, model in models.items()})
+    connectivity = Connectivity(modules["fdts_top"], directions)
+    counts = check_blocks(connectivity, models)
+    if counts.get("fdts_lane") != LANES or counts.get(SRAM) != SRAMS:
+        raise tools.CheckError(f"{netlist} holds {counts.get('fdts_lane', 0)} lanes and {counts.get(SRAM, 0)} "
+                               f"SRAMs, not {LANES} and {SRAMS}")
+    log(f"the netlist's {LANES} lanes and {SRAMS} SRAMs match the ports of the lane RTL and the SRAM model")
+    return [netlist, lanes, tools.SRAM_MODEL] + library, connectivity, directions, models
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", default=LANE_NETLIST, help="the lane's final netlist")
-    parser.add_argument("--lane", default="u_lane0", help="lane instance at gate level, whose activity is dumped")
+    parser.add_argument("--level", choices=["lane", "top"], default="lane",
+                        help="level simulated at gate level, whose own nets are dumped")
+    parser.add_argument("--netlist", help="final netlist of the level (default the flow's)")
+    parser.add_argument("--odb", help="final database of the level (default beside the netlist)")
+    parser.add_argument("--bench", default=BENCH, help="testbench")
+    parser.add_argument("--lane", default="u_lane0",
+                        help="lane whose tracks set the window, and with --level lane the lane at gate level")
     parser.add_argument("--case", default="sustained", help="case under tests/cases that the bench's test plays")
     parser.add_argument("--test", default="workload", help="bench run (+test=)")
+    parser.add_argument("--window-lanes", choices=["lane", "all"], default="lane",
+                        help="whose tracks must all be in the first frame's data through the window: the lane's "
+                             "or every lane's")
     parser.add_argument("--margin", type=int, default=40,
-                        help="lines from the start of the lane's last track's data to the window")
+                        help="lines from the start of the last track's data to the window")
     parser.add_argument("--window-ns", type=float, default=2500.0, help="length of the window")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each tool run")
-    parser.add_argument("--out", default="build/power_checks/workload", help="work folder")
-    parser.add_argument("--vcd", help="VCD to write (default fdts_lane_workload.vcd in the work folder)")
+    parser.add_argument("--out", help="work folder (default build/power_checks/workload, workload_top for the top)")
+    parser.add_argument("--vcd", help="VCD to write (default fdts_<level>_workload.vcd in the work folder)")
     arguments = parser.parse_args()
 
-    out = os.path.abspath(arguments.out)
+    suffix = "" if arguments.level == "lane" else "_top"
+    out = os.path.abspath(arguments.out or f"build/power_checks/workload{suffix}")
     os.makedirs(out, exist_ok=True)
-    vcd = os.path.abspath(arguments.vcd or os.path.join(out, "fdts_lane_workload.vcd"))
+    vcd = os.path.abspath(arguments.vcd or os.path.join(out, f"fdts_{arguments.level}_workload.vcd"))
     raw = os.path.join(out, "nets.vcd")
     started = time.time()
     lane_index = int(re.search(r"(\d+)$", arguments.lane).group(1))
-    scope = f"fdts_tb.dut.{arguments.lane}"
+    scope = f"fdts_tb.dut.{arguments.lane}" if arguments.level == "lane" else "fdts_tb.dut"
+    gate = arguments.lane if arguments.level == "lane" else "fdts_top"
     for path in (vcd, raw):
         if os.path.exists(path):
             os.remove(path)
 
     try:
-        # Check the netlist against the lane RTL
-        netlist = tools.require_file(os.path.join(ROOT, arguments.netlist), "lane netlist")
-        odb = tools.require_file(os.path.splitext(netlist)[0] + ".odb", "lane database beside the netlist")
+        # Check the inputs
+        netlist = tools.require_file(os.path.join(ROOT, arguments.netlist or NETLISTS[arguments.level]),
+                                     f"{arguments.level} netlist")
+        odb = tools.require_file(os.path.join(ROOT, arguments.odb or os.path.splitext(netlist)[0] + ".odb"),
+                                 f"{arguments.level} database")
+        bench = tools.require_file(os.path.join(ROOT, arguments.bench), "testbench")
+        tools.require_file(tools.SRAM_MODEL, "SRAM model")
         log(f"netlist {tools.identify(netlist)}, commit {tools.commit()}")
-        modules = read_modules(netlist, ports_only=True)
-        if list(modules) != ["fdts_lane"]:
-            raise tools.CheckError(f"{netlist} holds {', '.join(modules) or 'no module'}, not fdts_lane alone")
-        log("elaborating the lane RTL for the other lanes")
-        other_lanes = lane_rtl(os.path.join(out, "lane_rtl"), arguments.timeout)
-        log(f"the netlist's fdts_lane has the lane RTL's {check_ports(modules['fdts_lane'], other_lanes)} ports")
+        log(f"testbench {tools.identify(bench)}")
 
-        # Elaborate the top with the lane as a black box
-        log("elaborating the top RTL")
-        stubs = tools.require_file(os.path.join(out, "lane_rtl", "blackboxes.v"), "black boxes")
-        top = place_lanes(elaborate_top(netlist, stubs, os.path.join(out, "top_rtl"), arguments.timeout),
-                          arguments.lane, os.path.join(out, "fdts_top_mixed.v"))
-        library = cells.build_library(os.path.join(out, "cells"))
+        # Gather the sources of the level
+        if arguments.level == "lane":
+            design, connectivity, directions, models = lane_sources(netlist, arguments.lane, out, arguments.timeout)
+        else:
+            design, connectivity, directions, models = top_sources(netlist, out, arguments.timeout)
+        if connectivity.unknown_cells:
+            raise tools.CheckError(f"cells without a model: {', '.join(connectivity.unknown_cells[:5])}")
 
         # Find the window in the case's layout
         case_folder = os.path.join(ROOT, "tests", "cases", arguments.case)
-        start, end, first, last = case_window(case_folder, lane_index, arguments.margin, arguments.window_ns)
-        log(f"every track of {arguments.lane} is in the first frame's data of {arguments.case} "
+        window_lanes = [lane_index] if arguments.window_lanes == "lane" else list(range(LANES))
+        start, end, first, last = case_window(case_folder, window_lanes, arguments.margin, arguments.window_ns)
+        owner = arguments.lane if arguments.window_lanes == "lane" else "every lane"
+        log(f"every track of {owner} is in the first frame's data of {arguments.case} "
             f"from line {first} to {last}; window from line {start} to {end}")
 
         # Compile the bench
         dump = os.path.join(out, "workload_dump.v")
         write_dump_module(dump, scope, lane_index, raw)
-        sources = ([dump, os.path.join(ROOT, "tb", "fdts_tb.sv"), top, other_lanes, tools.SRAM_MODEL] + library
-                   + [netlist])
+        sources = [dump, bench] + design
         log(f"compiling {len(sources)} files with iverilog")
         executable = os.path.join(out, "workload.vvp")
         _, seconds = tools.run(["iverilog", "-g2012", "-o", executable, "-s", "fdts_tb", "-s", "workload_dump"]
@@ -393,17 +516,14 @@ def main():
         log(f"compiled in {seconds:.0f} s")
 
         # Run the bench to the end of the window
-        plusargs = [f"+case_root={os.path.join(ROOT, 'tests', 'cases')}",
-                    f"+limits_root={os.path.join(ROOT, 'tests', 'limits')}",
-                    f"+test={arguments.test}", "+period_ns=1", f"+dump_start={start}", f"+dump_end={end}"]
+        plusargs = [f"+case_root={os.path.join(ROOT, 'tests', 'cases')}", f"+test={arguments.test}", "+period_ns=1",
+                    f"+dump_start={start}", f"+dump_end={end}"]
         log(f"simulating {arguments.test} to line {end} (about {end * LANE_PERIOD_NS / 1000:.0f} us), "
             f"log {os.path.join(out, 'vvp.log')}")
-        lines, seconds = tools.run(["vvp", "-n", executable] + plusargs, os.path.join(out, "vvp.log"),
-                                   arguments.timeout, cwd=out)
+        lines, seconds = simulate(["vvp", "-n", executable] + plusargs, os.path.join(out, "vvp.log"),
+                                  arguments.timeout, out)
         log(f"simulated in {seconds:.0f} s")
         report = [line for line in lines if line.startswith("workload_dump:")]
-        for line in report:
-            log(line[len("workload_dump: "):])
         failures = [line for line in lines if line.startswith("BENCH FAIL")]
         if failures:
             raise tools.CheckError(f"the bench failed before the window closed: {failures[0]}")
@@ -414,31 +534,43 @@ def main():
         opened = float(re.search(r"line \d+, ([\d.]+) ns", [line for line in report if "opens" in line][0]).group(1))
         closes = float(re.search(r"line \d+, ([\d.]+) ns", closed[0]).group(1))
 
-        # Name every pin in the VCD
-        log(f"naming pins in {raw} ({os.path.getsize(raw) / 1e6:.0f} MB)")
-        comment = (f"{arguments.test} run of tb/fdts_tb.sv, case {arguments.case}, {arguments.lane} at gate level "
-                   f"from {os.path.relpath(netlist, ROOT)}, zero delay, lines {start} to {end}, "
-                   f"{opened:.3f} to {closes:.3f} ns")
+        # Match the netlist's instances to the database's names
         database = database_names(odb, out, arguments.timeout)
         escaped = sum(1 for flat, name in database.items() if flat != name)
         log(f"{len(database)} instances in {os.path.relpath(odb, ROOT)}, {escaped} of them with escaped names")
-        figures = pin_vcd(raw, vcd + ".part", netlist, "fdts_lane", scope, library, comment, database)
+        absent = sorted(set(connectivity.cells) - set(database))
+        if absent:
+            raise tools.CheckError(f"{len(absent)} instances of the netlist are not in the database "
+                                   f"({', '.join(absent[:3])}), so the two are not of one run")
+
+        # Name every pin in the VCD
+        log(f"naming pins in {raw} ({os.path.getsize(raw) / 1e6:.0f} MB)")
+        rest = "the other lanes and the top" if arguments.level == "lane" else "the lanes"
+        comment = (f"{arguments.test} run of {os.path.relpath(bench, ROOT)}, case {arguments.case}, {gate} at gate "
+                   f"level from {os.path.relpath(netlist, ROOT)} and {rest} at RTL, zero delay but "
+                   f"{cells.OUTPUT_DELAY.strip('#()')} ns on flop outputs, lines {start} to {end}, "
+                   f"{opened:.3f} to {closes:.3f} ns")
+        figures = pin_vcd(raw, vcd + ".part", connectivity, directions, models, scope, comment, database)
         log(f"{figures['pins']} pins on {figures['variables']} net bits, {figures['changes']} value changes, "
-            f"{len(figures['missing'])} pins on no dumped net")
+            f"{len(figures['missing'])} pins on no net or on no dumped net")
         for name in figures["missing"][:5]:
             log(f"  no dumped net: {name}")
         if figures["pins"] == 0 or figures["changes"] == 0:
             raise tools.CheckError("the VCD holds no pin activity")
+        pins = figures["pins"] + len(figures["missing"])
+        expected = 100.0 * figures["pins"] / pins
+        log(f"expected annotation under {scope.replace('.', '/')}: {figures['pins']} of {pins} instance pins, "
+            f"{expected:.2f} %")
 
         # Keep the file only once it is whole, so that make never takes a partial one
         os.replace(vcd + ".part", vcd)
         os.remove(raw)
     except (tools.CheckError, NetlistError, OSError, ValueError) as error:
         log(f"error: {error}")
-        verdict, code = f"FAIL: workload VCD of {arguments.lane} not written", 1
+        verdict, code = f"FAIL: workload VCD of {gate} not written", 1
     else:
         verdict, code = (f"PASS: {os.path.relpath(vcd, os.getcwd())}, scope {scope.replace('.', '/')}, "
-                         f"{opened:.3f} to {closes:.3f} ns"), 0
+                         f"{opened:.3f} to {closes:.3f} ns, {expected:.2f} % of pins expected annotated"), 0
     print(f"{verdict} ({time.time() - started:.0f} s)")
     return code
 
