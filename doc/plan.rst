@@ -490,10 +490,25 @@ stand in pairs above their lane, back to back over the lane's ``clk_core``
 pin, the west one in R0 and the east one in MY, so that their pin edges face
 the open fields of top logic on either side. The 4.32 um gap between the
 backs holds the trunk's leaf buffer for the lane. The four lanes abut along
-the south edge in lane order from west to east, above a 2.16 um routing
-strip without cells, and each south port is drawn at its lane pin's
-position and layer. The register block sits at the west end of the north
-region and the C1 output stage at the east end.
+the south edge in lane order from west to east, above a 2.16 um strip of 8
+row heights, and each south port is drawn at its lane pin's position and
+layer. The register block sits at the west end of the north region and the
+C1 output stage at the east end.
+
+Every south port but the four lane clocks has a buffer of the top's own in
+the strip, so that no port goes straight into a lane. The strip holds two
+rows in its middle, from 0.81 to 1.35 um, which keep a row height from the
+die edge and from the lanes because a cell's rails reach 9 nm past its
+row. The core starts at 0.81 um, so these rows take the same rails, M5
+straps, taps every 25 um and M7 straps as the north region, and one M6
+strap pair runs along the strip. Each buffer is fixed at the free site of
+either row nearest its port, at most 0.3 um to one side where a tap is in
+the way, and it and both its nets are kept from repair. An input port
+drives a ``BUFx2`` that drives the lane pin, and a lane's ``error`` pin
+drives a ``BUFx4`` that drives the port's 10 fF load (RVT). The lane
+clocks go straight to their lane pins, where each lane's own clock tree
+starts. In the first run with the strip (Top south strip buffers, in the
+run records) every buffer fit in the lower row within 0.18 um of its port.
 
 An SRAM blocks M1 to M4, so over a pair only M6 runs east to west, and
 every net between the fields on either side of a pair must cross it there
@@ -533,8 +548,8 @@ review or a failing test, and the change names it.
      - 381.888 x 136.62 um (52,174 um2, 2.80:1)
    * - lane partition
      - 95.472 x 89.10 um, four abutted from x = 0 at y = 2.16 um
-   * - south routing strip
-     - 2.16 um, no cells
+   * - south strip
+     - 2.16 um, two rows of port buffers from 0.81 to 1.35 um
    * - band between the lanes and the SRAMs
      - 11.76 um, no rows
    * - north region
