@@ -38,7 +38,7 @@ def main():
     lane_rows = math.ceil(lane_height / ROW - 1e-6)
     height = strip + (lane_rows + north_rows) * ROW
 
-    # The core starts in the strip, as far below the lanes as its rows lie above the die edge
+    # The core starts at the lower strip row, which leaves as many empty rows under the strip rows as over them
     if sys.argv[3] == "die":
         print(f"0 0 {width:.3f} {height:.3f}")
     elif sys.argv[3] == "strip":
