@@ -218,7 +218,7 @@ the frozen RTL").
    * - F5
      - The valid/ready rule of the C1 port had no clause for a core reset,
        in which ``c1_valid`` falls without a transfer.
-     - minor
+     - medium
      - Astilbe-FDTS interfaces (section "C1 port") states that ``c1_valid``
        falls without a transfer only when the core enters reset, and that
        the C1 decoder must be reset with ``rst_core_n``. The hold check

@@ -9,7 +9,11 @@ TOP_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN.
 # SLVT is kept for the clock trunk and tree, which name it explicitly.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL
+# Threads by stage, as the routed top was built: the tools repeat a result
+# exactly only at the same count.
 TOP_CORES ?= 6
+TOP_CTS_CORES ?= 8
+TOP_ROUTE_CORES ?= 10
 
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
@@ -29,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-route top-final top-views top-check-floorplan top-record top-route-runs top-early top-clean
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check-floorplan top-record top-route-runs top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -49,13 +53,16 @@ top-floorplan:
 top-place:
 	$(TOP_ORFS) place
 
-top-cts:
-	$(TOP_ORFS) cts
+top-cts: top-place
+	$(TOP_ORFS) NUM_CORES=$(TOP_CTS_CORES) cts
 
-top-route:
-	$(TOP_ORFS) route
+top-grt: top-cts
+	$(TOP_ORFS) NUM_CORES=$(TOP_CTS_CORES) $(TOP_RESULTS)/5_1_grt.odb
 
-top-final:
+top-route: top-grt
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
+
+top-final: top-route
 	$(TOP_ORFS) finish
 	$(TOP_PYTHON) flow/scripts/check_scan_chains.py --odb $(TOP_RESULTS)/6_final.odb --chains 20 21 22
 
