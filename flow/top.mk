@@ -33,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check-floorplan top-record top-route-runs top-early top-clean
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check-floorplan top-record top-route-runs top-port-slack top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -101,6 +101,11 @@ top-route-runs:
 	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/runs/top_route.png \
 	LAYOUT_LEGEND=$(CURDIR)/runs/top_route_picture.txt LAYOUT_LAYERS='$(TOP_PICTURE_LAYERS)' LAYOUT_NETS=Clock \
 	LAYOUT_UNITS='$(TOP_PICTURE_UNITS)' LAYOUT_MACROS=1 LAYOUT_WIDTH=1000 LAYOUT_TARGET=top-route-runs QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_image.tcl
+
+# Slack of the south ports and the C1 port on the routed top
+top-port-slack:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/port_slack.tcl RUN_LOG_NAME_STEM=port_slack \
+	  PORT_SLACK_FILE=$(CURDIR)/runs/top_route_ports.txt
 
 # Early sign-off run on the placed database, summary kept in runs/
 top-early:

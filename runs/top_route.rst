@@ -369,3 +369,76 @@ trunk's M4 at minimum width leaves M4 jogs that meet the double-width M5 in
 shapes that are not rectangles. The flow was therefore set back to run E's
 (05a3451), whose full sign-off run is the recorded one, and the next run
 starts from these three findings.
+
+Causes behind run F's misses
+----------------------------
+
+Both slew misses come from the same place. The upright SRAMs block M1 to M4
+over their full height, so a net whose pins lie in two of the columns
+between SRAMs must go round through the band below them. Neither the tree
+builder nor the repair before routing sees that detour.
+
+* Clock. In run F's routed top, ``clknet_leaf_150_clk_core_regs`` drives 15
+  flops at 216 to 261 um, on both sides of the pair ``u_sram4`` and
+  ``u_sram5`` (228 to 249 um). Its wire runs from the leaf buffer at
+  y = 121 um down to the band at 92 um and back, and every flop on it reads
+  102 ps at TT, while the buffer's own output reads 15.6 ps. Of run F's 282
+  register leaves, the 248 that stay within one column read 21.9 ps or less
+  at TT. The worst of the 34 that cross a column read 103.3, 79.1 and
+  48.6 ps. The SS/TT slew ratio of the tree nets was 1.04 to 1.31.
+* Data. ``net6041`` in run E is a ``BUFx2`` at x = 158 um with 12 loads; one
+  of them, the worst pin, sits at 251 um beyond the same pair. Its routed
+  wire is 176 um long against a pin spread of 104 um.
+* DRC. M4.W.3 forbids an M4 width that is an even multiple of the minimum,
+  so the trunk rule's double width broke it, and run F's mix of widths left
+  Rect Only markers.
+
+Run G
+-----
+
+Run G builds the RTL of f0b432d (C1 output stage) with the south-port
+buffers of 42e9d13 and the fixes below (``build/flow_top_G2``; synthesis to
+placement as trial G1 at 7549b35 with 6 threads, the tree and global route
+at dbcda27 with 8, detailed route with 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - fix
+   * - clock leaves across a column
+     - ``cts_post.tcl`` gives each far column of a leaf a copy of the leaf
+       buffer on the same parent net, placed among its flops (55 copies)
+   * - SRAM clock pins
+     - a leaf buffer of their own beside each SRAM's pin edge (from run F)
+   * - clock slew target
+     - ``cts_post.tcl`` reports clock pin slew at SS against 62 ps, the TT
+       limit of 60 ps times the smallest SS/TT ratio measured (1.04)
+   * - data nets across a column
+     - ``global_route_post.tcl`` repairs the nets that cross a column to
+       75% of the 320 ps limit on global-route wires, with every other net
+       held, then repairs timing again
+   * - trunk rule
+     - double spacing on M4 to M7 at each layer's own width
+
+Trial G1 also split the tree nets above the leaves. Each copy there sat at
+the end of its parent's longest wire and delayed a whole subtree: the
+reset flop ``u_reset_dist.rst_top_n`` was clocked 70 ps after its loads,
+and its paths led the setup list. Run G splits leaves only.
+
+Judged before detailed routing (flow reports, SS unless named):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - clock tree
+     - clock pins at most 42.4 ps at SS on placement wires, none over
+       62 ps; register tree balanced with one delay buffer (registers
+       424.8 ps, lanes 420.1 ps); setup +2.1 ps after repair, 517 hold
+       buffers
+   * - global route
+     - 0 overflow on every layer, 345,448 um; 116 crossing nets over
+       240 ps repaired with 210 buffers, worst crossing slew 315.8 ps
+       before and 239.2 ps after; setup +0.4 ps, hold +10.0 ps at FF

@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # The tree builder clusters sinks by distance and does not see the SRAMs, so a leaf
 # can hold flops on both sides of a pair. Routed around the pair through the band,
 # such a leaf read 103 ps at TT (limit 60 ps) where every leaf within one column
-# read under 45 ps. Each far column gets a copy of the leaf buffer, driven from the
+# read under 22 ps. Each far column gets a copy of the leaf buffer, driven from the
 # same parent net and placed among its own flops, so the two stay at the same level.
 # Nets above the leaves drive buffers only and are left as built: a copy there sits
 # at the end of its parent's longest wire and delays a whole subtree, which put 70 ps
