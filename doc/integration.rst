@@ -281,6 +281,14 @@ These drops are run E's, from ``make power-checks`` at d21b125 (power and
 area document). They are estimates, because the top's activity is
 OpenSTA's default with no simulation behind it.
 
+With the top's activity simulated instead (the sustained case, run E's top
+netlist at gate level and the lanes at RTL, 99.80% of the top's pins
+annotated), the top's cells and SRAMs draw 43.9 mW rather than 67.3 mW. The
+drop at the 20 um feed is then 0.90% on ``VDD`` and 0.94% on ``VSS``, and
+1.25% and 1.32% with a lane's drop added (``make top-vcd ir-rails`` at
+00062d2 on run E's databases). The default activity thus gives the larger
+drop, and the feed requirement stands.
+
 Test
 ----
 
