@@ -33,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check-floorplan top-record top-route-runs top-port-slack top-early top-clean
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check-floorplan top-record top-route-runs top-port-slack top-eco top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -101,6 +101,19 @@ top-route-runs:
 	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/runs/top_route.png \
 	LAYOUT_LEGEND=$(CURDIR)/runs/top_route_picture.txt LAYOUT_LAYERS='$(TOP_PICTURE_LAYERS)' LAYOUT_NETS=Clock \
 	LAYOUT_UNITS='$(TOP_PICTURE_UNITS)' LAYOUT_MACROS=1 LAYOUT_WIDTH=1000 LAYOUT_TARGET=top-route-runs QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_image.tcl
+
+# Post-route ECO on the routed top
+# The routed database is kept as 5_route_before_eco.odb, and the ECO's result takes
+# the place of 5_route.odb, so that top-final redoes the fill, extraction and GDS.
+TOP_ECO_DIR ?= $(TOP_WORK)/eco
+TOP_ECO_ITERATIONS ?= 64
+
+top-eco:
+	test -f $(TOP_RESULTS)/5_route_before_eco.odb || cp -p $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_eco.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_DIR=$(TOP_ECO_DIR) ECO_INPUT=5_route_before_eco.odb ECO_REROUTE=all ECO_HOLD=1 \
+	  ECO_ROUTE_ITERATIONS=$(TOP_ECO_ITERATIONS)
+	cp $(TOP_ECO_DIR)/5_route.odb $(TOP_ECO_DIR)/5_route.sdc $(TOP_RESULTS)/
 
 # Slack of the south ports and the C1 port on the routed top
 top-port-slack:

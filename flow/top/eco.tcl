@@ -1,0 +1,108 @@
+# Top post-route ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_route.sdc
+
+# Give the router back its global routes
+read_guides $::env(RESULTS_DIR)/route.guide
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set eco_dir $::env(ECO_DIR)
+file mkdir $eco_dir
+
+# Extract the routed wires
+# One set of RC rules serves every corner, so one SPEF is read into each.
+proc extract_routed {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_DIR)/$name.spef
+  }
+}
+extract_routed before
+puts "eco.tcl: before the ECO"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+
+# Record each net's pins
+# A net whose pins change or move loses its wire, so that the router draws it again.
+# Every other wire stays as routed.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set entries {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entries [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        [$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend entries [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $entries]
+  }
+  return $pins
+}
+set before [net_pins]
+set instances [llength [$block getInsts]]
+
+# Open the change list
+remove_fillers
+global_route -start_incremental
+
+# Repair slew, capacitance and hold on the extracted wires
+repair_design -verbose
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+detailed_placement
+check_placement -verbose
+
+# Take the wires off the changed nets, or off every net
+# On run E's routed top, the router did not keep the untouched wires. With six
+# changed nets unrouted and the fill removed, it counted 442,501 violations after 30%
+# of its first round, with or without the guides read back. With no edit at all and
+# the fill in place, it computed pin access again and stopped on DRT-1231, a scan
+# flop's SE pin without an access point on a net that was never touched.
+# ECO_REROUTE = all therefore routes every net again from its global route.
+set changed 0
+dict for {name entries} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entries} continue
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+if {$::env(ECO_REROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "eco.tcl: [expr {[llength [$block getInsts]] - $instances}] instances added with the fill removed, $changed nets changed, routing $::env(ECO_REROUTE)"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt
+detailed_route -output_drc $eco_dir/drc.rpt -verbose 1 \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Check the result on the new wires
+extract_routed after
+puts "eco.tcl: after the ECO"
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $eco_dir/5_route.odb
+orfs_write_sdc $eco_dir/5_route.sdc
