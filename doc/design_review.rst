@@ -205,6 +205,29 @@ the frozen RTL").
        is low, and a credit returns when its beat leaves the 8-entry buffer
        for the output register (commit f0b432d).
      - ``test=follow``, hold check in every run
+   * - F2
+     - The 396 south ports other than the lane clocks went straight to lane
+       pins, so the top had no buffer of its own there, its port
+       capacitance and drive were whatever the lane abstract said, and the
+       sign-off port-buffer rule stayed open.
+     - serious
+     - One top buffer per south port, lane clocks aside, placed by script
+       directly above its port in the south strip (``BUFx2`` on the inputs,
+       ``BUFx4`` on the error outputs), fixed and kept by the flow (commits
+       42e9d13 and 8783d3d).
+     - sign-off ``electrical:port_buffers`` on run G, with no pending row;
+       ``scripts/check_top_floorplan.py`` (south buffers)
+   * - F3
+     - Rows from edge to edge of the 2.16 um strip would put the top row's
+       rail inside the lanes' M1 and M2 obstruction and the bottom row's
+       rail half outside the die, and the flow's row cutting would remove
+       strip rows.
+     - serious
+     - Two rows at 0.81 to 1.35 um, a row pitch or more from the die edge
+       and from the lanes, put back after the macro cut, with their own taps
+       and the core grid's rails and straps.
+     - ``scripts/check_top_floorplan.py`` (strip rows, strip taps, strip
+       cells in rows), sign-off placement, grid and routing on run G
    * - F4
      - The testbench could not show F1. Its C1 driver set ``c1_ready`` from
        a mode alone, never from ``c1_valid``, and no monitor checked that

@@ -62,7 +62,7 @@ top-grt: top-cts
 top-route: top-grt
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) route
 
-top-final: top-route
+top-final: top-eco
 	$(TOP_ORFS) finish
 	$(TOP_PYTHON) flow/scripts/check_scan_chains.py --odb $(TOP_RESULTS)/6_final.odb --chains 20 21 22
 
@@ -103,17 +103,22 @@ top-route-runs:
 	LAYOUT_UNITS='$(TOP_PICTURE_UNITS)' LAYOUT_MACROS=1 LAYOUT_WIDTH=1000 LAYOUT_TARGET=top-route-runs QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_image.tcl
 
 # Post-route ECO on the routed top
-# The routed database is kept as 5_route_before_eco.odb, and the ECO's result takes
-# the place of 5_route.odb, so that top-final redoes the fill, extraction and GDS.
+# The router's database is kept as 5_route_before_eco.odb, and the ECO's result,
+# 5_4_eco.odb, takes the place of 5_route.odb, so that top-final redoes the fill,
+# extraction and GDS from it. The ECO runs once for each detailed route.
 TOP_ECO_DIR ?= $(TOP_WORK)/eco
 TOP_ECO_ITERATIONS ?= 64
 
-top-eco:
-	test -f $(TOP_RESULTS)/5_route_before_eco.odb || cp -p $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_eco.odb
+$(TOP_RESULTS)/5_4_eco.odb: $(TOP_RESULTS)/5_2_route.odb
+	cp -p $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_eco.odb
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_DIR=$(TOP_ECO_DIR) ECO_INPUT=5_route_before_eco.odb ECO_REROUTE=all ECO_HOLD=1 \
 	  ECO_ROUTE_ITERATIONS=$(TOP_ECO_ITERATIONS)
+	cp $(TOP_ECO_DIR)/5_route.odb $(TOP_RESULTS)/5_4_eco.odb
 	cp $(TOP_ECO_DIR)/5_route.odb $(TOP_ECO_DIR)/5_route.sdc $(TOP_RESULTS)/
+
+top-eco: top-route
+	$(MAKE) --no-print-directory -f flow/top.mk $(TOP_RESULTS)/5_4_eco.odb
 
 # Slack of the south ports and the C1 port on the routed top
 top-port-slack:

@@ -442,3 +442,37 @@ Judged before detailed routing (flow reports, SS unless named):
      - 0 overflow on every layer, 345,448 um; 116 crossing nets over
        240 ps repaired with 210 buffers, worst crossing slew 315.8 ps
        before and 239.2 ps after; setup +0.4 ps, hold +10.0 ps at FF
+
+Detailed routing took 50 minutes on 10 threads: 11,273, 1,233, 849, 69,
+49, 29 violations in the first rounds and 0 after the eighth. The flow's
+final report on the extracted wires read +11.4 ps setup at SS and +0.6 ps
+hold at FF (flow constraints), and its clock report 357.4 to 482.6 ps at
+SS with the OCV derates applied.
+
+A full sign-off run on this database (``signoff run
+signoff/fdts_top.toml -j 6 --record``, started with an empty pending list)
+passed lock, design, bench, coverage, size, equiv, structure, crossings,
+placement, macros, grid, routing, power, ir, lvs, gatesim, parasitics,
+slack (42 items), corners, clocks (16 items, clock-pin slew at TT
+included), sdc, constrained and exceptions. Electrical failed on one net:
+
+.. code-block:: text
+
+   fail slew/func/SS: 63 pins over; worst _54534_/A 0.3658 ns (at most 0.32)
+   fail slew/func/TT: 39 pins over; worst _54534_/A 0.3405 ns (at most 0.32)
+
+All 63 pins are loads of ``net5418``, a ``BUFx5_ASAP7_75t_L`` at (349.0,
+117.6) um with 97 loads over 43.7 um in the column east of ``u_sram7``. It
+does not cross a column, and it passed on global-route wires. The port
+buffer item passed, so the south-port buffers close that row. The run was
+stopped in its DRC step to give the ECO the machine.
+
+Post-route ECO
+--------------
+
+``make -f flow/top.mk top-eco`` ran ``flow/top/eco.tcl`` on the routed
+database: extraction, ``repair_design`` on the extracted wires (1 buffer on
+``net5418``), ``repair_timing -hold`` with the flow's 10 ps margin (68 hold
+buffers on 65 endpoints), legalization, then every signal wire taken off
+and the whole design routed again from its global routes, since the router
+does not keep the untouched wires of a routed design (above).
