@@ -1,13 +1,21 @@
 # Port group slack of the routed top
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+set stage [expr {[info exists ::env(PORT_SLACK_STAGE)] ? $::env(PORT_SLACK_STAGE) : "6_final"}]
+load_design $stage.odb $stage.sdc
+if {$stage eq "6_final"} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+  set wires "6_final.spef"
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set wires "placement parasitics"
 }
 set out [open $::env(PORT_SLACK_FILE) w]
 puts $out "Written by make -f flow/top.mk top-port-slack with flow/scripts/port_slack.tcl"
-puts $out "[file tail $::env(WORK_HOME)]: 6_final.odb with 6_final.spef, flow constraints, slow and fast corners"
+puts $out "[file tail $::env(WORK_HOME)]: $stage.odb with $wires, flow constraints, slow and fast corners"
 puts $out ""
 puts $out [format "%-34s %6s %12s %12s  %s" group pins "setup SS" "hold FF" "worst setup pin"]
 
