@@ -476,3 +476,25 @@ database: extraction, ``repair_design`` on the extracted wires (1 buffer on
 buffers on 65 endpoints), legalization, then every signal wire taken off
 and the whole design routed again from its global routes, since the router
 does not keep the untouched wires of a routed design (above).
+
+The ECO's detailed route ended with 0 violations after 11 rounds, and its
+report on the extracted wires read no slew or capacitance violation,
++11.6 ps setup at SS and +8.1 ps hold at FF (flow constraints).
+``net5418`` now drives 35 loads and a ``BUFx16f_ASAP7_75t_R`` that drives
+the other 63. The sign-off run on it (``-j 10 --record``, empty pending
+list) passed electrical (13 of 13), slack (42 of 42), clocks (16 of 16),
+gatesim, power, ir and every check before them, but failed routing on
+20,000 markers, nearly all Min_Area and Corner_Spacing on M2 to M5:
+
+.. code-block:: text
+
+   fail rules/Min_Area/M2: 16814 in .../routing/violations.txt
+   fail rules/Corner_Spacing/M3: 2540 in .../routing/violations.txt
+   note: no wire has a patch: extract_parasitics drops them, so write the
+         database and the DEF before it
+
+``eco.tcl`` had written its database after its own extraction, which
+removed the router's patches. The script now writes the database first,
+and the ECO was run again from ``5_route_before_eco.odb`` (the first
+result is kept in ``build/flow_top/eco_v1``). The run was stopped in its
+DRC step.

@@ -98,11 +98,13 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Write the result before extraction, which drops the router's patches
+orfs_write_db $eco_dir/5_route.odb
+orfs_write_sdc $eco_dir/5_route.sdc
+
 # Check the result on the new wires
 extract_routed after
 puts "eco.tcl: after the ECO"
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
 report_worst_slack -min
-orfs_write_db $eco_dir/5_route.odb
-orfs_write_sdc $eco_dir/5_route.sdc
