@@ -186,3 +186,36 @@ fixes.
      - router 6 (Rect Only, M5)
      - 
      - ``top_route.rst``
+   * - lane, sign-off on this machine
+     - f0b432d
+     - ``fdts_lane``
+     - full sign-off run (PASS), same figures
+     - +37.4
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 4,733 (34,973 cells)
+     - ``lane_route.rst``
+   * - top, C1 output, south-port buffers, crossing repairs (run G)
+     - f0b432d RTL, flow of dbcda27
+     - ``fdts_top``
+     - GDS and views; sign-off stopped in DRC, electrical failed on one net
+     - +11.4 (flow, extracted)
+     - 0
+     - +0.6 (FF, flow)
+     - 0
+     - router 0
+     - 
+     - ``top_route.rst``
+   * - top, run G after the first ECO
+     - 35905b5
+     - ``fdts_top``
+     - GDS and views; sign-off stopped in DRC, routing failed (patches lost)
+     - +11.6 (flow, extracted)
+     - 0
+     - +8.1 (FF, flow)
+     - 0
+     - router 0; 16,814 Min_Area on M2 at sign-off
+     - 4,614 (33,403 cells)
+     - ``top_route.rst``
