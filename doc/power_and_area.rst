@@ -155,8 +155,8 @@ pin except the clocks. Without it, OpenSTA propagates its default activity
 from the inputs, which overstates the lane's power. Through the XNOR trees
 of the equalizer's first stage it reaches about 80 transitions a cycle on
 some nets, so a 10 um square of ``u_ffe/u_stage1`` draws a tenth of the
-lane's power and sets the lane's worst drop. The top has no activity file
-yet, because it is not routed, so it runs on assumed activity.
+lane's power and sets the lane's worst drop. Both levels now have a
+workload VCD, so neither runs on assumed activity in ``make power-checks``.
 
 Macros
 ~~~~~~
@@ -445,3 +445,31 @@ The integration notes therefore require lines at most 20 um apart, which is
 now the script's default, and the 20 um row passes every budget. The 20 um
 row was run with ``POWER_IR_OPTIONS="--feed-pitch 20"`` before the default
 changed.
+
+On run G's routed top after its first ECO (35905b5), ``make power-checks
+POWER_CHECKS_OUT=build/power_checks_G`` took both levels from their
+gate-level workload VCDs over the same window. The top's VCD annotated
+125,584 of its 125,840 pins (99.80%); the pins left out are the outputs of
+the clock tree's dummy loads (``clkload*``), which drive no net. The top's
+cells and SRAMs draw 44.5 mW with this activity, against 67.3 mW with the
+default activity on run E, and with the chip's feed lines 20 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - lane
+     - top
+     - lane and top
+   * - VDD
+     - 0.35%
+     - 0.98%
+     - 1.33%
+   * - VSS
+     - 0.38%
+     - 0.96%
+     - 1.34%
+
+The worst VDD pin of the top is ``u_sram4_u_macro_clock_buffer`` at the
+north edge. The second ECO result has the same cells, and its drop was not
+analyzed again.
