@@ -219,3 +219,14 @@ fixes.
      - router 0; 16,814 Min_Area on M2 at sign-off
      - 4,614 (33,403 cells)
      - ``top_route.rst``
+   * - top, run G with the ECO run again (final)
+     - 8316df3, judged at 16b14e2
+     - ``fdts_top``
+     - GDS, views, full sign-off run (PASS, pending list empty)
+     - +11.6 (sign-off, extracted)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 4,614 (33,403 cells)
+     - ``top_route.rst``

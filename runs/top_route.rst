@@ -498,3 +498,105 @@ removed the router's patches. The script now writes the database first,
 and the ECO was run again from ``5_route_before_eco.odb`` (the first
 result is kept in ``build/flow_top/eco_v1``). The run was stopped in its
 DRC step.
+
+The second ECO (``make -f flow/top.mk top-eco`` at 8316df3) made the same
+repairs (one buffer on ``net5418``, 68 hold buffers) and routed to 0
+violations after 11 rounds, with the same +11.6 ps setup at SS and +8.1 ps
+hold at FF on the flow's extraction, and wrote its database before that
+extraction. ``top-views`` then redid the fill, the final report, the GDS
+and the views from it.
+
+Sign-off of run G
+-----------------
+
+The full sign-off run on the second ECO result (``signoff run
+signoff/fdts_top.toml -j 12 --record`` at 16b14e2, empty pending list)
+ends ``SIGNOFF PASS fdts_top``: 29 checks pass, and frozen, antenna,
+rebuilt, faults and record have nothing to judge (``top_route_signoff.txt``;
+figures in ``signoff.csv``). The lane's full run passed at f0b432d.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run E
+     - run G
+   * - setup, func SS / TT / FF (ps)
+     - +4.1 / +266.2 / +364.5
+     - +11.6 / +170.4 / +242.4
+   * - hold, func SS / TT / FF (ps)
+     - +23.6 / +12.8 / +2.1
+     - +29.8 / +16.4 / +8.1
+   * - setup, shift SS (ps)
+     - +244.8
+     - +213.3
+   * - clock-pin slew at TT
+     - 38 pins over 60 ps, worst 114.8 ps
+     - passes (16 of 16 clock items)
+   * - data slew at SS
+     - 27 pins over 320 ps, worst 380 ps
+     - passes (13 of 13 electrical items)
+   * - port buffers
+     - 396 ports without a top buffer
+     - passes
+   * - DRC
+     - 8 M4.W.3 markers
+     - 0
+   * - sign-off IR
+     - 1.09%
+     - 1.11%
+   * - clock latency and skew over the top's registers (sign-off)
+     - 398 ps, 56 ps
+     - 402 ps, 73 ps
+   * - top cells
+     - 33,123
+     - 33,403
+   * - power (sign-off, all levels)
+     - 138.5 mW
+     - 139.1 mW
+
+The worst setup path at SS is now ``u_read_control.beat[1]`` to
+``u_read_control.issue_word[4]`` (+11.6 ps), and the worst hold path at FF
+``u_cfg_pipe.rdata_in[0][11]`` to ``u_cfg_pipe.return_rdata[0][11]``
+(+8.1 ps). The ``c1_ready`` path into the output register's enables reads
++37.7 ps setup at SS and +14.5 ps hold at FF routed, +22.6 ps and +4.6 ps
+after the tree on placement wires (``top_route_ports.txt``), and it limits
+setup at TT (+170.4 ps). No change pushed setup or hold below zero, so the
+RTL was not changed for timing. The 20 worst clk_core paths after
+extraction, with the cells and repair buffers on each, head
+``top_route_timing.txt``: all run from ``u_deskew_write*.event_track`` or
+``u_read_control.beat`` into frame and read control, 14 to 19 cells, 787
+to 830 ps of logic.
+
+South-port slack, flow constraints, extracted (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup SS, run E
+     - setup SS, run G
+     - hold FF, run E
+     - hold FF, run G
+   * - sample, valid, frame (264)
+     - +1249.5
+     - +1223.8
+     - +1446.8
+     - +1458.9
+   * - lane resets (4)
+     - +244.8
+     - +213.3
+     - not timed
+     - not timed
+   * - error outputs (128)
+     - +3149.1
+     - +3130.4
+     - +120.5
+     - +131.6
+
+Open after run G, none of them a sign-off item: the scan inputs and
+``scan_mode`` reach lanes 2 and 3 over wires up to 377 um long with 0.4 to
+1.3 ns of slew at the lane pins, which neither the lane views nor the SDC
+limit (found by a flow-constraint probe of the routed top before the ECO);
+and the ECO routes the whole design again, which took 50 minutes on 10
+threads.

@@ -9,18 +9,15 @@ aligned 64-bit words to the C1 decoder.
 
 ![Routed top level: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7](runs/top_route.png)
 
-The design is not signed off. Both levels are routed to GDS. The lane's
-full sign-off run ends `SIGNOFF PASS` (`runs/lane_route.rst`, run again on
-this machine with the same figures). The top was built again (run G,
-`runs/top_route.rst`) with the C1 output stage that holds `c1_valid` and
-`c1_data` until a beat moves, a top buffer at every south port but the
-lane clocks, clock leaves and data nets repaired where they cross an SRAM
-column, and the trunk rule at double spacing only. Run G routed with no
-violation, and its sign-off runs passed slack, clocks (clock-pin slew at
-TT included), electrical after one post-route ECO, and the port-buffer
-item. The ECO's first result lost the router's patches to an extraction
-and failed sign-off's routing check; the ECO was run again with the
-database written first, and its full sign-off run is the open item below.
+Both levels are signed off: the full sign-off run of each ends
+`SIGNOFF PASS` with an empty pending list, `fdts_lane` at f0b432d
+(`runs/lane_route.rst`) and `fdts_top` on run G at 16b14e2
+(`runs/top_route.rst`). Run G builds the C1 output stage that holds
+`c1_valid` and `c1_data` until a beat moves, a top buffer at every south
+port but the lane clocks, clock leaves and data nets repaired where they
+cross an SRAM column, the trunk rule at double spacing only, and one
+post-route ECO for a net that passed on global-route wires. The release
+run from a clean checkout has not been made (see Open items).
 
 RTL freeze is declared. The outline is fixed at 381.888 x 136.62 um
 (`doc/plan.rst`, section Sizes and floorplan), and an RTL change now needs
@@ -40,40 +37,40 @@ a reason from a report, a review or a failing test.
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `tb/README.rst` |
 | lane setup and hold, func (sign-off, SS and FF, 5% OCV) | no violation | +37.4 ps setup SS, +26.6 ps hold SS, +7.9 ps hold FF | `runs/lane_route.rst` |
 | lane setup and hold, shift | no violation | +373.1 ps setup SS, +7.9 ps hold FF | `runs/lane_route.rst` |
-| top setup and hold, func (run G after the ECO, flow report on extracted wires) | no violation | +11.6 ps setup SS, +8.1 ps hold FF; sign-off slack passed 42 of 42 items on the first ECO result | `runs/top_route.rst` |
-| top setup and hold, shift (sign-off) | no violation | within sign-off's slack check above (run G); +244.8 ps setup SS, +2.1 ps hold FF in run E | `runs/top_route.rst` |
+| top setup and hold, func (sign-off, run G) | no violation | +11.6 ps setup SS, +29.8 ps hold SS, +8.1 ps hold FF | `runs/top_route.rst` |
+| top setup and hold, shift (sign-off, run G) | no violation | +213.3 ps setup SS, +8.1 ps hold FF | `runs/top_route.rst` |
 | flat timing over both levels (run E) | no violation | func +4.1 ps setup SS, +2.1 ps hold FF, the same as the top alone | `doc/hierarchy_checks.rst` |
 | `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 378.3 to 440.2 ps, 61.9 ps (SS, run E) | `runs/top_route.rst` |
 | lane `clk_core` insertion and skew | 200 ps, 40 ps | 170.5 to 189.4 ps, 18.8 ps (SS) | `doc/hierarchy_checks.rst` |
 | lane clocks | 350 ps, 80 ps | 82.2 to 90.5 ps, 8.4 ps (SS), every lane | `doc/hierarchy_checks.rst` |
-| top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passed, 16 of 16 items (run G, before and after the ECO); 114.8 ps on 38 pins in run E | `runs/top_route.rst` |
-| data slew at SS | 320 ps | sign-off electrical passed 13 of 13 after the ECO (run G); 366 ps on 63 pins of one net before it; lane met | `runs/top_route.rst` |
+| top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passes, 16 of 16 items (run G) | `runs/top_route.rst` |
+| data slew at SS | 320 ps | sign-off electrical passes, 13 of 13 items, port buffers included (run G); lane met | `runs/top_route.rst` |
 | Gray bus spread and bit delay | 150 ps, 1.0 ns | 19.7 ps, 119 ps (SS), all 16 buses flat | `doc/hierarchy_checks.rst` |
 | static IR drop | 1% lane, 2% top, 3% per rail | lane 0.35% VDD, 0.38% VSS; top 0.98% and 0.96%, 1.33% and 1.34% with a lane, both from gate-level workload VCDs (run G, first ECO result), with the chip's feed lines 20 um apart | `doc/power_and_area.rst` |
-| DRC, LVS, antennas | clean | lane clean; top LVS clean (run G); top DRC of the final ECO result not yet judged | `runs/top_route.rst` |
+| DRC, LVS, antennas | clean | both levels clean at sign-off (run G for the top); the kit has no antenna rules | `runs/top_route.rst` |
 | SLVT share | at most 35% of cells, per level and in all | lane 1.76%, top 1.28%, all 1.67% (run G, first ECO result) | `doc/power_and_area.rst` |
 | cells and utilization | 58% lane, 53% top starting figures | lane 34,973 cells, 58.7%; top 33,403 cells, 45.4% of its rows, 37.8% of the die outside the lanes (run G, first ECO result) | `doc/power_and_area.rst` |
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | `doc/plan.rst` |
 
 The lane figures come from its sign-off runs at fe7fcff and on the builds
-of d21b125, run again at f0b432d with the same figures. Run G's figures
-come from the flow's reports on the extracted wires and from the sign-off
-runs on the first ECO result (35905b5), which stopped in their DRC step;
-run E's from its full sign-off run at 2aace2f. `runs/runs.rst` lists
-every run. The top's own logic is above the 24,000 cells that
-`signoff/fdts_top.limits.toml` plans.
+of d21b125, run again at f0b432d with the same figures. The top's come
+from run G's full sign-off run at 16b14e2, and its IR, cell and SLVT
+figures from `make power-checks` on the first ECO result, which has the
+same cells. `runs/runs.rst` lists every run. The top's own logic is above
+the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
 
 ## Open items
 
-- The full sign-off run of the top on the second ECO result, which keeps
-  the router's patches. The first result failed only routing (patches lost
-  to an extraction); every other check that finished passed.
-- The top's DRC has not been judged on run G. Run G's trunk rule keeps
-  each layer's width, which removes run E's M4.W.3 markers by construction.
+- The release run (`make signoff` once, whole, from a clean checkout) has
+  not been made, so no commit is tagged `v1.0`. It rebuilds both levels
+  from RTL, which takes longer than the time left after run G.
 - Scan inputs and `scan_mode` reach lanes 2 and 3 over wires up to 377 um
   long, whose slew reaches 0.4 to 1.3 ns at the lane pins. Neither the lane
   views nor the SDC limit slew at those pins, so neither sign-off nor the
   flow's repair sees it; shift timing at 100 MHz passes.
+- The post-route ECO routes the whole design again (50 minutes on 10
+  threads), because the router does not keep the untouched wires of a
+  routed top.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
