@@ -249,10 +249,29 @@ all ones::
 The workload's ``FIGURE`` lines are then in
 ``build/NAME/gatesim/final/run.test=workload.seed1.log`` (and ``seed2``,
 ``seed3``, ``ones``), and the ``.cmd`` file beside a log repeats that run.
-The netlists in ``build/flow_top`` still hold the output stage of 322cd48
-(their synthesized netlist contains ``ready_sampled``), so ``test=follow``
-and the hold check are expected to fail on them. The gate-level sustained
-run must wait for the flow on f0b432d or later.
+The full sign-off run of the top on run G (16b14e2) ran every run of the
+list on run G's synthesized and final netlists, with the lanes from their
+views' netlists, and all 24 items passed, ``test=follow`` and the hold
+check included. The sustained run on the final netlist gave the same
+figures as on the RTL, from each of the four starts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final netlist, run G
+   * - ``lane_msps``
+     - 965.0
+   * - ``eb_overflows``
+     - 0
+   * - ``eb_min_headroom``
+     - 7
+   * - ``deskew_min_headroom``
+     - 6
+   * - C1 beats checked against the model
+     - 7,136 in 3 frames
+   * - cycles
+     - 206,460
 
 Earlier runs
 ------------
