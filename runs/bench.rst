@@ -250,8 +250,7 @@ The workload's ``FIGURE`` lines are then in
 ``build/NAME/gatesim/final/run.test=workload.seed1.log`` (and ``seed2``,
 ``seed3``, ``ones``), and the ``.cmd`` file beside a log repeats that run.
 The full sign-off run of the top on run G (16b14e2) ran every run of the
-list on run G's synthesized and final netlists, with the lanes from their
-views' netlists, and all 24 items passed, ``test=follow`` and the hold
+list on run G's synthesized and final netlists, and all 24 items passed, ``test=follow`` and the hold
 check included. The sustained run on the final netlist gave the same
 figures as on the RTL, from each of the four starts:
 
