@@ -600,3 +600,34 @@ Open after run G, none of them a sign-off item: the scan inputs and
 limit (found by a flow-constraint probe of the routed top before the ECO);
 and the ECO routes the whole design again, which took 50 minutes on 10
 threads.
+
+Checks across the hierarchy (``make sta-checks STA_CHECKS_OUT=build/sta_checks_G``
+at 8fb378d, on the sign-off runs' netlists and SPEF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, func SS
+     - **FAIL**: setup -10.7 ps, TNS -18.7 ps over 2 endpoints, both from a
+       scan input into the first scan flop of a chain in ``u_lane3``
+       (``scan_in[16]`` to ``u_state_file/feedback[20]``/SI, ``scan_in[18]``
+       to ``dsk_byte[1]``/SI); hold +28.7 ps
+   * - flat timing, func FF and shift
+     - setup +122.2 ps (func FF), +173.1 ps (shift SS); hold +7.9 ps at FF
+   * - ``clk_core`` across the hierarchy, SS
+     - 378.9 to 453.3 ps, skew 74.5 ps (limits 600 ps and 100 ps)
+   * - ``clk_core`` across the hierarchy, FF
+     - 256.4 to 322.2 ps, skew 65.9 ps
+
+The top alone, with the lanes as views, reads +11.6 ps on the same mode
+and corner, so only the flat netlist sees these two paths. The scan inputs
+of lanes 2 and 3 run from the west edge over wires up to 377 um long, and
+the probe of the routed top before the ECO read 0.4 to 1.3 ns of slew at
+those lane pins, on nets that neither the lane's views nor the SDC give a
+slew limit. In func mode the paths end on SI pins whose flops have
+``scan_en`` held low, but the check times them, and the project has no
+proof that excludes them. The fix is a slew limit on the lanes' scan pins
+in the flow's constraints, so that repair buffers these wires, and one
+more routed run with its sign-off. It is open.

@@ -9,15 +9,18 @@ aligned 64-bit words to the C1 decoder.
 
 ![Routed top level: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7](runs/top_route.png)
 
-Both levels are signed off: the full sign-off run of each ends
-`SIGNOFF PASS` with an empty pending list, `fdts_lane` at f0b432d
+The full sign-off run of each level ends `SIGNOFF PASS` with an empty
+pending list, `fdts_lane` at f0b432d
 (`runs/lane_route.rst`) and `fdts_top` on run G at 16b14e2
 (`runs/top_route.rst`). Run G builds the C1 output stage that holds
 `c1_valid` and `c1_data` until a beat moves, a top buffer at every south
 port but the lane clocks, clock leaves and data nets repaired where they
 cross an SRAM column, the trunk rule at double spacing only, and one
-post-route ECO for a net that passed on global-route wires. The release
-run from a clean checkout has not been made (see Open items).
+post-route ECO for a net that passed on global-route wires. One of the
+project's own checks still fails: flat timing over both levels misses
+setup at SS by 10.7 ps on two scan inputs into lane 3 (Open items), so the
+design is not yet ready for release, and the release run from a clean
+checkout has not been made.
 
 RTL freeze is declared. The outline is fixed at 381.888 x 136.62 um
 (`doc/plan.rst`, section Sizes and floorplan), and an RTL change now needs
@@ -39,8 +42,8 @@ a reason from a report, a review or a failing test.
 | lane setup and hold, shift | no violation | +373.1 ps setup SS, +7.9 ps hold FF | `runs/lane_route.rst` |
 | top setup and hold, func (sign-off, run G) | no violation | +11.6 ps setup SS, +29.8 ps hold SS, +8.1 ps hold FF | `runs/top_route.rst` |
 | top setup and hold, shift (sign-off, run G) | no violation | +213.3 ps setup SS, +8.1 ps hold FF | `runs/top_route.rst` |
-| flat timing over both levels (run E) | no violation | func +4.1 ps setup SS, +2.1 ps hold FF, the same as the top alone | `doc/hierarchy_checks.rst` |
-| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 378.3 to 440.2 ps, 61.9 ps (SS, run E) | `runs/top_route.rst` |
+| flat timing over both levels (run G) | no violation | **missed**: func -10.7 ps setup SS on 2 scan-input endpoints in `u_lane3` (TNS -18.7 ps); hold +7.9 ps FF; shift +173.1 ps setup SS | `runs/top_route.rst` |
+| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 378.9 to 453.3 ps, 74.5 ps (SS, run G) | `runs/top_route.rst` |
 | lane `clk_core` insertion and skew | 200 ps, 40 ps | 170.5 to 189.4 ps, 18.8 ps (SS) | `doc/hierarchy_checks.rst` |
 | lane clocks | 350 ps, 80 ps | 82.2 to 90.5 ps, 8.4 ps (SS), every lane | `doc/hierarchy_checks.rst` |
 | top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passes, 16 of 16 items (run G) | `runs/top_route.rst` |
@@ -61,13 +64,17 @@ the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
 
 ## Open items
 
+- Flat timing (`make flat-timing`, run G at 8fb378d) fails func setup at
+  SS by 10.7 ps from `scan_in[16]` and by 8.0 ps from `scan_in[18]` to the
+  first scan flops of `u_lane3`. The top's scan inputs reach lanes 2 and 3
+  over wires up to 377 um long with 0.4 to 1.3 ns of slew at the lane pins,
+  which neither the lane views nor the SDC limit, so neither sign-off
+  (which times the lanes as views) nor the flow's repair sees it. The fix
+  is a slew limit on the lanes' scan pins in the flow's constraints and
+  one more routed run; it was found after run G's sign-off.
 - The release run (`make signoff` once, whole, from a clean checkout) has
   not been made, so no commit is tagged `v1.0`. It rebuilds both levels
   from RTL, which takes longer than the time left after run G.
-- Scan inputs and `scan_mode` reach lanes 2 and 3 over wires up to 377 um
-  long, whose slew reaches 0.4 to 1.3 ns at the lane pins. Neither the lane
-  views nor the SDC limit slew at those pins, so neither sign-off nor the
-  flow's repair sees it; shift timing at 100 MHz passes.
 - The post-route ECO routes the whole design again (50 minutes on 10
   threads), because the router does not keep the untouched wires of a
   routed top.
