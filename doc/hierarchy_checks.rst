@@ -112,9 +112,9 @@ hierarchy, at SS and FF. ``make gray-table`` writes it into
 ``doc/hierarchy_gray.rst`` with ``scripts/gray_bus_report.py --rst``, from the
 same inputs as ``make gray-bus``, and names the layout runs and the commit.
 Set ``GRAY_RUN`` to the run's name in the run records (``make gray-table
-GRAY_RUN="run E"``). The file is written only when both corners were
-measured flat. A failing bus stays in the table with ``FAIL``, and the
-target then fails.
+GRAY_RUN="run G, signed off at 16b14e2"``). The file is written only when
+both corners were measured flat. A failing bus stays in the table with
+``FAIL``, and the target then fails.
 
 .. include:: hierarchy_gray.rst
 
@@ -215,25 +215,30 @@ for the planted reason:
 Port buffers behind the south ports
 -----------------------------------
 
-The top's south ports join their lane pins with a short wire and no cell,
-because the lanes cover the south edge and a strip without cells lies under
-them. Each lane buffers its own ports, so a south port meets a buffer inside
-the lane. ``scripts/port_buffers.py`` follows every bit of every top port in
-the top's final netlist: it passes a bit that meets only buffers of the top,
-or only lane pins whose port bits in the lane's final netlist meet only
-buffers (``BUF`` or ``HB`` cells), and fails every other bit.
+The lanes cover the south edge above a 2.16 um strip. In run G every south
+port but the four lane clocks meets a buffer of the top placed in that strip,
+and each lane clock runs straight to its lane pin, where it meets the lane's
+own port buffer. ``scripts/port_buffers.py`` follows every bit of every top
+port in the top's final netlist. It passes a bit that meets only buffers of
+the top, or only lane pins whose port bits in the lane's final netlist meet
+only buffers (``BUF`` or ``HB`` cells), and fails every other bit.
 
 Latest results
 --------------
 
-The checks ran on the routed top of run E (``runs/top_route.rst``) and the
-routed lane, as the full sign-off runs on the builds of d21b125 extracted
-them (``build/signoff/fdts_top`` and ``build/signoff/fdts_lane``:
-``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef`` and ``TT.spef``),
-with ``make sta-checks STA_CHECKS_OUT=build/sta_checks_E``. Every check
+The checks ran on the routed top of run G after its ECO and on the routed
+lane, with the netlists and SPEF that the full sign-off runs extracted:
+``build/signoff/fdts_top`` (``SIGNOFF PASS`` at 16b14e2) and
+``build/signoff/fdts_lane`` (``SIGNOFF PASS`` at f0b432d), each with
+``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef`` and ``TT.spef``.
+The run was ``make sta-checks STA_CHECKS_OUT=build/sta_checks_G`` at 8fb378d.
+It stopped after the flat timing check, which failed, so ``clock-tree``,
+``gray-bus`` and ``port-buffers`` were run after it into the same folder.
+The port-buffer check reads the flow's ``6_final.v`` of run G, which is the
+sign-off netlist byte for byte. The clock, Gray and port-buffer checks
 passed.
 
-The flat timing gives, in ps:
+The flat timing of run G gives, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -246,37 +251,70 @@ The flat timing gives, in ps:
      - lane alone setup, hold
    * - ``func``
      - SS
-     - 4.1
-     - 23.6
-     - 4.1, 23.6
+     - -10.7
+     - 28.7
+     - 11.6, 29.8
      - 37.4, 26.6
    * - ``func``
      - FF
-     - 279.3
-     - 2.1
-     - 364.2, 2.1
+     - 122.2
+     - 7.9
+     - 242.5, 8.1
      - 268.0, 7.9
    * - ``shift``
      - SS
-     - 208.1
-     - 23.6
-     - 244.8, 23.6
+     - 173.1
+     - 29.4
+     - 213.3, 29.8
      - 373.1, 29.4
    * - ``shift``
      - FF
-     - 474.8
-     - 2.1
-     - 493.3, 2.1
+     - 459.1
+     - 7.9
+     - 478.1, 8.1
      - 672.9, 7.9
 
-The worst flat paths lie in the top's own logic and equal the top alone. The
-worst path across a lane boundary has +155.7 ps of setup (``scan_in[17]``
-into lane 3) and +62.6 ps of hold (``u_lane1/cfg_rdata[7]`` into
-``u_cfg_pipe``) at SS. No unconstrained endpoint is added flat in func
-mode; the shift mode's unconstrained endpoints are the same as in each
-level alone.
+The top-alone columns match run G's sign-off figures to 0.1 ps. The
+lane-alone columns time the lane database that was signed off at f0b432d
+and repeat its sign-off figures.
 
-``clk_core`` across the hierarchy, from the top's port, in ps:
+Two paths fail setup in ``func`` at SS, both from a scan input of the top
+into lane 3, with a TNS of -18.7 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - startpoint
+     - endpoint
+     - slack (ps)
+   * - ``scan_in[16]``
+     - ``u_lane3/u_datapath/u_state_file/feedback[20]`` (SI)
+     - -10.7
+   * - ``scan_in[18]``
+     - ``u_lane3/dsk_byte[1]`` (SI)
+     - -8.0
+
+These are the long scan wires to lanes 2 and 3 that the run record of run G
+lists as open. On ``scan_in[16]`` the top's buffer ``place5867``
+(``BUFx6f``) drives 59.3 fF, most of it wire, and the stage from its output
+to the output of lane 3's input buffer ``u_lane3/scan_in_buffer_1`` takes
+562.3 ps, with 89.3 ps of slew at the end. The top alone, with the lane as
+its Liberty view, times both paths at no less than its worst slack of
++11.6 ps, so the view does not carry the slow edge at the lane pin into the
+lane as the flat analysis does. Sign-off times the top with the same view
+and passes these paths too. The SDC sets the input delay of ``scan_in`` against
+``clk_core`` in ``func`` as well, so both paths are timed at 1.0 GHz
+although they carry data only in ``shift``, where the flat design passes
+(+173.1 ps at SS).
+
+Apart from these two paths, the worst path across a lane boundary at SS is
+``scan_in[17]`` into lane 3 at +64.1 ps of setup, and the worst hold
+``u_lane2/cfg_rdata[30]`` into ``u_cfg_pipe`` at +53.9 ps. The flat hold
+figure at FF, 7.9 ps, equals the lane alone's worst hold. No unconstrained
+endpoint is added flat in ``func``, and in ``shift`` the unconstrained
+endpoints are the same as in each level alone.
+
+``clk_core`` across the hierarchy in run G, from the top's port, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -289,33 +327,44 @@ level alone.
      - lane registers
      - lane pins
    * - SS
-     - 378.3 to 440.2
-     - 61.9
-     - 378.3 to 434.7
-     - 412.8 to 440.2
-     - 386.0 to 412.9
-     - 212.3 to 221.4
+     - 378.9 to 453.3
+     - 74.5
+     - 378.9 to 453.3
+     - 399.9 to 443.8
+     - 387.8 to 411.6
+     - 214.4 to 220.4
    * - FF
-     - 256.0 to 308.2
-     - 52.2
-     - 256.0 to 303.0
-     - 279.8 to 308.2
-     - 263.9 to 286.5
-     - 153.1 to 161.8
+     - 256.4 to 322.2
+     - 65.9
+     - 256.4 to 322.2
+     - 268.9 to 304.1
+     - 266.5 to 285.6
+     - 155.8 to 161.0
 
-Inside a lane ``clk_core`` spans 170.5 to 189.4 ps with 18.8 ps of skew at
-SS (110.0 to 124.6 ps, 14.6 ps at FF), and each lane clock reaches its
-registers at 82.2 to 90.5 ps from the top's port with 8.4 ps of skew (53.1
-to 61.2 ps, 8.1 ps at FF). The 16 Gray buses give the same figures flat as
-in the lane alone: the longest bit 119.0 ps and the largest spread 19.7 ps
-(``u_eb/read_gray``) at SS. The table in "Gray pointer crossings" gives
-every bus at SS and FF.
+Both ends of the spread now lie in the top's own registers, and the SRAM
+clock pins fall inside it. The SRAM figures rest on the typical-only SRAM
+model and are estimates at SS and FF. Inside a lane, flat, ``clk_core``
+spans 173.4 to 192.4 ps from the lane pin with 18.8 ps of skew at SS (110.7
+to 125.7 ps, 14.8 ps at FF). Each lane clock reaches its registers at 82.2
+to 90.5 ps from the top's port with 8.4 ps of skew (53.1 to 61.2 ps, 8.1 ps
+at FF), and ``reg_clk`` its 88 registers at 48.4 to 50.4 ps (32.0 to
+33.9 ps at FF). The lane alone gives ``clk_core`` 170.5 to 189.4 ps with
+18.8 ps of skew at SS and 110.0 to 124.6 ps with 14.6 ps at FF, the
+figures of the lane signed off at f0b432d. Every budget is met.
 
-The port-buffer check found 601 top port bits: 201 meet a buffer of the
-top, and 400 meet a lane pin whose port bit meets the lane's own buffer.
+The 16 Gray buses give the same figures flat as in the lane alone, to
+0.1 ps. The longest bit is 119.0 ps and the largest spread 19.7 ps
+(``u_eb/read_gray``) at SS, 60.3 ps and 9.8 ps at FF, and 81.4 ps and
+13.4 ps at TT. The table in "Gray pointer crossings" gives every bus at SS
+and FF.
 
-The self-tests failed as expected on the routed lane (insertion 189.4 ps
-over the 50 ps budget; bit 1 of ``u_eb/write_gray`` at 1,775.0 ps and a
-spread of 1,682.6 ps; the empty lane SPEF folder and the 500 ps
-``clk_core``, run at fe7fcff) and, for the port buffers, on run E's
-netlists (4 bits, ``lane0_sample[0]`` to ``lane3_sample[0]``).
+The port-buffer check found 601 top port bits. 597 meet a buffer of the
+top, and the other 4, the lane clocks, meet a lane pin whose port bit meets
+the lane's own buffer.
+
+The self-tests were not run again on run G. They failed as expected on the
+routed lane (insertion 189.4 ps over the 50 ps budget, bit 1 of
+``u_eb/write_gray`` at 1,775.0 ps with a spread of 1,682.6 ps, the empty
+lane SPEF folder and the 500 ps ``clk_core``, run at fe7fcff) and, for the
+port buffers, on run E's netlists, where the 4 bits ``lane0_sample[0]`` to
+``lane3_sample[0]`` failed.
