@@ -9,11 +9,13 @@ M1 to M7 and takes its supplies on M7 straps across the whole die. These
 notes give what you need to place it in the chip: the views, the pins, the
 clocks, the port rules, the resets, the power feed and the test modes.
 
-The design is not signed off. The latest routed top is run E (routed at
-commit defc02e in ``build/flow_top``, judged ``SIGNOFF OPEN`` at 2aace2f with
-four items pending), and the lane passed its full sign-off run on the
-builds of d21b125. Every figure below names its run. The final run of the
-top, with the south-port buffers, replaces these figures when it is judged.
+Both levels are signed off. The full sign-off run of ``fdts_lane`` ends
+``SIGNOFF PASS`` at commit f0b432d, and that of ``fdts_top`` ends
+``SIGNOFF PASS`` on run G at 16b14e2. Run G is the routed top after its
+post-route ECO (``build/flow_top``), and the lane is the routed lane of
+``build/flow_lane``. One of the project's own checks fails on run G: timed
+flat across both levels, two scan inputs into lane 3 miss setup in ``func``
+at SS by up to 10.7 ps (see Test). Every figure below names its run.
 
 Views
 -----
@@ -55,8 +57,9 @@ lanes' layout is merged into the top's GDS in full.
 
 The kit's extraction rules hold a single RC corner, so one extraction
 serves all three corners, and the three SPEF files of a level carry the
-same extraction. For run E the flow's SPEF matched the SPEF that the sign-off command
-extracted for each corner, line for line apart from the date. The SPEF is
+same extraction. For run G the flow's SPEF matched the SPEF that the
+sign-off command extracted for each corner, line for line apart from the
+date. The SPEF is
 taken from the flow because the sign-off command empties its output folder
 on every run, including partial ones, while the flow writes its SPEF beside
 the database it came from.
@@ -126,19 +129,44 @@ output a 10 fF load.
 
 The south ports sit on the lanes' pin layer (M3), each directly under its
 lane pin, at the bottom of the strip. Route the front-end buses straight
-into them from the south. In the final top every south port except the four
-lane clocks drives or is driven by one buffer of the top, so the top owns
-each port's pin capacitance and drive. The 396 buffers (268 ``BUFx2`` on
-the inputs and 128 ``BUFx4`` on the ``laneN_error`` outputs, RVT) stand
-fixed in the strip's middle two rows (y = 0.81 to 1.35 um), each within
-0.18 um of the x of its port, between the port and its lane pin (commit
-42e9d13). The lane clocks go straight to their lane pins. Run E has no such
-buffers, and its south ports meet the lanes' own port
-buffers. Its SS view gives 0.71 to 1.63 fF on the ``laneN_sample`` pins,
-0.72 fF on ``laneN_frame``, 0.79 fF on ``laneN_valid``, 2.38 fF on
-``lane_clkN`` and 4.57 fF on ``rst_laneN_n`` (estimates, since they rest on
-the lane's abstract). Take the final figures from the final
-``fdts_top_SS.lib``.
+into them from the south. Every south port except the four lane clocks
+drives or is driven by one buffer of the top, so the top owns each port's
+pin capacitance and drive. In run G the 396 buffers (268 ``BUFx2`` on the
+inputs and 128 ``BUFx4`` on the ``laneN_error`` outputs, RVT) stand fixed
+in the lower of the strip's two rows (y = 0.81 to 1.08 um), each within
+0.18 um of the x of its port, between the port and its lane pin. The lane
+clocks go straight to their lane pins and meet the lanes' own clock
+buffers. Run G's ``fdts_top_SS.lib`` gives 0.56 to 0.61 fF on the
+``laneN_sample`` pins and 0.57 fF on ``laneN_valid``, ``laneN_frame`` and
+``rst_laneN_n``. It gives 2.39 fF on ``lane_clkN``, an estimate, since that
+pin reaches the lane's view.
+
+With the flow's constraints on run G's extracted wires (``make -f
+flow/top.mk top-port-slack``) the south ports have the following slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - bits
+     - setup at SS (ps)
+     - hold at FF (ps)
+   * - ``laneN_sample``, ``laneN_valid``, ``laneN_frame``
+     - 264
+     - +1223.8
+     - +1458.9
+   * - ``rst_laneN_n``
+     - 4
+     - +213.3
+     - not timed
+   * - ``laneN_error``
+     - 128
+     - +3130.4
+     - +131.6
+
+These paths end or start in the lanes' views, so the figures are estimates.
+The flat timing of run G, with the lane netlists, is given in the hierarchy
+timing checks document.
 
 Clocks
 ------
@@ -150,9 +178,9 @@ front-end cluster at up to 120.6 MHz, and ``reg_clk`` runs at 100 MHz. In
 
 Balance the chip's clocks against the insertion delay below, counted from
 each clock pin to the register and SRAM clock pins that it reaches, without
-the port driver and without derates. The figures are run E's, measured flat
+the port driver and without derates. The figures are run G's, measured flat
 across both levels by ``scripts/clock_tree_report.py`` on the sign-off
-extraction at d21b125 (``make sta-checks``, reported in the hierarchy
+extraction of 16b14e2 (``make clock-tree``, reported in the hierarchy
 timing checks document).
 
 .. list-table::
@@ -165,9 +193,9 @@ timing checks document).
      - insertion at FF (ps)
    * - ``clk_core``
      - north edge, M5, x = 2.028 um
-     - 22,346 (top, SRAMs, four lanes)
-     - 378.3 to 440.2, skew 61.9
-     - 256.0 to 308.2, skew 52.2
+     - 22,344 (top, SRAMs, four lanes)
+     - 378.9 to 453.3, skew 74.5
+     - 256.4 to 322.2, skew 65.9
    * - ``lane_clk0`` to ``lane_clk3``
      - south edge, M3, at the middle of each lane
      - 673 per lane
@@ -176,15 +204,18 @@ timing checks document).
    * - ``reg_clk``
      - west edge, M4, y = 135.132 um
      - 88
-     - 48.8 to 50.9, skew 2.1
-     - 32.3 to 34.4, skew 2.1
+     - 48.4 to 50.4, skew 2.0
+     - 32.0 to 33.9, skew 1.9
 
-The latest ``clk_core`` sinks are the SRAM clock pins (412.8 to 440.2 ps at
-SS), so the upper ``clk_core`` figures are estimates. The top's registers
-span 378.3 to 434.7 ps and the lanes' registers 386.0 to 412.9 ps at SS.
-The block's budget is 600 ps of ``clk_core`` insertion and 100 ps of skew
-across the hierarchy, and 350 ps and 80 ps for each lane clock
-(Astilbe-FDTS plan, "Clock trees and budgets").
+Both ends of the ``clk_core`` range are top registers. The SRAM clock pins
+lie inside it at 399.9 to 443.8 ps at SS and 268.9 to 304.1 ps at FF, which
+are estimates because they rest on the typical-only SRAM model. The lanes'
+registers span 387.8 to 411.6 ps at SS. The sessions that wrote run G's
+Liberty views, also without driver and derates, record ``clk_core`` at 370.3 to
+453.3 ps at SS and 251.4 to 322.3 ps at FF, and ``reg_clk`` at 45.8 to
+50.4 ps and 30.7 to 33.9 ps. The block's budget is 600 ps of ``clk_core``
+insertion and 100 ps of skew across the hierarchy, and 350 ps and 80 ps
+for each lane clock (Astilbe-FDTS plan, "Clock trees and budgets").
 
 C1 port
 -------
@@ -203,6 +234,11 @@ beat on the port and the rest of its frame are then lost, and the stream
 resumes with the first beat of the next frame. The C1 decoder must
 therefore be reset with ``rst_core_n``. ``c1_valid`` stays low while the core
 is in reset and while no frame is open.
+
+Routed and extracted, with the flow's constraints, run G leaves +37.7 ps of
+setup at SS and +14.5 ps of hold at FF on ``c1_ready`` into the output
+register's enables, and +316.7 ps and +64.3 ps on ``c1_valid`` and
+``c1_data`` (``make -f flow/top.mk top-port-slack``).
 
 Resets
 ------
@@ -264,30 +300,29 @@ Power
 -----
 
 The supply pins are M7 straps of 0.544 um on a 10.88 um pitch per rail, from
-y = 2.151 um to the north edge: 36 ``VSS`` straps from x = 1.728 um and 35
-``VDD`` straps from x = 2.4 um (run E's abstract). They also carry the
-lanes' supply, whose pins are M6 straps crossed by the top's M7 straps.
+y = 0.801 um to the north edge: 36 ``VSS`` straps from x = 1.728 um (one of
+them from y = 1.179 um) and 35 ``VDD`` straps from x = 2.4 um (run G's
+abstract). They also carry the lanes' supply, whose pins are M6 straps
+crossed by the top's M7 straps.
 
 The static drop allowed is 3% per rail, shared as 1% inside a lane and 2%
 in the top level, with 4 mW per SRAM. The chip grid must contact every M7
 strap of each rail along east-west lines at most 20 um apart, the first
 within 10 um of the south edge and the last within 10 um of the north edge
-(seven lines over the 136.62 um height). With that feed the top's drop is
-1.25% on VDD and 1.38% on VSS at TT, and 1.60% and 1.76% with a lane's
-drop added. Lines 40 um apart leave the north edge 35 um from the last line
-and give 3.9% and 4.2% at the top, over its share.
+(seven lines over the 136.62 um height). With that feed the top's drop at TT
+is 0.98% on ``VDD`` and 0.96% on ``VSS``, and 1.33% and 1.34% with a lane's
+drop added. These figures come from ``make power-checks`` on run G after its
+first ECO, with the activity of gate-level workload VCDs of both levels,
+in which the top's cells and SRAMs draw 44.5 mW (area and power checks
+document, "Last figures"). The second ECO result, which was signed off, has the same
+cells and was not analyzed again. The sign-off run's own IR check on it
+reads 1.11%.
 
-These drops are run E's, from ``make power-checks`` at d21b125 (power and
-area document). They are estimates, because the top's activity is
-OpenSTA's default with no simulation behind it.
-
-With the top's activity simulated instead (the sustained case, run E's top
-netlist at gate level and the lanes at RTL, 99.80% of the top's pins
-annotated), the top's cells and SRAMs draw 43.9 mW rather than 67.3 mW. The
-drop at the 20 um feed is then 0.90% on ``VDD`` and 0.94% on ``VSS``, and
-1.25% and 1.32% with a lane's drop added (``make top-vcd ir-rails`` at
-00062d2 on run E's databases). The default activity thus gives the larger
-drop, and the feed requirement stands.
+With OpenSTA's default activity instead, run E's top drew 67.3 mW and
+dropped 1.25% on ``VDD`` and 1.38% on ``VSS`` at the 20 um feed, and lines
+40 um apart left the north edge 35 um from the last line and gave 3.9% and
+4.2% at the top, over its share. The feed requirement rests on those
+figures.
 
 Test
 ----
@@ -334,10 +369,19 @@ controls select the mode:
      - the chains shift, every clock gate is enabled and every reset pin
        bypasses its synchronizer
 
-Clock gates are ICG cells whose test enable is ``scan_en``. In run E the
-top's chains 20 to 22 hold 2,292, 2,292 and 86 flops. A scan shift
-simulation through all 23 chains passed on the routed netlists of run E and
-the lane (gate-level simulations document).
+Clock gates are ICG cells whose test enable is ``scan_en``. In run G the
+top's chains 20 to 22 hold 2,291, 2,291 and 86 flops. A scan shift
+simulation through all 23 chains passed on the final netlists of run G and
+the lane at 16b14e2 (gate-level simulations document).
+
+Note that ``scan_in[16]`` and ``scan_in[18]`` miss setup by 10.7 ps and
+8.0 ps in ``func`` at SS when both levels are timed flat on run G's
+extraction (hierarchy timing checks document, "Latest results"). Their wires
+to lane 3 are long, and the lane's view does not show the slow edge at its
+pin, so the top timed with that view passes them, at sign-off as well. The
+paths carry data only in ``shift``, where they pass at 100 MHz. A flat
+analysis of the chip in ``func`` reports them while the scan inputs are
+constrained in that mode.
 
 What was checked
 ----------------
@@ -350,19 +394,28 @@ What was checked
      - run
    * - full sign-off, ``fdts_lane``
      - ``SIGNOFF PASS``: +37.4 ps setup at SS, +7.9 ps hold at FF
-     - lane routed at fe7fcff, judged again on the builds of d21b125
+     - lane routed at fe7fcff, judged again at f0b432d
    * - full sign-off, ``fdts_top``
-     - ``SIGNOFF OPEN``: +4.1 ps setup at SS, +2.1 ps hold at FF, open on
-       data slew at SS, clock-pin slew at TT, 8 M4.W.3 markers and the
-       port-buffer check
-     - run E, judged at 2aace2f
+     - ``SIGNOFF PASS``, 29 checks: +11.6 ps setup at SS, +8.1 ps hold at
+       FF, no DRC marker, 1.11% IR drop
+     - run G at 16b14e2
    * - flat timing over both levels
-     - no violation in ``func`` and ``shift`` at SS and FF
-     - run E, hierarchy timing checks document
+     - fails in ``func`` at SS on ``scan_in[16]`` and ``scan_in[18]`` into
+       lane 3 (-10.7 ps and -8.0 ps), no other violation in ``func`` and
+       ``shift`` at SS and FF
+     - run G, hierarchy timing checks document
+   * - clock insertion and skew across the hierarchy
+     - within budget: ``clk_core`` 453.3 ps and 74.5 ps of skew, lane
+       clocks 90.5 ps and 8.4 ps (SS)
+     - run G
    * - Gray pointer crossings, every bus flat at SS and FF
-     - within the 150 ps spread and 1.0 ns bit delay (table in the hierarchy
-       timing checks document)
-     - run E
+     - within the 150 ps spread and 1.0 ns bit delay, at most 19.7 ps and
+       119.0 ps (table in the hierarchy timing checks document)
+     - run G
+   * - port buffers
+     - every one of 601 port bits meets a buffer, 597 of them a buffer of
+       the top
+     - run G
    * - sustained workload, lane clocks at 8.29 ns with 200 bytes of track
        skew
      - 965.0 MS/s per lane, no elastic-buffer overflow, at least 7 of 8
@@ -370,22 +423,21 @@ What was checked
      - RTL testbench at d826bc9 (run records, "Testbench and mutants")
    * - scan shift and four-state reset simulation
      - passed on both final netlists
-     - run E and the lane
+     - run G and the lane, at 16b14e2
    * - static IR drop with the feed above
      - see Power
-     - run E
+     - run G after its first ECO, sign-off IR on the final run G
    * - hand-off manifest
-     - ``scripts/check_handoff.py`` passed on the views of run E and the lane,
-       and its self-test failed each damaged hand-off
-     - ``build/handoff_dev``
+     - ``make handoff`` wrote the 22 files of run G and the lane at
+       16b14e2, and ``scripts/check_handoff.py`` passed on them
+     - ``build/handoff``
 
 The following were not checked. The hand-off SDC files were read back on
 the netlists but not timed against the sign-off results path by path, and
 the sign-off command reads ``constraints/`` itself. The top's Liberty views
 were not compared with a flat analysis at the block's ports, while the
 lane's views are checked against the lane's database when they are
-written. The top's activity in the IR analysis is OpenSTA's propagated
-default, since only the lane has a workload from simulation. No SRAM corner
-other than typical exists. The south-port buffers and the fixes for the
-four open sign-off items wait for the final top run, whose hand-off, pin
-table and Gray table will replace run E's.
+written. No SRAM corner other than typical exists. The slew at the scan
+input pins of lanes 2 and 3 is limited neither by the lane's views nor by
+the SDC. The release run, which rebuilds both levels from RTL in one
+``make signoff`` from a clean checkout, has not been made.
