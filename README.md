@@ -48,7 +48,7 @@ a reason from a report, a review or a failing test.
 | lane clocks | 350 ps, 80 ps | 82.2 to 90.5 ps, 8.4 ps (SS), every lane | `doc/hierarchy_checks.rst` |
 | top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passes, 16 of 16 items (run G) | `runs/top_route.rst` |
 | data slew at SS | 320 ps | sign-off electrical passes, 13 of 13 items, port buffers included (run G); lane met | `runs/top_route.rst` |
-| Gray bus spread and bit delay | 150 ps, 1.0 ns | 19.7 ps, 119 ps (SS), all 16 buses flat | `doc/hierarchy_checks.rst` |
+| Gray bus spread and bit delay | 150 ps, 1.0 ns | 19.7 ps, 119.0 ps (SS, run G), all 16 buses flat | `doc/hierarchy_checks.rst` |
 | static IR drop | 1% lane, 2% top, 3% per rail | lane 0.35% VDD, 0.38% VSS; top 0.98% and 0.96%, 1.33% and 1.34% with a lane, both from gate-level workload VCDs (run G, first ECO result), with the chip's feed lines 20 um apart | `doc/power_and_area.rst` |
 | DRC, LVS, antennas | clean | both levels clean at sign-off (run G for the top); the kit has no antenna rules | `runs/top_route.rst` |
 | SLVT share | at most 35% of cells, per level and in all | lane 1.76%, top 1.28%, all 1.67% (run G, first ECO result) | `doc/power_and_area.rst` |
