@@ -70,7 +70,8 @@ ci:
 # power checks and hand-off views, with thread counts that add up to the
 # machine. Every step runs even when an earlier one failed, and the target
 # fails at the end if any did. SIGNOFF_FLAGS goes to both sign-off runs, for
-# example make signoff SIGNOFF_FLAGS='--release --record'.
+# example make signoff SIGNOFF_FLAGS='--release', which compares the figures
+# with runs/signoff.csv; --record goes in a run of its own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 HANDOFF ?= build/handoff

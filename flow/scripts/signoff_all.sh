@@ -13,7 +13,10 @@
 # runs even when an earlier one failed, and the script exits 1 at the end if
 # any step failed. Each step prints its start and end time; its output goes to
 # LOGS/STEP.log, and steps.txt there lists each step's times and result.
-# SIGNOFF_FLAGS is handed to both sign-off runs, for example '--release --record'.
+# SIGNOFF_FLAGS is handed to both sign-off runs, for example '--release'.
+# The sign-off command compares a release run's figures with runs/signoff.csv
+# and refuses --record beside --release (SIGNOFF ERROR), so the script stops
+# on that pair before it builds anything.
 
 set -u
 
@@ -23,6 +26,15 @@ SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 LANE_SIGNOFF_JOBS=${LANE_SIGNOFF_JOBS:-4}
 TOP_SIGNOFF_JOBS=${TOP_SIGNOFF_JOBS:-8}
 LOGS=${SIGNOFF_LOGS:-build/signoff_steps}
+
+case " $SIGNOFF_FLAGS " in
+  *" --release "*)
+    case " $SIGNOFF_FLAGS " in
+      *" --record "*)
+        echo "signoff: SIGNOFF_FLAGS '$SIGNOFF_FLAGS': a release run compares figures with runs/signoff.csv and cannot record them; record in a run of its own"
+        exit 2 ;;
+    esac ;;
+esac
 
 mkdir -p "$LOGS"
 rm -f "$LOGS"/*.log "$LOGS"/*.rc

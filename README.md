@@ -20,8 +20,8 @@ the nets across the SRAM columns already were. Its post-route ECO
 recovers setup by threshold-voltage swaps alone, so it keeps every wire
 and routes nothing again. Flat timing over both levels now passes in
 both modes at SS and FF (Targets and results). The release run from a
-clean checkout (`make signoff SIGNOFF_FLAGS='--release --record'`) has
-not been made yet, so no commit is tagged `v1.0` (Open items).
+clean checkout (`make signoff SIGNOFF_FLAGS='--release'`) has
+not passed yet, so no commit is tagged `v1.0` (Open items).
 
 RTL freeze is declared. The outline is fixed at 381.888 x 136.62 um
 (`doc/plan.rst`, section Sizes and floorplan), and an RTL change now needs
@@ -66,9 +66,11 @@ the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
 
 ## Open items
 
-- The release run has not been made: `make signoff
-  SIGNOFF_FLAGS='--release --record'` once, whole, from a fresh clone with
-  an empty build folder, so no commit is tagged `v1.0`. Its steps and
+- The release run has not passed: `make signoff SIGNOFF_FLAGS='--release'`
+  once, whole, from a fresh clone with an empty build folder, so no commit
+  is tagged `v1.0`. A first run with `--release --record` stopped at each
+  sign-off step, because the sign-off command refuses to record in a
+  release run (`runs/release.rst`). Its steps and
   their expected times are under Build and sign-off times; it is to start
   at the beginning of a session.
 - Each lane's `scan_mode` pin carries 14.9 fF, since the lane has no port
@@ -120,7 +122,7 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane flow through global placement with its floorplan check, and `signoff --early` on both levels |
-| `make signoff` | both levels from a clean checkout to GDS and views, the full sign-off run of each, the own checks below and the hand-off views in `build/handoff`, steps side by side (Build and sign-off times); `SIGNOFF_FLAGS='--release --record'` hands both sign-off runs the release bars and the record; it fails at the end if any step failed |
+| `make signoff` | both levels from a clean checkout to GDS and views, the full sign-off run of each, the own checks below and the hand-off views in `build/handoff`, steps side by side (Build and sign-off times); `SIGNOFF_FLAGS='--release'` hands both sign-off runs the release bars, under which the figures must lie within 2% of `runs/signoff.csv` (`--record`, which rewrites that file, is refused beside it); it fails at the end if any step failed |
 | `make model` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the channel generator |
 | `make bench` | the twelve testbench runs through `signoff` |
