@@ -226,6 +226,46 @@ only buffers (``BUF`` or ``HB`` cells), and fails every other bit.
 Latest results
 --------------
 
+Release run
+~~~~~~~~~~~
+
+``make sta-checks`` ran as the last step of the release run at 0b305f9
+(Release run), on the netlists and SPEF that its two sign-off runs had
+extracted, ``build/signoff/fdts_top`` and ``build/signoff/fdts_lane``, and
+the port-buffer check on its flow netlists. Every check passed, and every
+figure equals run I's below: flat timing in ps,
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - flat setup
+     - flat hold
+   * - ``func``
+     - SS
+     - 14.8
+     - 28.7
+   * - ``func``
+     - FF
+     - 262.0
+     - 7.3
+   * - ``shift``
+     - SS
+     - 173.1
+     - 29.4
+   * - ``shift``
+     - FF
+     - 459.1
+     - 7.3
+
+with no failing endpoint in any mode or corner; ``clk_core`` across the
+hierarchy 378.5 to 437.4 ps with 58.9 ps of skew at SS and 256.1 to
+308.3 ps with 52.2 ps at FF; each lane clock 82.2 to 90.5 ps with 8.4 ps
+at SS; the Gray buses at most 19.7 ps of spread and 119.0 ps of bit delay;
+and all 601 port bits behind a buffer, 597 of them the top's. The step
+took 15 min 10 s.
+
 Run I
 ~~~~~
 

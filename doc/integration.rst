@@ -9,13 +9,14 @@ M1 to M7 and takes its supplies on M7 straps across the whole die. These
 notes give what you need to place it in the chip: the views, the pins, the
 clocks, the port rules, the resets, the power feed and the test modes.
 
-Both levels are signed off. The full sign-off run of ``fdts_lane`` ends
-``SIGNOFF PASS`` at commit f0b432d, and that of ``fdts_top`` ends
-``SIGNOFF PASS`` on run G at 16b14e2. Run G is the routed top after its
-post-route ECO (``build/flow_top``), and the lane is the routed lane of
-``build/flow_lane``. One of the project's own checks fails on run G: timed
-flat across both levels, two scan inputs into lane 3 miss setup in ``func``
-at SS by up to 10.7 ps (see Test). Every figure below names its run.
+Both levels are signed off. In the release run of Astilbe-FDTS 1.0,
+``make signoff SIGNOFF_FLAGS='--release'`` at 0b305f9 from a fresh clone
+with an empty build folder (Release run), the full sign-off run of
+``fdts_lane`` and that of ``fdts_top`` each end ``SIGNOFF PASS`` with the
+release bars, and every check of the project's own passes, flat timing
+across both levels included. The views below are the ones that run wrote
+(``build/flow_lane`` and ``build/flow_top``), and every figure below is
+that run's unless it names another.
 
 Views
 -----
@@ -57,12 +58,13 @@ lanes' layout is merged into the top's GDS in full.
 
 The kit's extraction rules hold a single RC corner, so one extraction
 serves all three corners, and the three SPEF files of a level carry the
-same extraction. For run G the flow's SPEF matched the SPEF that the
-sign-off command extracted for each corner, line for line apart from the
-date. The SPEF is
-taken from the flow because the sign-off command empties its output folder
-on every run, including partial ones, while the flow writes its SPEF beside
-the database it came from.
+same extraction. In the release run the flow's SPEF of each level matched
+the SPEF that the sign-off command extracted for each corner, net for net
+and value for value; the files differ only in the date and in how they
+write the hierarchy divider (``|`` in the sign-off command's, an escaped
+``/`` in the flow's). The SPEF is taken from the flow because the sign-off
+command empties its output folder on every run, including partial ones,
+while the flow writes its SPEF beside the database it came from.
 
 Each SDC file is written by ``flow/scripts/handoff_sdc.tcl`` from the routed
 database and its SPEF, with the SS and FF Liberty loaded together, with
@@ -110,12 +112,12 @@ step (``flow/scripts/views.tcl``) measures that edge at every input with
 the level's extraction, clocks included, and takes the slowest, or the
 kit Liberty's data-slew limit of 320 ps where that is lower. The figures
 and the edge at each input are written beside the views as
-``NAME_CORNER_input_transition.txt``. For the lane of f0b432d the limit is
+``NAME_CORNER_input_transition.txt``. For the lane the limit is
 59.3 ps at SS, 36.7 ps at TT and 22.7 ps at FF, all three set by
 ``scan_mode``. The top reads these limits at its lane pins, in its repair
 and in its sign-off's electrical check. A chip that drives the top's
-inputs must meet the top view's limits in the same way: on run I they are
-104.0 ps at SS, 66.8 ps at TT and 42.6 ps at FF, all three set by
+inputs must meet the top view's limits in the same way: in the release
+run they are 104.0 ps at SS, 66.8 ps at TT and 42.6 ps at FF, all three set by
 ``scan_in[7]``. Each lane's ``scan_mode`` pin, 14.9 fF, has a ``BUFx24``
 of its own in the row above the routing band, on a net routed on M5 across
 the band (Top clock tree and routing, sections "Run H" and "Run I").
@@ -148,18 +150,21 @@ The south ports sit on the lanes' pin layer (M3), each directly under its
 lane pin, at the bottom of the strip. Route the front-end buses straight
 into them from the south. Every south port except the four lane clocks
 drives or is driven by one buffer of the top, so the top owns each port's
-pin capacitance and drive. In run G the 396 buffers (268 ``BUFx2`` on the
-inputs and 128 ``BUFx4`` on the ``laneN_error`` outputs, RVT) stand fixed
-in the lower of the strip's two rows (y = 0.81 to 1.08 um), each within
-0.18 um of the x of its port, between the port and its lane pin. The lane
-clocks go straight to their lane pins and meet the lanes' own clock
-buffers. Run G's ``fdts_top_SS.lib`` gives 0.56 to 0.61 fF on the
+pin capacitance and drive. The release run's netlist has 396 such buffers,
+268 ``BUFx2`` on the inputs and 128 ``BUFx4`` on the ``laneN_error``
+outputs, all RVT. The flow places them fixed in the lower of the strip's
+two rows (y = 0.81 to 1.08 um), each within 0.18 um of the x of its port,
+between the port and its lane pin; their positions were measured on run G
+and not again. The lane clocks go straight to their lane pins and meet the
+lanes' own clock buffers. The release run's ``fdts_top_SS.lib`` gives 0.56
+to 0.61 fF on the
 ``laneN_sample`` pins and 0.57 fF on ``laneN_valid``, ``laneN_frame`` and
 ``rst_laneN_n``. It gives 2.39 fF on ``lane_clkN``, an estimate, since that
 pin reaches the lane's view.
 
-With the flow's constraints on run G's extracted wires (``make -f
-flow/top.mk top-port-slack``) the south ports have the following slack:
+With the flow's constraints on the release run's extracted wires (``make -f
+flow/top.mk top-port-slack`` on its build, ``runs/release_ports.txt``) the
+south ports have the following slack:
 
 .. list-table::
    :header-rows: 1
@@ -182,8 +187,8 @@ flow/top.mk top-port-slack``) the south ports have the following slack:
      - +131.6
 
 These paths end or start in the lanes' views, so the figures are estimates.
-The flat timing of run G, with the lane netlists, is given in the hierarchy
-timing checks document.
+The flat timing of the release run, with the lane netlists, is given in the
+hierarchy timing checks document.
 
 Clocks
 ------
@@ -195,9 +200,9 @@ front-end cluster at up to 120.6 MHz, and ``reg_clk`` runs at 100 MHz. In
 
 Balance the chip's clocks against the insertion delay below, counted from
 each clock pin to the register and SRAM clock pins that it reaches, without
-the port driver and without derates. The figures are run G's, measured flat
-across both levels by ``scripts/clock_tree_report.py`` on the sign-off
-extraction of 16b14e2 (``make clock-tree``, reported in the hierarchy
+the port driver and without derates. The figures are the release run's,
+measured flat across both levels by ``scripts/clock_tree_report.py`` on
+its sign-off extraction (``make sta-checks``, reported in the hierarchy
 timing checks document).
 
 .. list-table::
@@ -211,8 +216,8 @@ timing checks document).
    * - ``clk_core``
      - north edge, M5, x = 2.028 um
      - 22,344 (top, SRAMs, four lanes)
-     - 378.9 to 453.3, skew 74.5
-     - 256.4 to 322.2, skew 65.9
+     - 378.5 to 437.4, skew 58.9
+     - 256.1 to 308.3, skew 52.2
    * - ``lane_clk0`` to ``lane_clk3``
      - south edge, M3, at the middle of each lane
      - 673 per lane
@@ -221,16 +226,14 @@ timing checks document).
    * - ``reg_clk``
      - west edge, M4, y = 135.132 um
      - 88
-     - 48.4 to 50.4, skew 2.0
-     - 32.0 to 33.9, skew 1.9
+     - 48.8 to 50.3, skew 1.5
+     - 32.1 to 33.7, skew 1.7
 
 Both ends of the ``clk_core`` range are top registers. The SRAM clock pins
-lie inside it at 399.9 to 443.8 ps at SS and 268.9 to 304.1 ps at FF, which
+lie inside it at 402.9 to 431.8 ps at SS and 272.9 to 294.2 ps at FF, which
 are estimates because they rest on the typical-only SRAM model. The lanes'
-registers span 387.8 to 411.6 ps at SS. The sessions that wrote run G's
-Liberty views, also without driver and derates, record ``clk_core`` at 370.3 to
-453.3 ps at SS and 251.4 to 322.3 ps at FF, and ``reg_clk`` at 45.8 to
-50.4 ps and 30.7 to 33.9 ps. The block's budget is 600 ps of ``clk_core``
+registers span 385.6 to 414.2 ps at SS and 264.6 to 287.6 ps at FF.
+The block's budget is 600 ps of ``clk_core``
 insertion and 100 ps of skew across the hierarchy, and 350 ps and 80 ps
 for each lane clock (Astilbe-FDTS plan, "Clock trees and budgets").
 
@@ -252,10 +255,11 @@ resumes with the first beat of the next frame. The C1 decoder must
 therefore be reset with ``rst_core_n``. ``c1_valid`` stays low while the core
 is in reset and while no frame is open.
 
-Routed and extracted, with the flow's constraints, run G leaves +37.7 ps of
-setup at SS and +14.5 ps of hold at FF on ``c1_ready`` into the output
-register's enables, and +316.7 ps and +64.3 ps on ``c1_valid`` and
-``c1_data`` (``make -f flow/top.mk top-port-slack``).
+Routed and extracted, with the flow's constraints, the release run leaves
++40.1 ps of setup at SS and +22.6 ps of hold at FF on ``c1_ready`` into the
+output register's enables, and +343.9 ps and +57.4 ps on ``c1_valid`` and
+``c1_data`` (``make -f flow/top.mk top-port-slack``,
+``runs/release_ports.txt``).
 
 Resets
 ------
@@ -317,23 +321,23 @@ Power
 -----
 
 The supply pins are M7 straps of 0.544 um on a 10.88 um pitch per rail, from
-y = 0.801 um to the north edge: 36 ``VSS`` straps from x = 1.728 um (one of
-them from y = 1.179 um) and 35 ``VDD`` straps from x = 2.4 um (run G's
-abstract). They also carry the lanes' supply, whose pins are M6 straps
-crossed by the top's M7 straps.
+y = 0.801 um to the north edge: 35 ``VDD`` straps from x = 2.4 um, and 35
+``VSS`` straps from x = 1.728 um with one more at x = 286.4 um, which runs
+from y = 1.179 um to 93.267 um (the release run's abstract). They also
+carry the lanes' supply, whose pins are M6 straps crossed by the top's M7
+straps.
 
 The static drop allowed is 3% per rail, shared as 1% inside a lane and 2%
 in the top level, with 4 mW per SRAM. The chip grid must contact every M7
 strap of each rail along east-west lines at most 20 um apart, the first
 within 10 um of the south edge and the last within 10 um of the north edge
 (seven lines over the 136.62 um height). With that feed the top's drop at TT
-is 0.98% on ``VDD`` and 0.96% on ``VSS``, and 1.33% and 1.34% with a lane's
-drop added. These figures come from ``make power-checks`` on run G after its
-first ECO, with the activity of gate-level workload VCDs of both levels,
-in which the top's cells and SRAMs draw 44.5 mW (area and power checks
-document, "Last figures"). The second ECO result, which was signed off, has the same
-cells and was not analyzed again. The sign-off run's own IR check on it
-reads 1.11%.
+is 1.09% on ``VDD`` and 1.21% on ``VSS``, and 1.44% and 1.59% with a lane's
+drop added. These figures come from ``make power-checks`` in the release
+run, with the activity of gate-level workload VCDs of both levels, in
+which the top's cells and SRAMs draw 44.7 mW and each lane 12.8 mW (area
+and power checks document). The sign-off run's own IR check, with ideal
+supplies on the M7 pins, reads 1.11% on each rail.
 
 With OpenSTA's default activity instead, run E's top drew 67.3 mW and
 dropped 1.25% on ``VDD`` and 1.38% on ``VSS`` at the 20 um feed, and lines
@@ -386,22 +390,27 @@ controls select the mode:
      - the chains shift, every clock gate is enabled and every reset pin
        bypasses its synchronizer
 
-Clock gates are ICG cells whose test enable is ``scan_en``. In run G the
-top's chains 20 to 22 hold 2,291, 2,291 and 86 flops. A scan shift
-simulation through all 23 chains passed on the final netlists of run G and
-the lane at 16b14e2 (gate-level simulations document).
+Clock gates are ICG cells whose test enable is ``scan_en``. In the release
+run the top's chains 20 to 22 hold 2,291, 2,291 and 86 flops and each
+lane's five chains 1,109 four times and 671, 25,096 flops in all. A scan
+shift simulation through all 23 chains passed on the final netlists of
+both levels (gate-level simulations document).
 
-Note that ``scan_in[16]`` and ``scan_in[18]`` miss setup by 10.7 ps and
-8.0 ps in ``func`` at SS when both levels are timed flat on run G's
-extraction (hierarchy timing checks document, "Latest results"). Their wires
-to lane 3 are long, and the lane's view does not show the slow edge at its
-pin, so the top timed with that view passes them, at sign-off as well. The
-paths carry data only in ``shift``, where they pass at 100 MHz. A flat
-analysis of the chip in ``func`` reports them while the scan inputs are
-constrained in that mode.
+Timed flat across both levels on the release run's extraction, every path
+passes in ``func`` and ``shift`` at SS and FF (hierarchy timing checks
+document, "Latest results"). On run G, two scan inputs into lane 3
+(``scan_in[16]`` and ``scan_in[18]``) had missed setup in ``func`` at SS
+by 10.7 ps and 8.0 ps flat, while the top timed with the lane's view
+passed them. Since run I the lane's views carry a transition limit on every
+input pin, and the top repairs to it, which removed the slow edges at
+those pins. A flat analysis of the chip in ``func`` still times the scan
+inputs if they are constrained in that mode.
 
 What was checked
 ----------------
+
+Every row below is the release run at 0b305f9 (Release run) unless it
+names another run.
 
 .. list-table::
    :header-rows: 1
@@ -409,52 +418,51 @@ What was checked
    * - check
      - result
      - run
-   * - full sign-off, ``fdts_lane``
-     - ``SIGNOFF PASS``: +37.4 ps setup at SS, +7.9 ps hold at FF
-     - lane routed at fe7fcff, judged again at f0b432d
-   * - full sign-off, ``fdts_top``
-     - ``SIGNOFF PASS``, 29 checks: +11.6 ps setup at SS, +8.1 ps hold at
-       FF, no DRC marker, 1.11% IR drop
-     - run G at 16b14e2
+   * - full sign-off, ``fdts_lane``, with the release bars
+     - ``SIGNOFF PASS``, 28 checks passed: +37.4 ps setup at SS, +7.9 ps
+       hold at FF, no DRC marker, 0.31% IR drop
+     - release run
+   * - full sign-off, ``fdts_top``, with the release bars
+     - ``SIGNOFF PASS``, 30 checks passed: +14.8 ps setup at SS, +7.3 ps
+       hold at FF, no DRC marker, 1.11% IR drop
+     - release run
    * - flat timing over both levels
-     - fails in ``func`` at SS on ``scan_in[16]`` and ``scan_in[18]`` into
-       lane 3 (-10.7 ps and -8.0 ps), no other violation in ``func`` and
-       ``shift`` at SS and FF
-     - run G, hierarchy timing checks document
+     - no violation in ``func`` and ``shift`` at SS and FF: +14.8 ps setup
+       at SS and +7.3 ps hold at FF in ``func``
+     - release run, hierarchy timing checks document
    * - clock insertion and skew across the hierarchy
-     - within budget: ``clk_core`` 453.3 ps and 74.5 ps of skew, lane
+     - within budget: ``clk_core`` 437.4 ps and 58.9 ps of skew, lane
        clocks 90.5 ps and 8.4 ps (SS)
-     - run G
+     - release run
    * - Gray pointer crossings, every bus flat at SS and FF
      - within the 150 ps spread and 1.0 ns bit delay, at most 19.7 ps and
        119.0 ps (table in the hierarchy timing checks document)
-     - run G
+     - release run
    * - port buffers
      - every one of 601 port bits meets a buffer, 597 of them a buffer of
        the top
-     - run G
+     - release run
    * - sustained workload, lane clocks at 8.29 ns with 200 bytes of track
        skew
-     - 965.0 MS/s per lane, no elastic-buffer overflow, at least 7 of 8
+     - 965 MS/s per lane, no elastic-buffer overflow, at least 7 of 8
        entries free
-     - RTL testbench at d826bc9 (run records, "Testbench and mutants")
+     - the sign-off runs' bench in the release run; first measured on the
+       RTL testbench at d826bc9 (run records, "Testbench and mutants")
    * - scan shift and four-state reset simulation
-     - passed on both final netlists
-     - run G and the lane, at 16b14e2
+     - passed on both final netlists, 23 chains and 25,096 flops
+     - release run
    * - static IR drop with the feed above
      - see Power
-     - run G after its first ECO, sign-off IR on the final run G
+     - release run
    * - hand-off manifest
-     - ``make handoff`` wrote the 22 files of run G and the lane at
-       16b14e2, and ``scripts/check_handoff.py`` passed on them
-     - ``build/handoff``
+     - ``make handoff`` wrote the 22 files of both levels, and
+       ``scripts/check_handoff.py`` passed on them
+     - release run, ``build/handoff``
 
 The following were not checked. The hand-off SDC files were read back on
 the netlists but not timed against the sign-off results path by path, and
 the sign-off command reads ``constraints/`` itself. The top's Liberty views
 were not compared with a flat analysis at the block's ports, while the
 lane's views are checked against the lane's database when they are
-written. No SRAM corner other than typical exists. The slew at the scan
-input pins of lanes 2 and 3 is limited neither by the lane's views nor by
-the SDC. The release run, which rebuilds both levels from RTL in one
-``make signoff`` from a clean checkout, has not been made.
+written. No SRAM corner other than typical exists. The positions of the
+port buffers were measured on run G and not again.

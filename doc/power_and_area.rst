@@ -244,6 +244,58 @@ the same removal raised VDD from 0.59% to 0.80%, which is still within 1%.
 Last figures
 ------------
 
+Release run
+~~~~~~~~~~~
+
+``make power-checks`` ran as a step of the release run at 0b305f9 (Release
+run), on the routed ``6_final.odb`` of both levels, with workload VCDs from
+gate-level simulations of the final netlists. Cell share, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - cell area (um2)
+     - rows (um2)
+     - utilization
+     - SLVT by count
+     - SLVT by area
+   * - lane
+     - 34,973
+     - 4,732.9
+     - 8,112.5
+     - 58.7%
+     - 615 (1.76%)
+     - 3.03%
+   * - top
+     - 34,425
+     - 4,610.5
+     - 10,171.5
+     - 46.1%
+     - 431 (1.25%)
+     - 2.18%
+   * - all (top and four lanes)
+     - 174,317
+     - 23,542.1
+     - 42,621.7
+     - 55.7%
+     - 2,891 (1.66%)
+     - 2.86%
+
+The top's cells and SRAMs over the die outside the lanes come to 38.2%
+(4,691 and 2,247 um2 over 18,147 um2). Static IR drop at TT, with 99.73%
+of the lane's and 99.81% of the top's pins annotated from the workload:
+lane 0.35% on ``VDD`` and 0.38% on ``VSS`` (limit 1%), top 1.09% and
+1.21% with the chip's feed lines 20 um apart (limit 2%), and 1.44% and
+1.59% for a lane's drop on top of the top's (limit 3%). The lane draws
+12.8 mW and the top's cells and SRAMs 44.7 mW. These are the same figures
+as run I's. Every check of the step passed.
+
+Earlier figures
+~~~~~~~~~~~~~~~
+
+
 The figures below come from the working tree at commit 82e9507, whose
 uncommitted flow changes make the lane 95.472 um wide. The lane is the
 routed ``6_final.odb`` with its SPEF. No routed top existed when they were

@@ -241,7 +241,7 @@ fixes.
      - router 0
      - 
      - ``top_route.rst``
-   * - top, run I: scan_mode drivers FIRM above their pins, VT-swap ECO (final build)
+   * - top, run I: scan_mode drivers FIRM above their pins, VT-swap ECO
      - 6e72954
      - ``fdts_top``
      - GDS, views, full sign-off run (PASS, pending list empty), flat timing and every own check passed
@@ -252,3 +252,25 @@ fixes.
      - 0
      - 4,611 (34,425 cells)
      - ``top_route.rst``
+   * - first release run: ``make signoff SIGNOFF_FLAGS='--release --record'`` from a fresh clone
+     - da42f5a
+     - both
+     - lane build (66 min); both sign-off steps refused ``--record`` beside ``--release`` (SIGNOFF ERROR); stopped in the top's global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release.rst``
+   * - release run: ``make signoff SIGNOFF_FLAGS='--release'`` from a fresh clone (release 1.0)
+     - 0b305f9
+     - both
+     - both levels to GDS and views, both sign-off runs with ``--release`` (PASS), every own check passed, 2 h 43 min; every figure equal to run I's and the lane's of f0b432d
+     - +14.8 top, +37.4 lane (sign-off, extracted)
+     - 0
+     - +7.3 top, +7.9 lane (FF)
+     - 0
+     - 0
+     - 4,611 (34,425 cells) top, 4,733 (34,973 cells) lane
+     - ``release.rst``

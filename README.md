@@ -9,19 +9,19 @@ aligned 64-bit words to the C1 decoder.
 
 ![Routed top level: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7](runs/top_route.png)
 
-The full sign-off run of each level ends `SIGNOFF PASS` with an empty
-pending list: `fdts_lane` on its build of f0b432d, run again at 5fefe82
-with its limited views (`runs/lane_route.rst`), and `fdts_top` on run I,
-judged at 6e72954 (`runs/top_route.rst`). Run I gives every lane input
-pin the transition limit that the lane view now carries, and each lane's
-`scan_mode` pin a `BUFx24` of its own. It repairs nets with 32 loads or
-more and nets at lane pins to a 25% slew margin after global route, as
-the nets across the SRAM columns already were. Its post-route ECO
-recovers setup by threshold-voltage swaps alone, so it keeps every wire
-and routes nothing again. Flat timing over both levels now passes in
-both modes at SS and FF (Targets and results). The release run from a
-clean checkout (`make signoff SIGNOFF_FLAGS='--release'`) has
-not passed yet, so no commit is tagged `v1.0` (Open items).
+Release 1.0 is built and signed off (Release 1.0, below). The release run,
+`make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 0b305f9
+with an empty build folder, rebuilt both levels from RTL and ended
+`SIGNOFF PASS` at each level with the release bars and empty pending lists,
+and every own check passed, flat timing over both levels included
+(`runs/release.rst`). It repeated run I's top (`runs/top_route.rst`) and
+the lane of f0b432d (`runs/lane_route.rst`) figure for figure. Run I gives
+every lane input pin the transition limit that the lane view carries, and
+each lane's `scan_mode` pin a `BUFx24` of its own. It repairs nets with 32
+loads or more and nets at lane pins to a 25% slew margin after global
+route, as the nets across the SRAM columns already were. Its post-route
+ECO recovers setup by threshold-voltage swaps alone, so it keeps every
+wire and routes nothing again.
 
 RTL freeze is declared. The outline is fixed at 381.888 x 136.62 um
 (`doc/plan.rst`, section Sizes and floorplan), and an RTL change now needs
@@ -31,55 +31,87 @@ a reason from a report, a review or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965.0 | `runs/bench.rst` |
-| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | `runs/bench.rst` |
-| elastic-buffer headroom | no overflow | 7 of 8 entries free, every lane | `runs/bench.rst` |
-| deskew ring headroom | no overflow | 6 of 32 words free | `runs/bench.rst` |
-| lane coverage | 90% of lines and branches | 100% and 100%, one unreachable clamp excluded | `tb/README.rst` |
-| top coverage | 90% of lines and branches | 98.7% and 98.1% | `tb/README.rst` |
-| mutants caught, lane | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `runs/lane_route.rst` |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `tb/README.rst` |
-| lane setup and hold, func (sign-off, SS and FF, 5% OCV) | no violation | +37.4 ps setup SS, +26.6 ps hold SS, +7.9 ps hold FF | `runs/lane_route.rst` |
-| lane setup and hold, shift | no violation | +373.1 ps setup SS, +7.9 ps hold FF | `runs/lane_route.rst` |
-| top setup and hold, func (sign-off, run I) | no violation | +14.8 ps setup SS, +36.2 ps hold SS, +7.3 ps hold FF | `runs/top_route.rst` |
-| top setup and hold, shift (sign-off, run I) | no violation | +213.3 ps setup SS, +7.3 ps hold FF | `runs/top_route.rst` |
-| flat timing over both levels (run I) | no violation | func +14.8 ps setup SS, +7.3 ps hold FF; shift +173.1 ps setup SS, +7.3 ps hold FF; no failing endpoint (run G missed func setup by 10.7 ps) | `doc/hierarchy_checks.rst` |
-| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 378.5 to 437.4 ps, 58.9 ps (SS, run I) | `doc/hierarchy_checks.rst` |
-| lane `clk_core` insertion and skew | 200 ps, 40 ps | 170.5 to 189.4 ps, 18.8 ps (SS) | `doc/hierarchy_checks.rst` |
-| lane clocks | 350 ps, 80 ps | 82.2 to 90.5 ps, 8.4 ps (SS), every lane | `doc/hierarchy_checks.rst` |
-| top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passes, 16 of 16 items (run I) | `runs/top_route.rst` |
-| data slew | 320 ps; at the lane pins the lane view's limit, 59.3 ps at SS and 22.7 ps at FF | sign-off electrical passes, 13 of 13 items, port buffers and lane pins included (run I); slowest lane-pin edge 39.0 ps at SS, 21.2 ps at FF; lane met | `runs/top_route.rst` |
-| Gray bus spread and bit delay | 150 ps, 1.0 ns | 19.7 ps, 119.0 ps (SS, run I), all 16 buses flat | `doc/hierarchy_checks.rst` |
-| static IR drop | 1% lane, 2% top, 3% per rail | lane 0.35% VDD, 0.38% VSS; top 1.09% and 1.21%, 1.44% and 1.59% with a lane, both from gate-level workload VCDs (run I), with the chip's feed lines 20 um apart | `doc/power_and_area.rst` |
-| DRC, LVS, antennas | clean | both levels clean at sign-off (run I for the top); the kit has no antenna rules | `runs/top_route.rst` |
-| SLVT share | at most 35% of cells, per level and in all | lane 1.76%, top 1.25%, all 1.66% (run I) | `doc/power_and_area.rst` |
-| cells and utilization | 58% lane, 53% top starting figures | lane 34,973 cells, 58.7%; top 34,425 cells, 46.1% of its rows, 38.2% of the die outside the lanes (run I) | `doc/power_and_area.rst` |
+| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965.0 | release run; `runs/bench.rst` |
+| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | release run; `runs/bench.rst` |
+| elastic-buffer headroom | no overflow | 7 of 8 entries free, every lane | release run; `runs/bench.rst` |
+| deskew ring headroom | no overflow | 6 of 32 words free | release run; `runs/bench.rst` |
+| lane coverage | 90% of lines and branches | 100% and 100%, one unreachable clamp excluded | release run; `tb/README.rst` |
+| top coverage | 90% of lines and branches | 98.7% and 98.1% | release run; `tb/README.rst` |
+| mutants caught, lane | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | release run; `runs/lane_route.rst` |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run; `tb/README.rst` |
+| lane setup and hold, func (sign-off, SS and FF, 5% OCV) | no violation | +37.4 ps setup SS, +26.6 ps hold SS, +7.9 ps hold FF | release run; `runs/lane_route.rst` |
+| lane setup and hold, shift | no violation | +373.1 ps setup SS, +7.9 ps hold FF | release run; `runs/lane_route.rst` |
+| top setup and hold, func (sign-off) | no violation | +14.8 ps setup SS, +36.2 ps hold SS, +7.3 ps hold FF | release run; `runs/top_route.rst` |
+| top setup and hold, shift (sign-off) | no violation | +213.3 ps setup SS, +7.3 ps hold FF | release run; `runs/top_route.rst` |
+| flat timing over both levels | no violation | func +14.8 ps setup SS, +7.3 ps hold FF; shift +173.1 ps setup SS, +7.3 ps hold FF; no failing endpoint (run G missed func setup by 10.7 ps) | release run; `doc/hierarchy_checks.rst` |
+| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 378.5 to 437.4 ps, 58.9 ps (SS) | release run; `doc/hierarchy_checks.rst` |
+| lane `clk_core` insertion and skew | 200 ps, 40 ps | 170.5 to 189.4 ps, 18.8 ps (SS) | release run; `doc/hierarchy_checks.rst` |
+| lane clocks | 350 ps, 80 ps | 82.2 to 90.5 ps, 8.4 ps (SS), every lane | release run; `doc/hierarchy_checks.rst` |
+| top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passes, 16 of 16 items | release run; `runs/top_route.rst` |
+| data slew | 320 ps; at the lane pins the lane view's limit, 59.3 ps at SS and 22.7 ps at FF | sign-off electrical passes, 13 of 13 items, port buffers and lane pins included; slowest lane-pin edge 39.0 ps at SS, 21.25 ps at FF; lane met | release run; `runs/top_route.rst` |
+| Gray bus spread and bit delay | 150 ps, 1.0 ns | 19.7 ps, 119.0 ps (SS), all 16 buses flat | release run; `doc/hierarchy_checks.rst` |
+| static IR drop | 1% lane, 2% top, 3% per rail | lane 0.35% VDD, 0.38% VSS; top 1.09% and 1.21%, 1.44% and 1.59% with a lane, both from gate-level workload VCDs, with the chip's feed lines 20 um apart | release run; `doc/power_and_area.rst` |
+| DRC, LVS, antennas | clean | both levels clean at sign-off; the kit has no antenna rules | release run; `runs/top_route.rst` |
+| SLVT share | at most 35% of cells, per level and in all | lane 1.76%, top 1.25%, all 1.66% | release run; `doc/power_and_area.rst` |
+| cells and utilization | 58% lane, 53% top starting figures | lane 34,973 cells, 58.7%; top 34,425 cells, 46.1% of its rows, 38.2% of the die outside the lanes | release run; `doc/power_and_area.rst` |
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | `doc/plan.rst` |
 
-The lane figures come from its sign-off runs at fe7fcff and on the builds
-of d21b125, run again at f0b432d and at 5fefe82 with the same figures. The
-top's come from run I's full sign-off run at 6e72954 (`signoff run
-signoff/fdts_top.toml -j 10 --record`, 41 min), its checks across the
-hierarchy (`make sta-checks`) and `make power-checks` on its final
-database. `runs/runs.rst` lists every run. The top's own logic is above
-the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
+Every figure but the outline comes from the release run at 0b305f9
+(`runs/release.rst`): the full sign-off run of each level with
+`--release`, its checks across the hierarchy (`make sta-checks`) and
+`make power-checks` on its final databases. Each is the same as that of
+run I's top at 6e72954 and of the lane of f0b432d, judged again at
+5fefe82; the documents in the last column hold those runs' detail.
+`runs/runs.rst` lists every run. The top's own logic is above the 24,000
+cells that `signoff/fdts_top.limits.toml` plans.
+
+## Release 1.0
+
+Release 1.0 is the commit on main titled "Release 1.0: the release run of
+0b305f9, its record and figures", tagged `v1.0`. Its design inputs (RTL,
+constraints, flow, sign-off configurations, scripts and tests) are those
+of 0b305f9, which the release run built: the commits between the two
+change records and documents only (`runs/release.rst`, "The release
+commit").
+
+The release run was `make signoff SIGNOFF_FLAGS='--release'`, once,
+whole, from a fresh clone of 0b305f9 with an empty build folder, on
+2026-12-21 (2 h 43 min). Both levels ended `SIGNOFF PASS` with the release
+bars, the lock check and empty pending lists, and every step passed
+(`runs/release.rst`). A first run at da42f5a had failed at its sign-off
+steps, because it asked for `--release --record`, which the sign-off
+command refuses; it is recorded there too.
+
+What is released:
+- the RTL of both levels (`rtl/`), their constraints for `func` and
+  `shift` (`constraints/`), and the flow that builds them (`flow/`);
+- the hand-off views that `make signoff` writes into `build/handoff`, one
+  folder per level, 22 files in all: GDS, LEF, Liberty at SS, TT and FF
+  with a transition limit on every input pin, SPEF per corner, the gate
+  netlist, SDC per mode, and `MANIFEST.json` with each file's size,
+  checksum, build folder and commit;
+- the integration notes (`doc/integration.rst`): pins, clocks, port
+  rules, resets, power feed and test modes, with the release run's
+  figures.
+
+The views are not kept in the repository. To rebuild them, take the tools
+under Using the repository and run `make signoff SIGNOFF_FLAGS='--release'`
+in a clean checkout of the release commit (about 2 h 45 min on this machine).
+With the thread counts that the script pins, the release run repeated run
+I's figures exactly, so a rebuild is expected to give the same views.
+
+Still open at release 1.0: the lanes' `scan_mode` pins and the top's
+utilization (Open items).
 
 ## Open items
 
-- The release run has not passed: `make signoff SIGNOFF_FLAGS='--release'`
-  once, whole, from a fresh clone with an empty build folder, so no commit
-  is tagged `v1.0`. A first run with `--release --record` stopped at each
-  sign-off step, because the sign-off command refuses to record in a
-  release run (`runs/release.rst`). Its steps and
-  their expected times are under Build and sign-off times; it is to start
-  at the beginning of a session.
 - Each lane's `scan_mode` pin carries 14.9 fF, since the lane has no port
   buffer there, and the view's limit of 22.7 ps at FF is the edge of the
   sign-off driving cell straight at that pin. The top meets it only with a
   `BUFx24` in the row above the 11.76 um routing band and its net on M5
-  (run I: 19.7 to 21.2 ps at FF). A port buffer inside the lane would
-  leave that pin a normal load; it needs a new lane build and its
-  sign-off.
+  (release run: at most 21.25 ps at FF, by the sign-off electrical check).
+  A port buffer inside the lane would leave that pin a normal load; it
+  needs a new lane build and its sign-off.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
@@ -94,23 +126,26 @@ extractions. Thread counts are pinned per step and add up to at most 14
 of the machine's 15 cores, so that a result repeats exactly for the same
 inputs. Each step prints its start and end; `build/signoff_steps` holds
 its log and `steps.txt` its times. Every step runs even when an earlier
-one failed, and the target fails at the end if any did.
+one failed, and the target fails at the end if any did. A release run
+takes `SIGNOFF_FLAGS='--release'` alone: the sign-off command refuses
+`--record` beside it, and the script stops on that pair before it builds.
 
-| step | beside | threads | wall time | measured on |
+The times below are those of the release run at 0b305f9, from its
+`steps.txt` (`runs/release_steps.txt`), on the `chip` machine with
+nothing else running. The last column gives what had been expected from
+earlier runs, most of them measured beside other jobs.
+
+| step | beside | threads | release run | expected |
 |---|---|---|---|---|
-| lane build, synthesis to views | nothing | 6 | 1 h 47 min | the stage logs of f0b432d's lane build (103 min) and the views of 5fefe82 (4 min) |
-| lane sign-off | top build | `-j 4` | 48 min | 5fefe82, beside run H's build |
-| top build, synthesis to views | lane sign-off | 6, 8 for the tree and global route, 10 for detailed route and the ECO | 1 h 45 min | run G's synthesis and floorplan (14 min) and run I from global placement to views (1 h 31 min, the ECO 3.5 min of it) |
-| top sign-off | gate simulations, power checks, hand-off | `-j 8` | 41 min | run I, at `-j 10` beside the three steps below |
-| gate simulations | top sign-off | 2 | 8.9 min | run I |
-| power checks | top sign-off | 2 | 17 min | run I |
-| hand-off views | top sign-off | 1 | 4.8 min | run I |
-| hierarchy timing | nothing | 2 | 21 min | run I, after the top sign-off (24 min beside it) |
-
-From a clean checkout that makes about 4 h 35 min in all, within the five
-hours that a release run may take on this machine. Run I's own build was
-not one `make signoff`: its lane was reused, and its top steps were run
-one by one while its flow was fixed (`runs/top_route.rst`, runs H and I).
+| lane build, synthesis to views | nothing | 6 | 61 min | 1 h 47 min |
+| lane sign-off | top build | `-j 4` | 36 min | 48 min |
+| top build, synthesis to views | lane sign-off | 6, 8 for the tree and global route, 10 for detailed route and the ECO | 59 min | 1 h 45 min |
+| top sign-off | gate simulations, power checks, hand-off | `-j 8` | 27 min | 41 min |
+| gate simulations | top sign-off | 2 | 4.1 min | 8.9 min |
+| power checks | top sign-off | 2 | 20 min | 17 min |
+| hand-off views | top sign-off | 1 | 2.3 min | 4.8 min |
+| hierarchy timing | nothing | 2 | 15 min | 21 min |
+| whole run | | at most 14 | 2 h 43 min | 4 h 35 min |
 
 ## Using the repository
 
