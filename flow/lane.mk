@@ -18,7 +18,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LANE_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_floorplan.py \
 	--config flow/lane/config.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-views lane-runs lane-route-runs lane-clean
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-views lane-limit lane-runs lane-route-runs lane-clean
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -47,21 +47,50 @@ lane-final:
 	$(or $(PYTHON_EXE),python3) flow/scripts/check_scan_chains.py --odb $(LANE_RESULTS)/6_final.odb
 
 # Views for the top, each written in a session with its corner alone
-# Every input pin of a view gets a transition limit: the slowest edge that the
-# SDC's driving cell gives at an input, or the data-slew limit, the kit
-# Liberty's default_max_transition of 320 ps, if that is lower (views.tcl).
+# Every non-clock input pin of a view gets the plan's fixed transition limit L
+# of its corner (LANE_VIEW_LIMITS, ps), at most the kit Liberty's
+# default_max_transition of 320 ps and no lower than release 1.0's measured
+# 59.3 / 36.7 / 22.7 ps. lane-limit times the routed lane at L.
 LANE_VIEWS ?= $(LANE_WORK)/views
 LANE_VIEW_CORNERS = fast typ slow
+LANE_VIEW_LIMITS = slow:160 typ:110 fast:80
 VIEWS_DATA_SLEW_LIMIT ?= 320
 export VIEWS_DATA_SLEW_LIMIT
 
 lane-views: lane-final
 	for corner in $(LANE_VIEW_CORNERS); do \
-	  VIEWS_DIR=$(LANE_VIEWS) VIEWS_SDC=$(CURDIR)/constraints/fdts_lane.sdc $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
+	  VIEWS_DIR=$(LANE_VIEWS) VIEWS_SDC=$(CURDIR)/constraints/fdts_lane.sdc VIEWS_INPUT_LIMITS='$(LANE_VIEW_LIMITS)' \
+	    $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl \
 	    RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner || exit 1; \
 	done
 	$(or $(PYTHON_EXE),python3) flow/scripts/check_views.py --views $(LANE_VIEWS) \
-	  --odb $(LANE_RESULTS)/6_final.odb --corners '$(LANE_VIEW_CORNERS)'
+	  --odb $(LANE_RESULTS)/6_final.odb --corners '$(LANE_VIEW_CORNERS)' --limits '$(LANE_VIEW_LIMITS)'
+
+# The routed lane timed with an edge of L at every non-clock input, at SS and
+# FF and in both modes, each in a session of its own (level_at_limit.tcl).
+# LIMIT_SCALE multiplies L, so that the check can be seen to fail on an edge
+# far above what the lane takes.
+LANE_LIMIT_DIR ?= $(LANE_WORK)/limit
+LIMIT_SCALE ?= 1
+
+lane-limit:
+	rm -rf $(LANE_LIMIT_DIR)
+	status=0; \
+	for pair in $(filter slow:% fast:%,$(LANE_VIEW_LIMITS)); do \
+	  corner=$${pair%%:*}; limit=$$(awk "BEGIN { print $${pair#*:} * $(LIMIT_SCALE) }"); \
+	  for mode in func shift; do \
+	    $(LANE_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/level_at_limit.tcl \
+	      RUN_LOG_NAME_STEM=8_limit_$${corner}_$$mode CORNERS=$$corner LIMIT_PS=$$limit LIMIT_MODE=$$mode \
+	      LIMIT_SDC=$(CURDIR)/constraints/fdts_lane.sdc \
+	      LIMIT_REPORT=$(LANE_LIMIT_DIR)/$${corner}_$$mode.txt > /dev/null 2>&1 || status=1; \
+	    if [ -f $(LANE_LIMIT_DIR)/$${corner}_$$mode.txt ]; then \
+	      echo "lane-limit: $$corner $$mode: $$(grep -E '^(limit_ps|setup_ps|hold_ps|slew_cap_violations|verdict)' $(LANE_LIMIT_DIR)/$${corner}_$$mode.txt | tr '\n' ' ')"; \
+	    else \
+	      echo "lane-limit: $$corner $$mode: no report (see $(LANE_WORK)/logs/asap7/fdts_lane/base/8_limit_$${corner}_$$mode.log)"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "lane-limit: FAIL"; exit 1; fi; echo "lane-limit: PASS"
 
 lane-runs:
 	$(or $(PYTHON_EXE),python3) flow/scripts/lane_excerpts.py --work $(LANE_WORK) --out runs

@@ -33,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check-floorplan top-record top-route-runs top-port-slack top-eco top-early top-clean
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit top-check-floorplan top-record top-route-runs top-port-slack top-eco top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -67,16 +67,50 @@ top-final: top-eco
 	$(TOP_PYTHON) flow/scripts/check_scan_chains.py --odb $(TOP_RESULTS)/6_final.odb --chains 20 21 22
 
 # Views of the top, each corner written in a session of its own
+# Every non-clock input pin of a view gets the plan's fixed transition limit L
+# of its corner (TOP_VIEW_LIMITS, ps), at most the kit's 320 ps and no lower
+# than release 1.0's measured 104.0 / 66.8 / 42.6 ps. top-limit times the
+# routed top at L.
 TOP_VIEWS ?= $(TOP_WORK)/views
 TOP_VIEW_CORNERS = fast typ slow
+TOP_VIEW_LIMITS = slow:160 typ:110 fast:80
 VIEWS_DATA_SLEW_LIMIT ?= 320
 export VIEWS_DATA_SLEW_LIMIT
+TOP_LANE_VIEWS ?= $(or $(LANE_VIEWS),$(CURDIR)/build/flow_lane/views)
 
 top-views: top-final
 	for corner in $(TOP_VIEW_CORNERS); do \
-	  VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(CURDIR)/constraints/fdts_top.sdc $(TOP_ORFS) run \
-	    RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner || exit 1; \
+	  VIEWS_DIR=$(TOP_VIEWS) VIEWS_SDC=$(CURDIR)/constraints/fdts_top.sdc VIEWS_INPUT_LIMITS='$(TOP_VIEW_LIMITS)' \
+	    $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner CORNERS=$$corner || exit 1; \
 	done
+	$(TOP_PYTHON) flow/scripts/check_views.py --views $(TOP_VIEWS) --cell fdts_top \
+	  --die-area "$$($(TOP_PYTHON) flow/top/outline.py $(TOP_LANE_VIEWS)/fdts_lane.lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef die)" \
+	  --odb $(TOP_RESULTS)/6_final.odb --corners '$(TOP_VIEW_CORNERS)' --limits '$(TOP_VIEW_LIMITS)'
+
+# The routed top timed with an edge of L at every non-clock input, at SS and
+# FF and in both modes, each in a session of its own (level_at_limit.tcl).
+# LIMIT_SCALE multiplies L, so that the check can be seen to fail.
+TOP_LIMIT_DIR ?= $(TOP_WORK)/limit
+LIMIT_SCALE ?= 1
+
+top-limit:
+	rm -rf $(TOP_LIMIT_DIR)
+	status=0; \
+	for pair in $(filter slow:% fast:%,$(TOP_VIEW_LIMITS)); do \
+	  corner=$${pair%%:*}; limit=$$(awk "BEGIN { print $${pair#*:} * $(LIMIT_SCALE) }"); \
+	  for mode in func shift; do \
+	    $(TOP_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/level_at_limit.tcl \
+	      RUN_LOG_NAME_STEM=8_limit_$${corner}_$$mode CORNERS=$$corner LIMIT_PS=$$limit LIMIT_MODE=$$mode \
+	      LIMIT_SDC=$(CURDIR)/constraints/fdts_top.sdc \
+	      LIMIT_REPORT=$(TOP_LIMIT_DIR)/$${corner}_$$mode.txt > /dev/null 2>&1 || status=1; \
+	    if [ -f $(TOP_LIMIT_DIR)/$${corner}_$$mode.txt ]; then \
+	      echo "top-limit: $$corner $$mode: $$(grep -E '^(limit_ps|setup_ps|hold_ps|slew_cap_violations|verdict)' $(TOP_LIMIT_DIR)/$${corner}_$$mode.txt | tr '\n' ' ')"; \
+	    else \
+	      echo "top-limit: $$corner $$mode: no report (see $(TOP_WORK)/logs/asap7/fdts_top/base/8_limit_$${corner}_$$mode.log)"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "top-limit: FAIL"; exit 1; fi; echo "top-limit: PASS"
 
 top-check-floorplan:
 	$(TOP_PYTHON) scripts/check_top_floorplan.py $(TOP_RESULTS)/3_place.odb

@@ -8,6 +8,9 @@ import shutil
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_clusters  # noqa: E402
+
 UTILIZATION = 0.58
 UTILIZATION_BAND = (0.55, 0.66)
 TOP_LAYER = "M6"
@@ -19,6 +22,7 @@ NORTH = ["clk_core", "rst_core_n", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdat
 MIDDLE = {"lane_clk": "south", "clk_core": "north"}
 CHAINS = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "lane_clk"}
 BALANCE = 0.02
+CLOCKS = ("clk_core", "lane_clk")
 
 
 def read_settings(path):
@@ -178,7 +182,7 @@ def check_chains(block, report):
         report.check(spread <= BALANCE, f"clk_core chain lengths {core} within {BALANCE:.0%}")
 
 
-def check_database(odb_path, settings, report):
+def check_database(odb_path, spares, report):
     import odb
 
     db = odb.dbDatabase.create()
@@ -263,6 +267,27 @@ def check_database(odb_path, settings, report):
 
     check_chains(block, report)
 
+    # Port buffers and spare clusters, the spares' self-test last since it changes the database
+    def check(name, passed, detail):
+        report.check(passed, f"{name}: {detail}")
+
+    spare_clusters.judge_port_buffers(block, CLOCKS, check)
+    spare_clusters.judge_spares(block, *spares, check)
+    spare_clusters.self_test(block, *spares, check)
+
+
+def spare_targets(arguments, settings, report):
+    """The expected cluster count and the reach (um), from the command line or the flow settings."""
+    targets = []
+    for given, key, kind in ((arguments.spare_clusters, "SPARE_CLUSTERS", int),
+                             (arguments.spare_reach, "SPARE_REACH_UM", float)):
+        try:
+            targets.append(kind(given if given is not None else settings[key]))
+        except (KeyError, ValueError):
+            report.check(False, f"{key} is given by its flag or set as a number in the flow settings")
+            targets.append(None)
+    return targets
+
 
 def wire_layers(net):
     import odb
@@ -291,6 +316,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--spare-clusters", type=int, help="expected spare clusters (default SPARE_CLUSTERS)")
+    parser.add_argument("--spare-reach", type=float, help="spare reach in um (default SPARE_REACH_UM)")
     arguments = parser.parse_args()
     for path in (arguments.odb, arguments.config):
         if not os.path.isfile(path):
@@ -308,8 +335,9 @@ def main():
 
     print(f"check_floorplan: {arguments.odb}", flush=True)
     report = Report()
-    check_settings(read_settings(arguments.config), report)
-    check_database(arguments.odb, read_settings(arguments.config), report)
+    settings = read_settings(arguments.config)
+    check_settings(settings, report)
+    check_database(arguments.odb, spare_targets(arguments, settings, report), report)
     print(f"check_floorplan: {report.failures} failed", flush=True)
     sys.exit(1 if report.failures else 0)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Top floorplan check: holds a placed fdts_top database to its floorplan targets."""
 
+import argparse
 import os
 import re
 import sys
@@ -17,6 +18,9 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), 
 LIMITS = os.path.join(ROOT, "signoff", "fdts_top.limits.toml")
 CONFIG = os.path.join(ROOT, "flow", "top", "config.mk")
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import spare_clusters  # noqa: E402
+
 WIDEST_CHANNEL = 12.0
 PORT_TOLERANCE = 0.05
 # A strip buffer's centre may stand this far beside its port, under half of the lanes'
@@ -27,6 +31,7 @@ LANE_CLOCK = "lane_clk"
 TAP_DISTANCE = 25.0
 HIGHEST_UTILIZATION = 70.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+CLOCKS = ("clk_core", "reg_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3")
 
 misses = []
 
@@ -82,13 +87,31 @@ def south_paths(block, lanes):
     return paths
 
 
+def spare_targets(arguments):
+    """The expected cluster count and the reach (um), from the command line or the flow settings."""
+    config = open(arguments.config).read()
+    targets = []
+    for given, key, kind in ((arguments.spare_clusters, "SPARE_CLUSTERS", int),
+                             (arguments.spare_reach, "SPARE_REACH_UM", float)):
+        found = re.search(rf"^export {key}\s*=\s*(\S+)", config, re.M)
+        try:
+            targets.append(kind(given if given is not None else found.group(1)))
+        except (AttributeError, ValueError):
+            check("spare settings", False, f"{key} is neither given by its flag nor set as a number in {arguments.config}")
+            targets.append(None)
+    return targets
+
+
 def main():
-    arguments = [a for a in sys.argv[1:] if a != "--self-test"]
-    self_test = "--self-test" in sys.argv[1:]
-    if len(arguments) != 1:
-        sys.exit("usage: check_top_floorplan.py [--self-test] PLACED_ODB")
-    path = arguments[0]
-    for needed in (path, LIMITS, CONFIG):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("odb", help="placed fdts_top database")
+    parser.add_argument("--self-test", action="store_true", help="also move a strip buffer and expect a miss")
+    parser.add_argument("--config", default=CONFIG, help="flow settings (default flow/top/config.mk)")
+    parser.add_argument("--spare-clusters", type=int, help="expected spare clusters (default SPARE_CLUSTERS)")
+    parser.add_argument("--spare-reach", type=float, help="spare reach in um (default SPARE_REACH_UM)")
+    arguments = parser.parse_args()
+    path = arguments.odb
+    for needed in (path, LIMITS, arguments.config):
         if not os.path.exists(needed):
             print(f"MISS input: {needed} does not exist")
             print("FLOORPLAN CHECK FAIL")
@@ -98,10 +121,20 @@ def main():
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     block = db.getChip().getBlock()
-    judge(block)
-    if not self_test:
-        return
+    judge(block, arguments.config)
+    if arguments.self_test:
+        strip_self_test(block, arguments.config)
 
+    # Port buffers at their pins, the south strip buffers included
+    spare_clusters.judge_port_buffers(block, CLOCKS, check)
+
+    # Spare clusters, then remove one, which changes the database
+    spares = spare_targets(arguments)
+    spare_clusters.judge_spares(block, *spares, check)
+    spare_clusters.self_test(block, *spares, check)
+
+
+def strip_self_test(block, config):
     # Move one strip buffer a micron east, which the check must fail on, and on nothing else
     print("Self-test: the check again with one strip buffer moved 1 um east")
     found = misses[:]
@@ -117,8 +150,13 @@ def main():
         buffer.setLocation(x + block.getDbUnitsPerMicron(), y)
         buffer.setPlacementStatus(status)
         print(f"     {buffer.getName()} moved from x = {x / block.getDbUnitsPerMicron():.3f} um")
-        judge(block)
+        judge(block, config)
         caught = "south buffers" not in found and set(misses) == set(found) | {"south buffers"}
+
+        # Put the buffer back for the checks that follow
+        buffer.setPlacementStatus("PLACED")
+        buffer.setLocation(x, y)
+        buffer.setPlacementStatus(status)
     misses[:] = found
     print(f"SELF-TEST {'PASS' if caught else 'FAIL'}: "
           + ("the moved buffer fails south buffers alone" if caught else "the moved buffer was not caught alone"))
@@ -126,7 +164,7 @@ def main():
         misses.append("self-test")
 
 
-def judge(block):
+def judge(block, config_path):
     dbu = block.getDbUnitsPerMicron()
     die = box_um(block.getDieArea(), dbu)
     die_width, die_height = die[2] - die[0], die[3] - die[1]
@@ -295,7 +333,7 @@ def judge(block):
     # Routing layers
     limits = tomllib.load(open(LIMITS, "rb"))
     top_layer = limits["routing"]["top_layer"]
-    config = open(CONFIG).read()
+    config = open(config_path).read()
     found = re.search(r"^export MAX_ROUTING_LAYER\s*=\s*(\S+)", config, re.M)
     check("flow top layer", found is not None and found.group(1) == top_layer,
           f"MAX_ROUTING_LAYER {found.group(1) if found else 'unset'}, limit {top_layer}")

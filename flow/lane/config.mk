@@ -74,6 +74,11 @@ export POST_FLOORPLAN_TCL = $(LANE_HOOKS)/floorplan_post.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_HOOKS)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_HOOKS)/detail_place_post.tcl
 
+# Spare-cell clusters (flow/scripts/spares.tcl): every point of the lane's
+# rows lies within this distance of a cluster's centre
+export SPARE_REACH_UM = 20
+export SPARE_CLUSTERS = 12
+
 # Scan chains by clock port, chains 0 to 3 on clk_core and 4 on lane_clk
 export SCAN_CHAINS = clk_core:0,1,2,3 lane_clk:4
 

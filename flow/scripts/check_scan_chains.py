@@ -31,6 +31,18 @@ def next_stage(net):
     return sinks, ports
 
 
+def left_out(inst):
+    """A spare cell, or a flop whose clock pin is driven by tie cells alone: on no chain."""
+    if inst.getName().startswith("spare_"):
+        return True
+    clock = inst.findITerm("CLK")
+    net = clock.getNet() if clock is not None else None
+    if net is None or net.getBTerms():
+        return False
+    drivers = [i for i in net.getITerms() if i.isOutputSignal()]
+    return bool(drivers) and all(i.getInst().getMaster().getName().startswith("TIE") for i in drivers)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
@@ -54,7 +66,12 @@ def main():
     odb.read_db(db, arguments.odb)
     block = db.getChip().getBlock()
     scan_flops = {inst.getName() for inst in block.getInsts()
-                  if inst.findITerm("SI") is not None and inst.findITerm("SE") is not None}
+                  if inst.findITerm("SI") is not None and inst.findITerm("SE") is not None
+                  and not left_out(inst)}
+    spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+    print(f"check_scan_chains: {len(spares)} spare cells and any flop with a tied-off clock left out", flush=True)
+    scan_spares = [inst.getName() for inst in spares
+                   if inst.findITerm("SI") is not None or inst.findITerm("SE") is not None]
     print(f"check_scan_chains: {arguments.odb}", flush=True)
     failed = 0
     on_chain = set()
@@ -82,6 +99,9 @@ def main():
         passed = end == f"scan_out[{index}]" and problem is None
         failed += not passed
         print(f"{'pass' if passed else 'FAIL'}  chain {index}: {len(flops)} flops to {end} {problem or ''}", flush=True)
+
+    failed += bool(scan_spares)
+    print(f"{'FAIL' if scan_spares else 'pass'}  {len(scan_spares)} spare cells are scan flops {scan_spares[:3]}", flush=True)
 
     missing = scan_flops - on_chain
     failed += bool(missing)

@@ -85,6 +85,9 @@ def main():
     parser.add_argument("--corners", default="fast typ slow", help="corners from fastest to slowest")
     parser.add_argument("--config", default="flow/lane/config.mk", help="flow settings that give DIE_AREA")
     parser.add_argument("--cell", default="fdts_lane")
+    parser.add_argument("--die-area", help="the die as x0 y0 x1 y1 in um, where the flow settings compute it")
+    parser.add_argument("--limits", required=True,
+                        help="the plan's input transition limit L per corner, as corner:ps pairs")
     arguments = parser.parse_args()
     report = Report()
     corners = arguments.corners.split()
@@ -94,9 +97,13 @@ def main():
     # Abstract
     lef_path = os.path.join(arguments.views, f"{arguments.cell}.lef")
     lef = read_lef(lef_path)
-    found = re.search(r"^export DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)",
-                      open(arguments.config).read(), re.M)
-    report.check(found is not None, f"DIE_AREA in {arguments.config}")
+    if arguments.die_area:
+        found = re.match(r"\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s*$", arguments.die_area)
+        report.check(found is not None, f"die area '{arguments.die_area}' given as four numbers")
+    else:
+        found = re.search(r"^export DIE_AREA\s*=\s*([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)",
+                          open(arguments.config).read(), re.M)
+        report.check(found is not None, f"DIE_AREA in {arguments.config}")
     width, height = (float(found.group(3)) - float(found.group(1)), float(found.group(4)) - float(found.group(2))) if found else (0, 0)
     report.check(lef["macro"] == arguments.cell, f"LEF macro is {lef['macro']}")
     report.check(lef["size"] is not None and abs(lef["size"][0] - width) < 0.001 and abs(lef["size"][1] - height) < 0.001,
@@ -118,19 +125,27 @@ def main():
         report.check(bool(view["clock_out"]) and bool(view["tree"]),
                      f"{corner}: {len(view['clock_out'])} clocked outputs, clock tree paths on {sorted(view['tree'])}")
 
-    # Every input pin carries the transition limit that views.tcl measured
+    # Every non-clock input pin carries the plan's limit L of its corner; the
+    # clock pins, which have tree paths in the view, carry none
+    plan = dict((pair.split(":")[0], float(pair.split(":")[1])) for pair in arguments.limits.split())
     limits = {}
     for corner in corners:
         path = os.path.join(arguments.views, f"{arguments.cell}_{corner}_input_transition.txt")
         found = re.search(r"^limit\s+([\d.]+)\s*$", read(path), re.M)
-        report.check(found is not None, f"{corner}: input transition limit in {path}")
+        report.check(found is not None and corner in plan and abs(float(found[1]) - plan[corner]) < 0.05,
+                     f"{corner}: input transition limit in {path} is the plan's {plan.get(corner)} ps")
         limits[corner] = float(found[1]) if found else None
-        inputs = sorted(name for name, direction in views[corner]["pins"].items() if direction == "input")
+        clocks = set(views[corner]["tree"])
+        inputs = sorted(name for name, direction in views[corner]["pins"].items()
+                        if direction == "input" and name not in clocks)
         wrong = [name for name in inputs if limits[corner] is None
                  or views[corner]["max_transition"].get(name) is None
                  or abs(views[corner]["max_transition"][name] - limits[corner]) > 0.05]
         report.check(inputs and not wrong,
-                     f"{corner}: max_transition {limits[corner]} ps on {len(inputs) - len(wrong)} of {len(inputs)} input pins {wrong[:6]}")
+                     f"{corner}: max_transition {limits[corner]} ps on {len(inputs) - len(wrong)} of {len(inputs)} non-clock input pins {wrong[:6]}")
+        limited_clocks = sorted(name for name in clocks if views[corner]["max_transition"].get(name) is not None)
+        report.check(clocks and not limited_clocks,
+                     f"{corner}: no limit on the {len(clocks)} clock pins {limited_clocks[:4]}")
     for faster, slower in zip(corners, corners[1:]):
         report.check(None not in (limits[faster], limits[slower]) and limits[faster] < limits[slower],
                      f"input transition limit at {faster} ({limits[faster]} ps) below {slower} ({limits[slower]} ps)")

@@ -56,10 +56,81 @@ proc flow_checks::sdc_names {sdc_file} {
 
 # Fail on unconstrained endpoints, unclocked registers, loops and clock
 # clashes, and on a port that starts or ends no constrained path
+# A pin that check_setup may list: a pin of a spare cell (spare_*), or the
+# clock pin of a register whose clock net is driven by a tie cell alone
+proc flow_checks::excused_pin {name} {
+  set block [ord::get_db_block]
+  set split [string last / $name]
+  if {$split < 0} {
+    return 0
+  }
+  set inst_name [string range $name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return 0
+  }
+  if {[string match spare_* [$inst getName]]} {
+    return 1
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getMTerm] isClock]} {
+    return 0
+  }
+  set drivers 0
+  set tied 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      incr drivers
+      if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+        incr tied
+      }
+    }
+  }
+  expr {$drivers > 0 && $drivers == $tied && ![llength [[$iterm getNet] getBTerms]]}
+}
+
+# check_setup's verbose report with spare cells and tied-off clock pins taken
+# out; every other listed pin, and any line that does not read as a heading
+# or a pin, fails
+proc flow_checks::check_setup_text {text} {
+  set listed {}
+  set excused 0
+  set heading ""
+  foreach line [split $text "\n"] {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^Warning: There (is|are) \d+ (.*)\.$} $line -> verb heading]} {
+      continue
+    }
+    if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+      if {[flow_checks::excused_pin $pin]} {
+        incr excused
+      } else {
+        lappend listed "$heading: $pin"
+      }
+      continue
+    }
+    lappend listed "unread line: $line"
+  }
+  return [list $listed $excused]
+}
+
 proc flow_checks::constrained {} {
   puts "flow_checks: check_setup"
-  if {![check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]} {
-    error "flow_checks: check_setup found unconstrained or unclocked logic"
+  sta::redirect_string_begin
+  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks]
+  set text [sta::redirect_string_end]
+  lassign [flow_checks::check_setup_text $text] listed excused
+  foreach item $listed {
+    puts "check_setup: $item"
+  }
+  if {[llength $listed] || (!$clean && !$excused)} {
+    error "flow_checks: check_setup found unconstrained or unclocked logic ([llength $listed] items)"
+  }
+  if {$excused} {
+    puts "flow_checks: check_setup listed $excused pins of spare cells or tied-off clocks, which are left out"
   }
 
   # Check each port, since check_setup passes an output that lost its delay

@@ -18,6 +18,28 @@ proc scan::is_scan_flop {inst} {
   expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"}
 }
 
+# Spare cells (spare_*) and flops whose clock pin is held by a tie cell stay off the chains
+proc scan::left_out {inst} {
+  if {[string match spare_* [$inst getName]]} {
+    return 1
+  }
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [set net [$clock getNet]] eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set drivers 0
+  set tied 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      incr drivers
+      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        incr tied
+      }
+    }
+  }
+  expr {$drivers > 0 && $drivers == $tied}
+}
+
 proc scan::is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
@@ -212,7 +234,7 @@ proc scan::stitch {chains {in_port scan_in} {out_port scan_out}} {
   # Sort the scan flops by clock domain
   set domains {}
   foreach inst [$block getInsts] {
-    if {[scan::is_scan_flop $inst]} {
+    if {[scan::is_scan_flop $inst] && ![scan::left_out $inst]} {
       set root [scan::clock_root [$inst findITerm CLK]]
       if {$root eq ""} {
         error "scan: no clock port found for [$inst getName]"

@@ -2,14 +2,15 @@
 # Full build and sign-off of both levels, steps side by side where they can be
 #
 #   1. lane build to its views                 (flow: 6 threads)
-#   2. lane sign-off  |  top build to its views (sign-off -j LANE_SIGNOFF_JOBS,
-#                                                flow: 6, 8 and 10 threads by stage)
-#   3. top sign-off  |  gate simulations  |  power checks  |  hand-off views
-#      (sign-off -j TOP_SIGNOFF_JOBS, simulations 2, power 2, hand-off 1)
+#   2. lane sign-off  |  lane at its view limit  |  top build to its views
+#      (sign-off -j LANE_SIGNOFF_JOBS, limit 1, flow: 6, 8 and 10 threads by stage)
+#   3. top sign-off  |  top at its view limit  |  gate simulations  |  power
+#      checks  |  hand-off views (sign-off -j TOP_SIGNOFF_JOBS, limit 1,
+#      simulations 2, power 2, hand-off 1)
 #   4. hierarchy timing checks, once both sign-off runs have extracted
 #      (two sta sessions at a time)
 #
-# The thread counts add up to 14 of the machine's 15 cores at most. Every step
+# The thread counts add up to the machine's 15 cores at most. Every step
 # runs even when an earlier one failed, and the script exits 1 at the end if
 # any step failed. Each step prints its start and end time; its output goes to
 # LOGS/STEP.log, and steps.txt there lists each step's times and result.
@@ -71,11 +72,15 @@ run_step lane-build make_quiet -f flow/lane.mk lane-views
 # shellcheck disable=SC2086
 run_step lane-signoff $SIGNOFF run signoff/fdts_lane.toml -j "$LANE_SIGNOFF_JOBS" $SIGNOFF_FLAGS &
 lane_signoff=$!
+run_step lane-limit make_quiet -f flow/lane.mk lane-limit &
+lane_limit=$!
 run_step top-build make_quiet -f flow/top.mk top-views
 
 # 3. Top sign-off beside the own checks on the final databases
 # The top's sign-off starts once the lane's has ended, since its levels check
 # reads the lane's run.
+run_step top-limit make_quiet -f flow/top.mk top-limit &
+top_limit=$!
 run_step gate-sims make_quiet gate-sims &
 gate_sims=$!
 run_step power-checks make_quiet power-checks &
@@ -90,7 +95,7 @@ top_signoff=$!
 # 4. Hierarchy timing on both sign-off extractions
 wait $top_signoff
 run_step sta-checks make_quiet sta-checks
-wait $gate_sims $power_checks $handoff
+wait $gate_sims $power_checks $handoff $lane_limit $top_limit
 
 # Verdicts and summary
 echo "signoff: sign-off verdicts"
@@ -100,7 +105,7 @@ done
 echo "signoff: steps (start, end, wall seconds, result)"
 sed 1d "$LOGS/steps.txt" | sed 's/^/  /'
 failed=""
-for name in lane-build lane-signoff top-build top-signoff gate-sims power-checks handoff sta-checks; do
+for name in lane-build lane-signoff lane-limit top-build top-signoff top-limit gate-sims power-checks handoff sta-checks; do
   if [ ! -f "$LOGS/$name.rc" ] || [ "$(cat "$LOGS/$name.rc")" != 0 ]; then
     failed="$failed $name"
     echo "signoff: last lines of $LOGS/$name.log"

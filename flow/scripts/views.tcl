@@ -53,12 +53,28 @@ foreach clock [all_clocks] {
 write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 
 # Transition limit at every input pin of the view
-# The level was signed off with the SDC's driving cell at its inputs, so no
-# input of it was timed with a slower edge than that cell gives. The limit is
-# the slowest such edge over the inputs, clocks included, at this corner, or
-# the level's own data-slew limit (VIEWS_DATA_SLEW_LIMIT, ps) if that is
-# lower. The top's repair and sign-off and an integrator's tools read it from
-# the Liberty view.
+# Each level's view carries a fixed limit L per corner, a number in the plan
+# (VIEWS_INPUT_LIMITS, corner:ps pairs), at which the level itself is timed
+# by flow/scripts/level_at_limit.tcl. It is not taken from the edge that the
+# SDC's driving cell gives, since with a buffer at every pin that edge would
+# hold each pin to the edge at a 1 fF load. L is at most the kit's data-slew
+# limit (VIEWS_DATA_SLEW_LIMIT). The edges that the driving cell gives are
+# still written beside the limit, for reference.
+set limit ""
+foreach pair $::env(VIEWS_INPUT_LIMITS) {
+  lassign [split $pair :] pair_corner pair_limit
+  if {$pair_corner eq $view_corner} {
+    set limit $pair_limit
+  }
+}
+if {![string is double -strict $limit] || $limit <= 0} {
+  error "views.tcl: VIEWS_INPUT_LIMITS '$::env(VIEWS_INPUT_LIMITS)' gives no limit for corner $view_corner"
+}
+set data_limit $::env(VIEWS_DATA_SLEW_LIMIT)
+if {$limit > $data_limit} {
+  error "views.tcl: the limit $limit ps at $view_corner is above the data-slew limit $data_limit ps"
+}
+set limit [format %.1f $limit]
 if {![llength $::views_drivers]} {
   error "views.tcl: the SDC sets no driving cell, so no input transition can be measured"
 }
@@ -75,12 +91,11 @@ foreach port [get_ports -filter "direction == input"] {
 }
 set input_slews [lsort -real -decreasing -index 1 $input_slews]
 set slowest [lindex $input_slews 0]
-set data_limit $::env(VIEWS_DATA_SLEW_LIMIT)
-set limit [format %.1f [expr {min([lindex $slowest 1], $data_limit)}]]
 set limit_file $views/$::env(DESIGN_NAME)_${view_corner}_input_transition.txt
 set channel [open $limit_file w]
 puts $channel "# Input transition limit of $::env(DESIGN_NAME)_${view_corner}.lib, written by flow/scripts/views.tcl"
-puts $channel "# Transition at each input with the SDC's driving cell and the level's extracted parasitics, ps"
+puts $channel "# The limit is the plan's fixed L for this corner; the inputs below show the edge that"
+puts $channel "# the SDC's driving cell gives at each input with the level's extracted parasitics, ps"
 puts $channel "limit $limit"
 puts $channel "slowest [lindex $slowest 0] [format %.1f [lindex $slowest 1]]"
 puts $channel "data_slew_limit $data_limit"
@@ -89,16 +104,24 @@ foreach row $input_slews {
 }
 close $channel
 
-# Put the limit into every input pin and bus group of the Liberty view
+# Put the limit into every non-clock input pin and bus group of the Liberty view
 set lib_file $views/$::env(DESIGN_NAME)_$view_corner.lib
 set channel [open $lib_file r]
 set lines [split [read $channel] "\n"]
 close $channel
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
 set limited {}
 set inputs 0
+set group ""
 foreach line $lines {
   lappend limited $line
-  if {[regexp {^(\s*)direction\s*:\s*input\s*;\s*$} $line -> indent]} {
+  regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")]+)"?\s*\)} $line -> group
+  if {[regexp {^(\s*)direction\s*:\s*input\s*;\s*$} $line -> indent] && $group ni $clock_ports} {
     lappend limited "${indent}max_transition : $limit;"
     incr inputs
   }
@@ -109,5 +132,5 @@ if {!$inputs} {
 set channel [open $lib_file w]
 puts -nonewline $channel [join $limited "\n"]
 close $channel
-puts "views.tcl: max_transition $limit ps on $inputs input groups of $lib_file (slowest input [lindex $slowest 0])"
+puts "views.tcl: max_transition $limit ps (the plan's L) on $inputs input groups of $lib_file; slowest driving-cell edge [format %.1f [lindex $slowest 1]] ps at [lindex $slowest 0]"
 puts "views.tcl: $view_corner views in $views"

@@ -109,10 +109,12 @@ export TOP_SOUTH_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
 # instead of spreading them evenly.
 export PLACE_DENSITY = 0.60
 
-# Each lane's scan_mode pin (14.9 fF in the lane view) gets a driver of its own
-# before global placement, routed on M4 and up (lane_drivers.tcl).
-export TOP_LANE_DRIVEN_PINS = scan_mode
-export TOP_LANE_PIN_DRIVER = BUFx24_ASAP7_75t_R
+# Spare-cell clusters (flow/scripts/spares.tcl): every point of the top's own
+# rows, the north region outside the SRAMs and the south strip, lies within
+# this distance of a cluster's centre
+export SPARE_REACH_UM = 20
+export SPARE_CLUSTERS = 42
+
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place_post.tcl

@@ -9,8 +9,9 @@
 #   over 43.7 um read 325 ps on global-route wires and 366 ps routed, and the
 #   routed-to-global-route slew ratio of the nets with 32 loads or more was
 #   1.33 at most (runs/top_route.rst, "Global route against routed");
-# - nets that drive a lane pin, whose limit is the lane view's input
-#   transition limit (22.7 ps at FF), where a few um of detour count.
+# - nets that drive a lane pin, whose limit is the lane view's fixed input
+#   transition limit L (160 / 110 / 80 ps at SS / TT / FF), since routed
+#   slew ran up to 1.27 times the global-route figure on run G.
 # A 25% margin covers a ratio of 1.33. Every other net is held while repair
 # runs, so the margin reaches these nets alone.
 source $::env(TOP_FLOW)/columns.tcl
@@ -93,8 +94,6 @@ set checks [sta::redirect_string_end]
 puts $checks
 puts "global_route_post.tcl: [llength [regexp -all -inline -line {^u_lane\d+/\S+.*VIOLATED.*$} $checks]] lane pins over their limit, [llength [regexp -all -inline -line {VIOLATED} $checks]] pins over a slew or capacitance limit"
 write_guides $::env(RESULTS_DIR)/route.guide
-source $::env(TOP_FLOW)/lane_drivers.tcl
-lane_drivers::route_done
 
 # Put back the rules that global_route_pre.tcl hid, for the detailed router
 if {![info exists ::hidden_ndr]} {

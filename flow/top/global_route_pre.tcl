@@ -28,7 +28,3 @@ foreach net [[ord::get_db_block] getNets] {
 # Hold margin of this stage's repairs (config.mk)
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 puts "global_route_pre.tcl: hold repaired with $::env(HOLD_SLACK_MARGIN) ps of margin in this stage"
-
-# Route the lane driver nets on the clock layers (lane_drivers.tcl)
-source $::env(TOP_FLOW)/lane_drivers.tcl
-lane_drivers::route_high
