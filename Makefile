@@ -9,7 +9,7 @@ include flow/sim.mk
 include flow/sta_checks.mk
 include flow/power_checks.mk
 
-.PHONY: model cases bench mutants test early-lane early-top ci ci-function ci-layout
+.PHONY: model cases bench mutants test early-lane early-top early-top-place ci ci-function ci-layout
 
 # Reference model and cases
 model:
@@ -46,9 +46,15 @@ ci-function: model
 	$(SIGNOFF) run signoff/fdts_top.toml --only lock,design,bench,mutants,coverage --out build/ci_top_function
 	$(SIGNOFF) run signoff/fdts_lane.toml --only lock,design,coverage --out build/ci_lane_function
 
+# The top is placed on the placed lane's views, so that its floorplan check
+# (spare clusters and port buffers among them) runs in CI too
+early-top-place: early-top
+	$(MAKE) --no-print-directory -f flow/top.mk top-place LANE_VIEWS=$(CURDIR)/$(EARLY_LANE_VIEWS)
+	$(MAKE) --no-print-directory -f flow/top.mk top-check-floorplan
+
 ci-layout:
 	$(MAKE) --no-print-directory early-lane
-	$(MAKE) --no-print-directory early-top
+	$(MAKE) --no-print-directory early-top-place
 
 # The two halves run side by side as separate makes, because the flow's own
 # makefiles lose targets when they share a parallel job server.

@@ -22,6 +22,7 @@ NORTH = ["clk_core", "rst_core_n", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdat
 MIDDLE = {"lane_clk": "south", "clk_core": "north"}
 CHAINS = {0: "clk_core", 1: "clk_core", 2: "clk_core", 3: "clk_core", 4: "lane_clk"}
 BALANCE = 0.02
+PORT_BUFFER_DISTANCE = 5.0
 CLOCKS = ("clk_core", "lane_clk")
 
 
@@ -271,7 +272,7 @@ def check_database(odb_path, spares, report):
     def check(name, passed, detail):
         report.check(passed, f"{name}: {detail}")
 
-    spare_clusters.judge_port_buffers(block, CLOCKS, check)
+    spare_clusters.judge_port_buffers(block, CLOCKS, check, PORT_BUFFER_DISTANCE)
     spare_clusters.judge_spares(block, *spares, check)
     spare_clusters.self_test(block, *spares, check)
 

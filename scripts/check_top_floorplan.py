@@ -29,6 +29,10 @@ BUFFER_TOLERANCE = 0.3
 SOUTH_PINS = 400
 LANE_CLOCK = "lane_clk"
 TAP_DISTANCE = 25.0
+# About 20 ports on each of the east and west edges stand beside the lanes, up to
+# 11 um below the first row, and their buffers line up along that row, the last
+# one 11.3 um beyond the gap on the first placement with buffers at the pins
+PORT_BUFFER_DISTANCE = 15.0
 HIGHEST_UTILIZATION = 70.0
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 CLOCKS = ("clk_core", "reg_clk", "lane_clk0", "lane_clk1", "lane_clk2", "lane_clk3")
@@ -126,7 +130,7 @@ def main():
         strip_self_test(block, arguments.config)
 
     # Port buffers at their pins, the south strip buffers included
-    spare_clusters.judge_port_buffers(block, CLOCKS, check)
+    spare_clusters.judge_port_buffers(block, CLOCKS, check, PORT_BUFFER_DISTANCE)
 
     # Spare clusters, then remove one, which changes the database
     spares = spare_targets(arguments)

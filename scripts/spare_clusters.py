@@ -20,7 +20,6 @@ MIX = {
 SPARE = re.compile(r"spare_(\d+)_(\w+)$")
 KEPT = ("FIRM", "LOCKED", "FIXED")
 STEP = 1.0
-PORT_BUFFER_DISTANCE = 5.0
 
 
 def clusters(block):
@@ -171,7 +170,7 @@ def judge_spares(block, expected, reach, check, timed=True):
         print(f"      spare clusters judged in {time.time() - start:.2f} s", flush=True)
 
 
-def judge_port_buffers(block, clocks, check):
+def judge_port_buffers(block, clocks, check, limit):
     """Judge each non-clock port's buffer by its distance from the pin."""
     units = block.getDbUnitsPerMicron()
     rows = [row.getBBox() for row in block.getRows()]
@@ -203,7 +202,7 @@ def judge_port_buffers(block, clocks, check):
         gap = min(max(0, row.xMin() - x, x - row.xMax()) + max(0, row.yMin() - y, y - row.yMax())
                   for row in rows) / units
         measured += 1
-        if distance - gap > PORT_BUFFER_DISTANCE:
+        if distance - gap > limit:
             strays.append((distance - gap, f"{bterm.getName()} {distance:.1f} um from {inst.getName()} "
                            f"({gap:.1f} um to the nearest row)"))
         if distance - gap > worst:
@@ -211,7 +210,7 @@ def judge_port_buffers(block, clocks, check):
     strays = [text for _, text in sorted(strays, reverse=True)]
     check("port buffers", measured > 0 and not strays,
           f"{measured} ports through one buffer, the farthest {worst:.2f} um from its pin beyond the gap to the "
-          f"nearest row ({worst_port}), limit {PORT_BUFFER_DISTANCE:g} um; {len(strays)} wrong" + first(strays))
+          f"nearest row ({worst_port}), limit {limit:g} um; {len(strays)} wrong" + first(strays))
     check("port nets", not shared, f"{len(shared)} ports with more than one cell pin" + first(shared, 10))
     print(f"      {len(unused)} ports without a cell pin, left unbuffered{first(unused, 10)}", flush=True)
 

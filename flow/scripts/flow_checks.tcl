@@ -58,7 +58,7 @@ proc flow_checks::sdc_names {sdc_file} {
 # clashes, and on a port that starts or ends no constrained path
 # A pin that check_setup may list: a pin of a spare cell (spare_*), or the
 # clock pin of a register whose clock net is driven by a tie cell alone
-proc flow_checks::excused_pin {name} {
+proc flow_checks::excused_pin {name heading} {
   set block [ord::get_db_block]
   set split [string last / $name]
   if {$split < 0} {
@@ -76,7 +76,7 @@ proc flow_checks::excused_pin {name} {
     return 1
   }
   set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || ![[$iterm getMTerm] isClock]} {
+  if {![string match "unclocked register*" $heading] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     return 0
   }
   set drivers 0
@@ -105,7 +105,7 @@ proc flow_checks::check_setup_text {text} {
       continue
     }
     if {$heading ne "" && [regexp {^\s+(\S+)$} $line -> pin]} {
-      if {[flow_checks::excused_pin $pin]} {
+      if {[flow_checks::excused_pin $pin $heading]} {
         incr excused
       } else {
         lappend listed "$heading: $pin"
