@@ -55,7 +55,7 @@ port-buffers:
 	$(STA_PYTHON) scripts/port_buffers.py --top-netlist $(STA_TOP_FLOW_NETLIST) \
 	  --lane-netlist $(STA_LANE_FLOW_NETLIST) --out $(STA_CHECKS_OUT)/port_buffers
 
-sta-checks: flat-timing clock-tree gray-bus port-buffers
+sta-checks: flat-timing clock-tree gray-bus port-buffers lane-pin-slew
 
 # Each check on a bad input, which must fail
 sta-checks-self-test:

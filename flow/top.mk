@@ -33,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit top-check-floorplan top-record top-route-runs top-port-slack top-eco top-early top-clean
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit lane-pin-slew top-check-floorplan top-record top-route-runs top-port-slack top-eco top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -111,6 +111,27 @@ top-limit:
 	  done; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "top-limit: FAIL"; exit 1; fi; echo "top-limit: PASS"
+
+# Edges at the lanes' input pins of the routed top against the lane views'
+# limit L, on the sign-off extraction, one corner and mode a session
+TOP_SIGNOFF_SPEF ?= $(CURDIR)/build/signoff/fdts_top/parasitics
+TOP_LANE_PINS_OUT ?= $(CURDIR)/build/sta_checks/lane_pin_slew
+
+lane-pin-slew:
+	mkdir -p $(TOP_LANE_PINS_OUT)
+	status=0; \
+	for pair in slow:SS fast:FF; do \
+	  corner=$${pair%%:*}; label=$${pair#*:}; \
+	  for mode in func shift; do \
+	    $(TOP_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/lane_pin_slew.tcl \
+	      RUN_LOG_NAME_STEM=8_lane_pins_$${corner}_$$mode CORNERS=$$corner SLEW_ODB=$(TOP_RESULTS)/6_final.odb \
+	      SLEW_SPEF=$(TOP_SIGNOFF_SPEF)/$$label.spef SLEW_SDC=$(CURDIR)/constraints/fdts_top.sdc \
+	      SLEW_MODE=$$mode SLEW_LABEL="$$label $$mode" > $(TOP_LANE_PINS_OUT)/$${label}_$$mode.log 2>&1 || status=1; \
+	    grep -h "^lane_pin_slew: [A-Z]* [a-z]*: [0-9]* lane" $(TOP_LANE_PINS_OUT)/$${label}_$$mode.log || status=1; \
+	    grep -h -m 2 "^lane_pin_slew: [A-Z]* [a-z]*:   " $(TOP_LANE_PINS_OUT)/$${label}_$$mode.log; \
+	  done; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "lane-pin-slew: FAIL"; exit 1; fi; echo "lane-pin-slew: PASS"
 
 top-check-floorplan:
 	$(TOP_PYTHON) scripts/check_top_floorplan.py $(TOP_RESULTS)/3_place.odb

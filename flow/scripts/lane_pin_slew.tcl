@@ -5,9 +5,16 @@
 # the lanes' input pins, and counts the lane pins that the timer's slew check
 # reports over their limit. Environment: SLEW_LIBS (Liberty files), SLEW_ODB,
 # SLEW_SPEF, SLEW_SDC, SLEW_MODE (func or shift), SLEW_LABEL (a name for the
-# corner in the output).
-foreach lib $::env(SLEW_LIBS) {
-  read_liberty $lib
+# corner in the output). Without SLEW_LIBS it runs as a flow step and reads
+# the libraries of the one corner in CORNERS. It fails on any lane pin over
+# its limit.
+if {[info exists ::env(SLEW_LIBS)]} {
+  foreach lib $::env(SLEW_LIBS) {
+    read_liberty $lib
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
 }
 read_db $::env(SLEW_ODB)
 read_spef $::env(SLEW_SPEF)
@@ -43,4 +50,7 @@ set other_lines [regexp -all -inline -line {^[^u\s]\S*/\S+\s+[-\d.]+\s+[-\d.]+\s
 puts "lane_pin_slew: $label: [llength $lane_lines] lane pins over their limit"
 foreach line [lrange $lane_lines 0 199] {
   puts "lane_pin_slew: $label:   $line"
+}
+if {[llength $lane_lines]} {
+  error "lane_pin_slew.tcl: $label: [llength $lane_lines] lane input pins over their limit"
 }
