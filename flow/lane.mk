@@ -18,7 +18,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LANE_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_floorplan.py \
 	--config flow/lane/config.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-views lane-limit lane-runs lane-route-runs lane-clean
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-views lane-limit lane-runs lane-route-runs lane-spares-picture lane-clean
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -107,6 +107,13 @@ lane-route-runs:
 	LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/runs/lane_route.png \
 	LAYOUT_LEGEND=$(CURDIR)/runs/lane_route_picture.txt LAYOUT_LAYERS='$(LANE_PICTURE_LAYERS)' LAYOUT_NETS=Clock \
 	LAYOUT_WIDTH=300 LAYOUT_TARGET=lane-route-runs QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_image.tcl
+
+# Routed lane picture with the spare clusters in blue, for release 1.1
+lane-spares-picture:
+	LAYOUT_ODB=$(LANE_RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/runs/release11_lane_route.png \
+	LAYOUT_LEGEND=$(CURDIR)/runs/release11_lane_route_picture.txt LAYOUT_LAYERS='$(LANE_PICTURE_LAYERS)' LAYOUT_NETS=Clock \
+	LAYOUT_UNITS='u_datapath/u_ffe/* u_datapath/u_state_file/* u_datapath/u_lms/* u_datapath/u_field_access/* u_eb/* u_error_fifo/* u_datapath/u_detector/* spare_*' \
+	LAYOUT_WIDTH=300 LAYOUT_TARGET=lane-spares-picture QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_image.tcl
 
 lane-clean:
 	rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/objects $(LANE_WORK)/reports

@@ -33,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit lane-pin-slew top-check-floorplan top-record top-route-runs top-port-slack top-eco top-early top-clean
+.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit lane-pin-slew top-check-floorplan top-record top-route-runs top-spares-picture top-port-slack top-eco top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -158,6 +158,13 @@ top-route-runs:
 	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/runs/top_route.png \
 	LAYOUT_LEGEND=$(CURDIR)/runs/top_route_picture.txt LAYOUT_LAYERS='$(TOP_PICTURE_LAYERS)' LAYOUT_NETS=Clock \
 	LAYOUT_UNITS='$(TOP_PICTURE_UNITS)' LAYOUT_MACROS=1 LAYOUT_WIDTH=1000 LAYOUT_TARGET=top-route-runs QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_image.tcl
+
+# Routed top picture with the spare clusters in blue, for release 1.1
+top-spares-picture:
+	LAYOUT_ODB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(CURDIR)/runs/release11_top_route.png \
+	LAYOUT_LEGEND=$(CURDIR)/runs/release11_top_route_picture.txt LAYOUT_LAYERS='$(TOP_PICTURE_LAYERS)' LAYOUT_NETS=Clock \
+	LAYOUT_UNITS='u_reg_*.* u_cfg_pipe.* u_deskew_write*.* u_frame_control.* u_read_control.* u_read_chain.* u_skid_buffer.* spare_*' \
+	LAYOUT_MACROS=1 LAYOUT_WIDTH=1000 LAYOUT_TARGET=top-spares-picture QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/scripts/layout_image.tcl
 
 # Post-route ECO on the routed top
 # The router's database is kept as 5_route_before_eco.odb, and the ECO's result,

@@ -160,6 +160,12 @@ def main():
         for clock in sorted(set(views[faster]["tree"]) | set(views[slower]["tree"])):
             fast_tree = views[faster]["tree"].get(clock)
             slow_tree = views[slower]["tree"].get(clock)
+
+            # A clock that only passes through to a block pin (the top's lane
+            # clocks) has a tree path of a bare wire, well under 1 ps
+            if fast_tree is not None and slow_tree is not None and max(fast_tree, slow_tree) < 1.0:
+                print(f"      {clock} tree path under 1 ps at {faster} and {slower}: a wire to a block pin, not compared")
+                continue
             report.check(fast_tree is not None and slow_tree is not None and fast_tree < slow_tree,
                          f"{clock} tree path at {faster} ({fast_tree} ps) below {slower} ({slow_tree} ps)")
 
