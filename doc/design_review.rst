@@ -278,7 +278,8 @@ against routed", "Run H" and "Run I").
        data-slew limit where lower (lane: 59.3, 36.7 and 22.7 ps at SS, TT
        and FF). The top's repair reads it from the view. Each lane's
        ``scan_mode`` pin (14.9 fF) gets a ``BUFx24`` of its own, routed on
-       M5 across the routing band.
+       M5 across the routing band. Release 1.1 replaces the driver and the
+       measured limits (see H1).
      - ``flow/scripts/check_views.py``; sign-off ``electrical`` of the top
        on run I; ``make flat-timing`` on runs H and I
    * - G2
@@ -306,3 +307,86 @@ against routed", "Run H" and "Run I").
        step's start and end.
      - the step times of run I's build and checks (README, "Build and
        sign-off times"); the release run
+
+Release 1.1 review
+------------------
+
+These findings were raised against the plan of release 1.1, the base-layer
+respin of release 1.0 with the same RTL, outline, constraints and targets.
+It moves every port buffer to its pin, gives each level's view a fixed
+input transition limit L, and adds spare cells at both levels (Astilbe-FDTS
+integration notes, "Views" and "Spare cells and metal-only ECOs"). The 1.1
+build has not ended, so the last column names the checks that cover each
+finding, not their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A lane-pin limit taken as the top's slowest repaired edge plus a
+       margin never settles. The top's repair stops each net just under the
+       view's limit, so each round's limit is looser than the last. With no
+       limit at all, run G's slowest lane-pin edge was 1,268 ps at SS,
+       beyond the kit's 320 ps tables. Nor can the top repair up to the
+       limit itself, because routed slew exceeds the global-route figure: on
+       run G by up to 1.27 times on 99% of nets and 1.33 times on nets with
+       32 loads or more. Run H's four ``scan_mode`` pins read 23.3 to
+       31.0 ps at global route against their 22.7 ps limit.
+     - serious
+     - A fixed limit L per corner in both views (lane 160, 110 and 80 ps,
+       top 120, 85 and 60 ps at SS, TT and FF), at most 320 ps and no lower
+       than release 1.0's limits.
+       Each level is timed at L, and both are timed flat. Nets that drive
+       a lane pin keep the 25% slew margin and are repaired to 75% of L
+       after global route.
+     - ``lane-limit``, ``top-limit`` and flat timing in ``make signoff``;
+       lane-pin slews by ``flow/scripts/lane_pin_slew.tcl``
+   * - H2
+     - A spare flip-flop stops the flow and the scan check. The flow's
+       ``check_setup`` lists a register clock pin without a clock even when
+       it is tied off, so the lane build stops after placement. A scan flop
+       on no chain fails ``check_scan_chains.py``. A spare present before
+       scan swap becomes a scan cell, and one present before stitch stops
+       the stitch at its tie cell.
+     - serious
+     - The spare flop is a non-scan ``DFFHQNx1``, and the clusters are
+       inserted after scan swap and stitch. The ``check_setup`` wrapper
+       (``flow_checks::constrained``), ``check_scan_chains.py`` and
+       ``scan_stitch.tcl`` skip ``spare_*`` cells and clock pins held by
+       tie cells. Each of the three must be seen to fail once on a bad
+       input.
+     - the lane and top builds through placement; the scan-chain check of
+       each final database
+   * - H3
+     - The frozen check as first planned for a metal-only ECO passes a
+       base-layer change and fails a correct ECO. ``base_layers`` compares
+       each instance's master and place, not its connections, so a rewired
+       spare shows no change and an ``except = ["spare*"]`` that matches
+       nothing fails the check. A spare that was resized or moved is
+       excused by that same exception.
+     - serious
+     - ``base_layers`` and ``placement`` are kept in ``[frozen]`` with no
+       exception. The rewired logic is judged by ``equiv`` and ``rtl``
+       against the patched RTL.
+     - the metal-only ECO's own sign-off configuration, when an ECO is
+       made. Release 1.1 makes none, so this is not yet exercised.
+   * - H4
+     - The spare-cell reach cannot be met at the top, and two sizing rules
+       disagreed. The top has rows only in the south strip and the north
+       region, so points in the middle of a lane lie 44 um or more from any
+       top row, and a reach checked over the whole core fails on every
+       run. In the lane a reach of 25 um gives about 9 clusters (0.25% of
+       the cell area), against about 36 for one percent.
+     - medium
+     - The reach is measured over each level's own rows and is 20 um. The
+       cluster count follows from the reach alone: 12 in the lane and 42
+       at the top, planned.
+     - the floorplan checks, which count each level's clusters
+       (``SPARE_CLUSTERS`` in its ``config.mk``) and fail a row point
+       beyond the reach

@@ -18,6 +18,10 @@ across both levels included. The views below are the ones that run wrote
 (``build/flow_lane`` and ``build/flow_top``), and every figure below is
 that run's unless it names another.
 
+The repository's head is the Astilbe-FDTS 1.1 respin, a change of the base
+layers with the RTL, outline, constraints and targets of release 1.0. Its
+figures are given in the README once its runs end.
+
 Views
 -----
 
@@ -105,22 +109,99 @@ arcs through the scan multiplexers and the reset bypass. Set the case of
 the two test controls in the chip's own constraints. The views leave out
 the port driving cells and count the clock trees from the clock pins.
 
-Every input pin of each Liberty view carries a ``max_transition``. Each
-level was signed off with ``BUFx4_ASAP7_75t_R`` driving its inputs, so no
-input was timed with a slower edge than that cell gives there. The views
-step (``flow/scripts/views.tcl``) measures that edge at every input with
-the level's extraction, clocks included, and takes the slowest, or the
-kit Liberty's data-slew limit of 320 ps where that is lower. The figures
-and the edge at each input are written beside the views as
-``NAME_CORNER_input_transition.txt``. For the lane the limit is
-59.3 ps at SS, 36.7 ps at TT and 22.7 ps at FF, all three set by
-``scan_mode``. The top reads these limits at its lane pins, in its repair
-and in its sign-off's electrical check. A chip that drives the top's
-inputs must meet the top view's limits in the same way: in the release
-run they are 104.0 ps at SS, 66.8 ps at TT and 42.6 ps at FF, all three set by
-``scan_in[7]``. Each lane's ``scan_mode`` pin, 14.9 fF, has a ``BUFx24``
-of its own in the row above the routing band, on a net routed on M5 across
-the band (Top clock tree and routing, sections "Run H" and "Run I").
+In release 1.1 every input pin of each Liberty view carries a
+``max_transition`` except the clock pins, which carry none. The limit L is
+fixed for each level and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - L, lane (ps)
+     - L, top (ps)
+     - release 1.0 limit, lane (ps)
+     - release 1.0 limit, top (ps)
+   * - SS
+     - 160
+     - 120
+     - 59.3
+     - 104.0
+   * - TT
+     - 110
+     - 85
+     - 36.7
+     - 66.8
+   * - FF
+     - 80
+     - 60
+     - 22.7
+     - 42.6
+
+The top's L is the lower because ``c1_ready`` leaves 550 ps of its cycle
+after the C1 decoder's 450 ps of input delay. At 160 ps it missed setup
+into the skid buffer by 1.1 ps on the first build of release 1.1, and at
+120 ps it met it with 6.9 ps to spare (Astilbe-FDTS plan, "Input transition
+limits").
+
+L is at most the kit Liberty's data-slew limit of 320 ps and no lower than
+release 1.0's limits, which were measured as the slowest edge that the
+sign-off driving cell ``BUFx4_ASAP7_75t_R`` gave at any input of the level
+(``scan_mode`` in the lane, ``scan_in[7]`` at the top). L is set as a
+number and not taken from a measured edge plus a margin, because the top's
+repair takes its target from the lane view. A limit taken from the repaired
+edge would loosen with every build (Astilbe-FDTS design review, "Release
+1.1 review", H1). The views step (``flow/scripts/views.tcl``) takes L from
+``LANE_VIEW_LIMITS`` in ``flow/lane.mk`` and ``TOP_VIEW_LIMITS`` in
+``flow/top.mk``, and still writes the edge that the driving cell gives at
+each input beside the views, as ``NAME_CORNER_input_transition.txt``, for
+reference.
+
+Every non-clock port of both levels has a buffer of its own at its pin, so
+the load of each input pin is one cell input. The flow's ``buffer_ports``
+inserts these buffers, and ``flow/scripts/pin_buffers.tcl`` moves each one
+after global placement to the free sites of the row nearest its pin. The
+buffer stays ``PLACED``, so legalization may shift it by a few sites. The
+floorplan checks (``scripts/check_floorplan.py`` and
+``scripts/check_top_floorplan.py``) measure each port buffer's distance
+from its pin beyond the gap from the pin to the nearest row, and fail it
+above 5 um in the lane and 15 um at the top. The top's limit is wider
+because about 20 pins on each of its east and west edges stand beside the
+lanes, up to 11 um below the first row, and their buffers line up along
+that row. The top's south strip buffers are fixed at their ports already
+(Pins). In release 1.0 global placement had pulled some port buffers
+towards their loads: the lane's ``scan_mode`` buffer stood 113 um from its
+pin, which then carried 14.9 fF of wire, and ``rst_lane_n``'s stood 39 um
+away. At the top, the buffers of ``scan_in[5]`` to ``scan_in[9]`` stood 79
+to 118 um from their pins.
+
+Each level is timed at its own limit. ``make -f flow/lane.mk lane-limit``
+and ``make -f flow/top.mk top-limit`` read the routed database with its
+extraction and replace the SDC's driving cell with ``set_input_transition``
+L on every non-clock input (``flow/scripts/level_at_limit.tcl``). They run
+at SS and FF, in ``func`` and ``shift``, with one corner and one mode per
+session, and fail on any setup, hold, slew or capacitance violation. Both
+targets are part of ``make signoff``, while the sign-off runs themselves
+keep the locked driving cell. In a probe on the release 1.0 databases,
+outside any build, the lane passed at 160 ps (SS) and 80 ps (FF) in both
+modes with the slack it has with the driving cell (+37.4 ps setup at SS,
++7.9 ps hold at FF), and showed 111 slew violations at 320 ps (SS). The
+release 1.0 top, with its far port buffers, lost setup at 200 ps (SS) by
+5.4 ps.
+
+The top reads the lane's limits at its lane pins, in its repair, in its
+sign-off's electrical check and in ``flow/scripts/lane_pin_slew.tcl``.
+After global route every net that drives a lane pin is repaired to 75% of
+the lane's L, because routed slew exceeds the global-route figure (on run
+G by up to 1.27 times on 99% of nets, and 1.33 times on nets with 32 loads
+or more). A chip that drives the top's inputs must keep every edge at a
+non-clock input within the top view's L in the same way.
+
+Since the lane's ``scan_mode`` pin now loads one buffer input, the top needs
+no driver for a particular lane pin. Release 1.0 gave each lane's
+``scan_mode`` pin a ``BUFx24`` of its own in the row above the routing
+band, on a net routed on M5 across the band and held don't-touch (Top clock
+tree and routing, sections "Run H" and "Run I"). Release 1.1 has neither
+the drivers nor their routing.
 
 ``make handoff`` ends with ``scripts/check_handoff.py``, which reads
 ``MANIFEST.json`` and fails on a missing or empty view, a size or checksum
@@ -405,6 +486,127 @@ passed them. Since run I the lane's views carry a transition limit on every
 input pin, and the top repairs to it, which removed the slow edges at
 those pins. A flat analysis of the chip in ``func`` still times the scan
 inputs if they are constrained in that mode.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+From release 1.1 both levels contain clusters of spare cells, so a later
+logic change can be made in the metal layers alone. Each cluster holds one
+cell of each kind below, all RVT. ``k`` numbers the clusters of a level
+from 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - instance
+   * - inverter
+     - ``INVx1_ASAP7_75t_R``
+     - ``spare_k_inv``
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - ``spare_k_buf``
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``spare_k_nand2``
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``spare_k_nor2``
+   * - AND2
+     - ``AND2x2_ASAP7_75t_R``
+     - ``spare_k_and2``
+   * - OR2
+     - ``OR2x2_ASAP7_75t_R``
+     - ``spare_k_or2``
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - ``spare_k_xor2``
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_R``
+     - ``spare_k_aoi21``
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_R``
+     - ``spare_k_oai21``
+   * - AO22
+     - ``AO22x1_ASAP7_75t_R``
+     - ``spare_k_ao22``
+   * - flip-flop, non-scan
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - ``spare_k_dff``
+   * - tie low
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``spare_k_tielo``
+
+The tie cell drives the net ``spare_k_lo``, which holds every input of the
+cluster low, the flop's ``D`` and ``CLK`` included. Every output is left
+open. ``flow/scripts/spares.tcl`` inserts the clusters in the global
+placement hook, after scan swap and stitch, so no spare becomes a scan cell
+or joins a chain, and the chain lengths in Test are unchanged. Every spare
+cell is placed ``FIRM`` and held don't-touch, so repair, buffer removal
+and the post-route ECO leave it alone. The flow's ``check_setup`` wrapper
+(``flow_checks::constrained`` in ``flow/scripts/flow_checks.tcl``), the
+scan stitch (``flow/scripts/scan_stitch.tcl``) and the scan-chain check
+(``flow/scripts/check_scan_chains.py``) skip ``spare_*`` cells and any
+clock pin held by tie cells.
+
+The clusters are spread over the level's own rows, which the script finds
+by query of the rows, macros and placement blockages. Every point of those
+rows must lie within 20 um (``SPARE_REACH_UM``) of a cluster's centre, the
+centre of its cells' bounding box. Each region of touching rows gets the
+fewest clusters on a regular grid whose cells' half-diagonal is within the
+reach. The grid is planned 1 um inside the reach, because a cluster's
+cells spread about its planned centre. A centre that lands off the rows is
+moved to the nearest row point, and a point still beyond the reach gets a
+cluster of its own. The count thus follows from the reach alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rows
+     - clusters (planned)
+     - farthest row point, trial insertion
+   * - ``fdts_lane``
+     - the core
+     - 12
+     - 19.2 um
+   * - ``fdts_top``
+     - the north region outside the SRAMs, and the south strip
+     - 42
+     - 19.8 um
+
+The trial insertion was made on the release 1.0 placements. The top's reach
+is measured over the top's own rows only, since points in the middle of a
+lane lie 44 um or more from any top row. The floorplan checks count each
+level's clusters, with ``SPARE_CLUSTERS`` in the level's ``config.mk`` as the
+planned figure, and fail a level with a row point beyond the reach.
+
+A metal-only ECO rewires spares and never moves or resizes a cell. A round
+on a level's routed database runs as follows in OpenROAD:
+
+1. Read the database (``read_db``).
+2. Start an incremental route with ``global_route -start_incremental``.
+3. Clear don't-touch on the spares that the patch uses and on their
+   ``spare_k_lo`` nets, since OpenROAD refuses to reconnect a don't-touch
+   net. Then disconnect each input that the patch uses from its
+   ``spare_k_lo`` net, and connect it and the cell's output to the logic.
+4. Run ``odb::dbWire_destroy`` on each net whose pins changed.
+5. Finish with ``global_route -end_incremental`` and ``detailed_route``.
+6. Write the final report and the GDS.
+
+Keep the filler cells in place, because the frozen check compares fill
+as well as logic cells.
+
+The ECO is signed off with a configuration of its own. Its ``[frozen]``
+table names the signed-off routed database as ``start`` and keeps
+``base_layers`` and ``placement``, with no ``except``. The frozen check
+compares each instance's master and place, not its connections, so a
+correct rewiring of spares passes it, while a spare that was resized or
+moved fails it. An ``except = ["spare*"]`` would excuse exactly that case,
+so none is given. The rewired logic is judged by the sign-off command's
+``equiv`` and ``rtl`` checks against the patched RTL, with ``files.synth``
+naming the netlist synthesised from it. Release 1.1 contains no ECO.
 
 What was checked
 ----------------

@@ -598,6 +598,56 @@ full latency. The SRAM clock pins join the register tree at the leaf nets of
 their nearest registers. Each lane clock enters at the middle of its lane's
 south edge.
 
+Input transition limits
+-----------------------
+
+Each level's Liberty view carries a fixed input transition limit L on
+every non-clock input pin. The top's repair and sign-off, and an
+integrator's tools, read it from the view, and the level is timed with an
+edge of exactly L at every such input (``lane-limit`` and ``top-limit``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - L at SS
+     - L at TT
+     - L at FF
+   * - ``fdts_lane``
+     - 160 ps
+     - 110 ps
+     - 80 ps
+   * - ``fdts_top``
+     - 120 ps
+     - 85 ps
+     - 60 ps
+
+The lane's L is half the kit's 320 ps data-slew limit at SS, which leaves
+the pin's own port buffer well inside the Liberty tables (the release 1.0
+lane, timed at 320 ps, showed 111 slew violations behind its pins). The
+top's L is lower because ``c1_ready`` has only 550 ps of its cycle left
+after the C1 decoder's 450 ps, and at 160 ps it missed setup into the skid
+buffer by 1.1 ps on the first build of release 1.1. The TT and FF values
+are about 0.7 and 0.5 of the SS value. Every value lies above release 1.0's measured limits (lane 59.3, 36.7
+and 22.7 ps, top 104.0, 66.8 and 42.6 ps). L is not taken from a measured
+edge, because the top repairs each lane-pin net to 75% of the lane's L, so
+a limit derived from the repaired edges would loosen in every round.
+
+Every non-clock port has one buffer placed at its pin, so the pin's load is
+a single cell input or output.
+
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells for metal-only ECOs. A cluster
+holds one each of ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``,
+``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1`` and
+the non-scan ``DFFHQNx1``, all RVT, with a ``TIELOx1`` on every input and
+every output open. Every point of a level's own rows lies within 20 um of a
+cluster's centre. The lane's core takes 12 clusters. At the top only the
+north region outside the SRAMs and the south strip are the top's rows, and
+they take 42.
+
 Test
 ----
 

@@ -4,34 +4,34 @@ fdts_lane,bench_deskew_min_headroom,6
 fdts_lane,bench_eb_min_headroom,7
 fdts_lane,bench_eb_overflows,0
 fdts_lane,bench_lane_msps,965
-fdts_lane,cell_area_um2,4732.89
+fdts_lane,cell_area_um2,4749.65
 fdts_lane,core_area_um2,8112.55
 fdts_lane,die_area_um2,8506.56
 fdts_lane,excepted_endpoints,1856
 fdts_lane,exceptions,14
-fdts_lane,hold_slack_ns,0.007931
+fdts_lane,hold_slack_ns,0.008221
 fdts_lane,max_delays_ns,1
 fdts_lane,period_ns,1
-fdts_lane,power_mw,12.5948
-fdts_lane,setup_slack_ns,0.037423
+fdts_lane,power_mw,12.6051
+fdts_lane,setup_slack_ns,0.037032
 fdts_lane,synth_cells,34568
 fdts_lane,timed_endpoints,20557
-fdts_lane,wire_length_um,137828
+fdts_lane,wire_length_um,137943
 fdts_top,bench_cycles,206460
 fdts_top,bench_deskew_min_headroom,6
 fdts_top,bench_eb_min_headroom,7
 fdts_top,bench_eb_overflows,0
 fdts_top,bench_lane_msps,965
-fdts_top,cell_area_um2,4610.53
+fdts_top,cell_area_um2,4666.11
 fdts_top,core_area_um2,51864.2
 fdts_top,die_area_um2,52173.5
 fdts_top,excepted_endpoints,540
 fdts_top,exceptions,8
-fdts_top,hold_slack_ns,0.007297
+fdts_top,hold_slack_ns,0.008125
 fdts_top,max_delays_ns,1
 fdts_top,period_ns,1
-fdts_top,power_mw,139.274
-fdts_top,setup_slack_ns,0.014762
+fdts_top,power_mw,139.187
+fdts_top,setup_slack_ns,0.00735
 fdts_top,synth_cells,32595
 fdts_top,timed_endpoints,22360
-fdts_top,wire_length_um,283074
+fdts_top,wire_length_um,287825
