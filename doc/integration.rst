@@ -19,8 +19,10 @@ across both levels included. The views below are the ones that run wrote
 that run's unless it names another.
 
 The repository's head is the Astilbe-FDTS 1.1 respin, a change of the base
-layers with the RTL, outline, constraints and targets of release 1.0. Its
-figures are given in the README once its runs end.
+layers with the RTL, outline, constraints and targets of release 1.0. Both
+levels of it ended ``SIGNOFF PASS`` in its record run, whose figures the
+README gives; the sections on view limits and spare cells below describe
+1.1.
 
 Views
 -----

@@ -274,3 +274,25 @@ fixes.
      - 0
      - 4,611 (34,425 cells) top, 4,733 (34,973 cells) lane
      - ``release.rst``
+   * - release 1.1 trial: the top to global route on the new views of release 1.0's lane
+     - f659056
+     - ``fdts_top``
+     - global route, after the margin repair; 42 spare clusters, no ``scan_mode`` drivers
+     - +0.2 (global route)
+     - 0
+     - +15.0 (FF)
+     - 0
+     - 
+     - 
+     - ``release11.rst``
+   * - release 1.1 record run: ``make signoff SIGNOFF_FLAGS='--record'``
+     - f659056 lane, 4732916 top
+     - both
+     - both sign-off runs PASS with ``--record``; the top's view check and the top at L = 160 ps failed, fixed in d900b6a and 2b37f13 on the same build
+     - +7.3 top, +37.0 lane (sign-off, extracted)
+     - 0
+     - +8.1 top, +8.2 lane (FF)
+     - 0
+     - 0
+     - 4,666 (34,924 cells) top, 4,750 (35,128 cells) lane
+     - ``release11.rst``

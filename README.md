@@ -9,19 +9,12 @@ aligned 64-bit words to the C1 decoder.
 
 ![Routed top level: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7](runs/top_route.png)
 
-Release 1.0 is built and signed off (Release 1.0, below). The release run,
-`make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 0b305f9
-with an empty build folder, rebuilt both levels from RTL and ended
-`SIGNOFF PASS` at each level with the release bars and empty pending lists,
-and every own check passed, flat timing over both levels included
-(`runs/release.rst`). It repeated run I's top (`runs/top_route.rst`) and
-the lane of f0b432d (`runs/lane_route.rst`) figure for figure. Run I gives
-every lane input pin the transition limit that the lane view carries, and
-each lane's `scan_mode` pin a `BUFx24` of its own. It repairs nets with 32
-loads or more and nets at lane pins to a 25% slew margin after global
-route, as the nets across the SRAM columns already were. Its post-route
-ECO recovers setup by threshold-voltage swaps alone, so it keeps every
-wire and routes nothing again.
+Release 1.0 is signed off and released (Releases, below). The head of
+main is release 1.1, a respin of the base layers with 1.0's RTL, outline,
+constraints and targets. It puts every port buffer at its pin, gives each
+level's views a fixed input transition limit L, which the level is timed
+at, drops the top's hand-placed `scan_mode` drivers, and adds spare-cell
+clusters at both levels for metal-only ECOs (Release 1.1, below).
 
 RTL freeze is declared. The outline is fixed at 381.888 x 136.62 um
 (`doc/plan.rst`, section Sizes and floorplan), and an RTL change now needs
@@ -39,36 +32,46 @@ a reason from a report, a review or a failing test.
 | top coverage | 90% of lines and branches | 98.7% and 98.1% | release run; `tb/README.rst` |
 | mutants caught, lane | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | release run; `runs/lane_route.rst` |
 | mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run; `tb/README.rst` |
-| lane setup and hold, func (sign-off, SS and FF, 5% OCV) | no violation | +37.4 ps setup SS, +26.6 ps hold SS, +7.9 ps hold FF | release run; `runs/lane_route.rst` |
-| lane setup and hold, shift | no violation | +373.1 ps setup SS, +7.9 ps hold FF | release run; `runs/lane_route.rst` |
-| top setup and hold, func (sign-off) | no violation | +14.8 ps setup SS, +36.2 ps hold SS, +7.3 ps hold FF | release run; `runs/top_route.rst` |
-| top setup and hold, shift (sign-off) | no violation | +213.3 ps setup SS, +7.3 ps hold FF | release run; `runs/top_route.rst` |
-| flat timing over both levels | no violation | func +14.8 ps setup SS, +7.3 ps hold FF; shift +173.1 ps setup SS, +7.3 ps hold FF; no failing endpoint (run G missed func setup by 10.7 ps) | release run; `doc/hierarchy_checks.rst` |
-| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 378.5 to 437.4 ps, 58.9 ps (SS) | release run; `doc/hierarchy_checks.rst` |
-| lane `clk_core` insertion and skew | 200 ps, 40 ps | 170.5 to 189.4 ps, 18.8 ps (SS) | release run; `doc/hierarchy_checks.rst` |
-| lane clocks | 350 ps, 80 ps | 82.2 to 90.5 ps, 8.4 ps (SS), every lane | release run; `doc/hierarchy_checks.rst` |
-| top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passes, 16 of 16 items | release run; `runs/top_route.rst` |
-| data slew | 320 ps; at the lane pins the lane view's limit, 59.3 ps at SS and 22.7 ps at FF | sign-off electrical passes, 13 of 13 items, port buffers and lane pins included; slowest lane-pin edge 39.0 ps at SS, 21.25 ps at FF; lane met | release run; `runs/top_route.rst` |
-| Gray bus spread and bit delay | 150 ps, 1.0 ns | 19.7 ps, 119.0 ps (SS), all 16 buses flat | release run; `doc/hierarchy_checks.rst` |
-| static IR drop | 1% lane, 2% top, 3% per rail | lane 0.35% VDD, 0.38% VSS; top 1.09% and 1.21%, 1.44% and 1.59% with a lane, both from gate-level workload VCDs, with the chip's feed lines 20 um apart | release run; `doc/power_and_area.rst` |
-| DRC, LVS, antennas | clean | both levels clean at sign-off; the kit has no antenna rules | release run; `runs/top_route.rst` |
-| SLVT share | at most 35% of cells, per level and in all | lane 1.76%, top 1.25%, all 1.66% | release run; `doc/power_and_area.rst` |
-| cells and utilization | 58% lane, 53% top starting figures | lane 34,973 cells, 58.7%; top 34,425 cells, 46.1% of its rows, 38.2% of the die outside the lanes | release run; `doc/power_and_area.rst` |
+| lane setup and hold, func (sign-off, SS and FF, 5% OCV) | no violation | +37.0 ps setup SS, +28.6 ps hold SS, +8.2 ps hold FF | 1.1 record run; `runs/release11.rst` |
+| lane setup and hold, shift | no violation | +363.3 ps setup SS, +8.2 ps hold FF | 1.1 record run; `runs/release11.rst` |
+| top setup and hold, func (sign-off) | no violation | +7.3 ps setup SS, +28.0 ps hold SS, +8.1 ps hold FF | 1.1 record run; `runs/release11.rst` |
+| top setup and hold, shift (sign-off) | no violation | +208.5 ps setup SS, +8.1 ps hold FF | 1.1 record run; `runs/release11.rst` |
+| flat timing over both levels | no violation | func +7.3 ps setup SS, +8.1 ps hold FF; shift +174.3 ps setup SS, +8.1 ps hold FF; no failing endpoint | 1.1 record run; `runs/release11.rst` |
+| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 373.3 to 422.7 ps, 49.4 ps (SS) | 1.1 record run; `runs/release11.rst` |
+| lane `clk_core` insertion and skew | 200 ps, 40 ps | 171.4 to 192.3 ps, 20.9 ps (SS) | 1.1 record run; `runs/release11.rst` |
+| lane clocks | 350 ps, 80 ps | 81.9 to 89.0 ps, 7.1 ps (SS), every lane | 1.1 record run; `runs/release11.rst` |
+| top clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check passes, 16 of 16 items | 1.1 record run; `runs/release11_signoff_top.txt` |
+| data slew | 320 ps; at the lane pins the lane view's L, 160 ps at SS and 80 ps at FF | sign-off electrical passes at both levels, 13 of 13 items; slowest lane-pin edge 88.8 ps at SS, 49.7 ps at FF (`make lane-pin-slew`) | 1.1 record run; `runs/release11_limits.txt` |
+| view input limits L | at most 320 ps, no lower than 1.0's (lane 59.3 / 36.7 / 22.7 ps, top 104.0 / 66.8 / 42.6 ps) | lane 160 / 110 / 80 ps, top 120 / 85 / 60 ps at SS / TT / FF; lane at L +40.6 ps setup SS, +8.2 ps hold FF; top at L +6.9 ps setup SS, +8.1 ps hold FF | 1.1 record build; `runs/release11_limits.txt` |
+| spare cells | every point of a level's own rows within about 20 um of a cluster | lane 12 clusters, farthest point 19.2 um; top 42 clusters, 19.8 um | 1.1 record build; `runs/release11.rst` |
+| Gray bus spread and bit delay | 150 ps, 1.0 ns | 18.1 ps, 120.1 ps (SS), all 16 buses flat | 1.1 record run; `runs/release11.rst` |
+| static IR drop | 1% lane, 2% top, 3% per rail | lane worst 0.45% VDD, 0.39% VSS; top 1.00% and 1.08%, 1.45% and 1.47% with a lane, from gate-level workload VCDs, with the chip's feed lines 20 um apart | 1.1 record run; `runs/release11.rst` |
+| DRC, LVS, antennas | clean | both levels clean at sign-off; the kit has no antenna rules | 1.1 record run; `runs/release11_signoff_top.txt` |
+| SLVT share | at most 35% of cells, per level and in all | lane 1.75%, top 1.22%, all 1.64% | 1.1 record run; `runs/release11.rst` |
+| cells and utilization | 58% lane, 53% top starting figures | lane 35,128 cells, 59.0% (58.8% without its 144 spare cells); top 34,924 cells, 46.7% of its rows (46.1% without its 504 spare cells), 38.5% of the die outside the lanes | 1.1 record run; `runs/release11.rst` |
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | `doc/plan.rst` |
 
-Every figure but the outline comes from the release run at 0b305f9
-(`runs/release.rst`): the full sign-off run of each level with
-`--release`, its checks across the hierarchy (`make sta-checks`) and
-`make power-checks` on its final databases. Each is the same as that of
-run I's top at 6e72954 and of the lane of f0b432d, judged again at
-5fefe82; the documents in the last column hold those runs' detail.
-`runs/runs.rst` lists every run. The top's own logic is above the 24,000
-cells that `signoff/fdts_top.limits.toml` plans.
+The figures of the function rows (sample rate to mutants) are release
+1.0's and were measured again, unchanged, by both sign-off runs of release
+1.1. Every other figure but the outline comes from the record run of
+release 1.1 (`runs/release11.rst`): the full sign-off run of each level
+with `--record`, its checks across the hierarchy (`make sta-checks`) and
+`make power-checks` on its final databases, and for the limits the level
+analyses on the same build. `runs/runs.rst` lists every run. The top's own
+logic is above the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
+
+## Releases
+
+| release | commit | released by | state |
+|---|---|---|---|
+| 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4); design inputs of "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 0b305f9, 2026-12-21, 2 h 43 min, both levels `SIGNOFF PASS` (`runs/release.rst`) | released |
+| 1.1 | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | the release run of 2b37f13 (`runs/release11.rst`) | release run under way |
 
 ## Release 1.0
 
 Release 1.0 is the commit on main titled "Release 1.0: the release run of
-0b305f9, its record and figures", tagged `v1.0`. Its design inputs (RTL,
+0b305f9, its record and figures" (88b31b4). No tag marks it in this
+repository, so it is named by title and hash. Its design inputs (RTL,
 constraints, flow, sign-off configurations, scripts and tests) are those
 of 0b305f9, which the release run built: the commits between the two
 change records and documents only (`runs/release.rst`, "The release
@@ -100,35 +103,76 @@ in a clean checkout of the release commit (about 2 h 45 min on this machine).
 With the thread counts that the script pins, the release run repeated run
 I's figures exactly, so a rebuild is expected to give the same views.
 
-Still open at release 1.0: the lanes' `scan_mode` pins and the top's
-utilization (Open items).
+Still open at release 1.0, and taken up by release 1.1: the lanes'
+`scan_mode` pins and the view limits.
+
+## Release 1.1
+
+Release 1.1 changes only what is placed and what the views promise at
+their pins. The RTL, outline, SDC and every target are those of release
+1.0, and 1.0 stays buildable from its own commit.
+
+- Port buffers at their pins. In 1.0 the flow's `buffer_ports` did give
+  every port a buffer, but global placement pulled some of them towards
+  their loads: the lane's `scan_mode` buffer stood 113 um from its pin,
+  which so carried 14.9 fF of wire and set every lane pin's limit. After
+  global placement `flow/scripts/pin_buffers.tcl` now moves each port
+  buffer to the free sites of the row nearest its pin, at both levels.
+- Fixed view limits. Each level's views carry a limit L per corner on
+  every non-clock input (`doc/plan.rst`, section Input transition limits):
+  lane 160 / 110 / 80 ps and top 120 / 85 / 60 ps at SS / TT / FF.
+  `make -f flow/lane.mk lane-limit` and `make -f flow/top.mk top-limit`
+  time each routed level with an edge of L at every such input, in both
+  modes at SS and FF, and fail on any violation. The top's lane-pin nets
+  are repaired to 75% of the lane's L, and `make lane-pin-slew` checks the
+  routed edges against it.
+- No pin-specific measures at the top. The hand-placed `BUFx24` drivers of
+  the lanes' `scan_mode` pins, their M5 routing and don't-touch are gone.
+- Spare cells. Clusters of eleven RVT cells (inverter, buffer, NAND2, NOR2,
+  AND2, OR2, XOR2, AOI21, OAI21, AO22 and a non-scan `DFFHQNx1`) with a tie
+  cell on every input are placed after scan stitch, `FIRM` and
+  don't-touch, so that every point of a level's own rows lies within 20 um
+  of a cluster: 12 in the lane, 42 at the top. The floorplan checks count
+  them and measure the reach, in CI too. How a metal-only ECO uses them
+  and how it is signed off is in `doc/integration.rst`, section Spare cells
+  and metal-only ECOs.
+
+The record run, `make signoff SIGNOFF_FLAGS='--record'` on the project's
+own build, ended `SIGNOFF PASS` at both levels and renewed
+`runs/signoff.csv`. Two of its own steps failed and were fixed before the
+release commit, on the same build: the top's view check compared the
+corners of the lane clocks' bare wires, and the top at L = 160 ps missed
+setup at `c1_ready` by 1.1 ps, which set the top's L at 120 ps
+(`runs/release11.rst`). The release run of 1.1 is `make signoff
+SIGNOFF_FLAGS='--release'` from a fresh clone of 2b37f13.
 
 ## Open items
 
-- Each lane's `scan_mode` pin carries 14.9 fF, since the lane has no port
-  buffer there, and the view's limit of 22.7 ps at FF is the edge of the
-  sign-off driving cell straight at that pin. The top meets it only with a
-  `BUFx24` in the row above the 11.76 um routing band and its net on M5
-  (release run: at most 21.25 ps at FF, by the sign-off electrical check).
-  A port buffer inside the lane would leave that pin a normal load; it
-  needs a new lane build and its sign-off.
+- The release run of 1.1 is under way; until it ends with every step
+  passed, release 1.0 stays the released design.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
+- Top setup at SS is +7.3 ps in 1.1 against +14.8 ps in 1.0, with the same
+  RTL and constraints; the worst path moved within the read control, and
+  the placement with spares and pin buffers was not tuned to recover it.
+- The port-buffer positions given in the integration notes for the south
+  strip were measured on run G and not again.
 
 ## Build and sign-off times
 
-`make signoff` runs `flow/scripts/signoff_all.sh`. The lane's sign-off runs
-beside the top's build, and the gate simulations, power checks and
-hand-off views beside the top's sign-off, which starts once the lane's has
-ended. The hierarchy timing checks come last, on both sign-off
-extractions. Thread counts are pinned per step and add up to at most 14
-of the machine's 15 cores, so that a result repeats exactly for the same
-inputs. Each step prints its start and end; `build/signoff_steps` holds
-its log and `steps.txt` its times. Every step runs even when an earlier
-one failed, and the target fails at the end if any did. A release run
-takes `SIGNOFF_FLAGS='--release'` alone: the sign-off command refuses
-`--record` beside it, and the script stops on that pair before it builds.
+`make signoff` runs `flow/scripts/signoff_all.sh`. The lane's sign-off and
+its analysis at L run beside the top's build, and the top's analysis at L,
+the gate simulations, power checks and hand-off views beside the top's
+sign-off, which starts once the lane's has ended. The hierarchy timing
+checks, the lane-pin slew check among them, come last, on both sign-off
+extractions. Thread counts are pinned per step and add up to at most the
+machine's 15 cores, so that a result repeats exactly for the same inputs.
+Each step prints its start and end; `build/signoff_steps` holds its log
+and `steps.txt` its times. Every step runs even when an earlier one
+failed, and the target fails at the end if any did. A release run takes
+`SIGNOFF_FLAGS='--release'` alone: the sign-off command refuses `--record`
+beside it, and the script stops on that pair before it builds.
 
 The times below are those of the release run at 0b305f9, from its
 `steps.txt` (`runs/release_steps.txt`), on the `chip` machine with
@@ -156,7 +200,7 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane flow through global placement with its floorplan check, and `signoff --early` on both levels |
+| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane flow through global placement with its floorplan check, `signoff --early` on both levels, and the top placed on the placed lane's views with its floorplan check (spare clusters and port buffers of both levels) |
 | `make signoff` | both levels from a clean checkout to GDS and views, the full sign-off run of each, the own checks below and the hand-off views in `build/handoff`, steps side by side (Build and sign-off times); `SIGNOFF_FLAGS='--release'` hands both sign-off runs the release bars, under which the figures must lie within 2% of `runs/signoff.csv` (`--record`, which rewrites that file, is refused beside it); it fails at the end if any step failed |
 | `make model` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the channel generator |
@@ -164,7 +208,8 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 | `make -f flow/lane.mk lane-views` | the lane partition to GDS and its LEF and Liberty views in `build/flow_lane` |
 | `make -f flow/top.mk top-views` | the top level to GDS and its views in `build/flow_top`, from the lane's views |
 | `make gate-sims` | scan shift through every chain and the four-state reset simulation of both netlists (`doc/gate_sims.rst`) |
-| `make sta-checks` | flat timing, clock insertion and skew across the hierarchy, the Gray bus report and the port buffers behind the south ports (`doc/hierarchy_checks.rst`) |
+| `make sta-checks` | flat timing, clock insertion and skew across the hierarchy, the Gray bus report, the port buffers behind the south ports (`doc/hierarchy_checks.rst`) and the edges at the lanes' input pins against the lane view's L (`make lane-pin-slew`) |
+| `make -f flow/lane.mk lane-limit`, `make -f flow/top.mk top-limit` | each routed level timed with an edge of L at every non-clock input, SS and FF, both modes; `LIMIT_SCALE=2` shows the check failing |
 | `make power-checks` | utilization and SLVT share per level, and static IR drop per rail (`doc/power_and_area.rst`) |
 
 ## Layout of the repository
