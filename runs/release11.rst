@@ -137,8 +137,10 @@ Figures against release 1.0
 ---------------------------
 
 Release 1.0's figures are those of its release run (``release.rst``);
-release 1.1's are the record run's. Slack in ps, sign-off with the locked
-driving cell unless named.
+release 1.1's are the record run's. The slacks come from the hierarchy
+timing step of each run (``scripts/flat_timing.py``, each level alone and
+both flat, with the locked driving cell), which agree with the sign-off
+runs' to 0.1 ps; slack in ps, func / shift.
 
 .. list-table::
    :header-rows: 1
@@ -146,22 +148,31 @@ driving cell unless named.
    * - figure
      - 1.0
      - 1.1
-   * - lane setup SS, func / shift
+   * - lane setup SS
      - +37.4 / +373.1
      - +37.0 / +363.3
-   * - lane hold SS / FF
-     - +26.6 / +7.9
-     - +28.6 / +8.2
-   * - top setup SS, func / shift
+   * - lane hold SS
+     - +26.6 / +29.4
+     - +28.6 / +30.1
+   * - lane hold FF
+     - +7.9 / +7.9
+     - +8.2 / +8.2
+   * - top setup SS
      - +14.8 / +213.3
-     - +7.3 / +208.5
-   * - top hold SS / FF
-     - +36.2 / +7.3
-     - +28.0 / +8.1
-   * - flat setup SS, func / shift
+     - +7.3 / +208.6
+   * - top hold SS
+     - +36.2 / +36.2
+     - +28.0 / +28.0
+   * - top hold FF
+     - +7.3 / +7.3
+     - +8.1 / +8.1
+   * - flat setup SS
      - +14.8 / +173.1
      - +7.3 / +174.3
-   * - flat hold FF, func / shift
+   * - flat hold SS
+     - +28.7 / +29.4
+     - +28.0 / +28.0
+   * - flat hold FF
      - +7.3 / +7.3
      - +8.1 / +8.1
    * - view limit L, lane, SS / TT / FF
