@@ -258,3 +258,30 @@ No metal-only ECO was made, so the frozen check with ``base_layers`` and
 ``placement`` kept, as the integration notes give it, has not been run on
 this design. The port-buffer positions of the south strip given in the
 integration notes were measured on run G and not again.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS='--release'`` ran once, whole, from a fresh
+clone of 2b37f13 beside the project's checkout, with ``build/`` a link to a
+new, empty folder under ``/var/cache``, from 23:03:30 UTC on 2026-12-21 to
+00:50:57 UTC on 2026-12-22 (1 h 47 min). A CI run of e2a48ac, in a clone
+of its own at a lower priority, ran beside the lane build; nothing else
+ran, and nothing in the clone was edited.
+
+.. code-block:: text
+
+   lane-signoff: SIGNOFF PASS fdts_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   top-signoff: SIGNOFF PASS fdts_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   signoff: every step passed
+
+Both sign-off runs judged the lock (2 of 2 items) and the record (20 of 20
+figures, against the ``runs/signoff.csv`` of the record run). Every figure
+of both ``report.json`` files equals the record run's, and so do the flat
+timing, clock tree, lane-pin slew, cell share and IR drop reports. The
+lane at L and the top at L passed with the figures above (+40.6 and +6.9 ps
+setup at SS), the lane-pin check with 0 pins over the limit, and the
+hand-off check with 22 files. The post-route ECO swapped the same 15 cells
+to LVT and routed nothing again. The step times are in the README (Build
+and sign-off times) and ``release11_run.txt``; the verdict lines of each
+check are in ``release11_release_signoff.txt``.

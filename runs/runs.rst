@@ -296,3 +296,14 @@ fixes.
      - 0
      - 4,666 (34,924 cells) top, 4,750 (35,128 cells) lane
      - ``release11.rst``
+   * - release 1.1 release run: ``make signoff SIGNOFF_FLAGS='--release'`` from a fresh clone
+     - 2b37f13
+     - both
+     - both levels to GDS and views, both sign-off runs with ``--release`` (PASS), every own step passed, 1 h 47 min; every figure equal to the record run's
+     - +7.3 top, +37.0 lane (sign-off, extracted)
+     - 0
+     - +8.1 top, +8.2 lane (FF)
+     - 0
+     - 0
+     - 4,666 (34,924 cells) top, 4,750 (35,128 cells) lane
+     - ``release11.rst``

@@ -9,9 +9,12 @@ aligned 64-bit words to the C1 decoder.
 
 ![Routed top level: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7](runs/top_route.png)
 
-Release 1.0 is signed off and released (Releases, below). The head of
-main is release 1.1, a respin of the base layers with 1.0's RTL, outline,
-constraints and targets. It puts every port buffer at its pin, gives each
+Release 1.1 is signed off and released (Releases, below): a respin of the
+base layers of release 1.0 with 1.0's RTL, outline, constraints and
+targets. Its release run, `make signoff SIGNOFF_FLAGS='--release'` from a
+fresh clone of 2b37f13 with an empty build folder, ended `SIGNOFF PASS` at
+both levels with the release bars, and every own step passed, the level
+analyses at L, flat timing and the lane-pin check included. It puts every port buffer at its pin, gives each
 level's views a fixed input transition limit L, which the level is timed
 at, drops the top's hand-placed `scan_mode` drivers, and adds spare-cell
 clusters at both levels for metal-only ECOs (Release 1.1, below).
@@ -52,12 +55,13 @@ a reason from a report, a review or a failing test.
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | `doc/plan.rst` |
 
 The figures of the function rows (sample rate to mutants) are release
-1.0's and were measured again, unchanged, by both sign-off runs of release
+1.0's and were measured again, unchanged, by the sign-off runs of release
 1.1. Every other figure but the outline comes from the record run of
 release 1.1 (`runs/release11.rst`): the full sign-off run of each level
 with `--record`, its checks across the hierarchy (`make sta-checks`) and
 `make power-checks` on its final databases, and for the limits the level
-analyses on the same build. `runs/runs.rst` lists every run. The top's own
+analyses on the same build. The release run of 1.1 repeated each of them
+exactly. `runs/runs.rst` lists every run. The top's own
 logic is above the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
 
 ## Releases
@@ -65,7 +69,7 @@ logic is above the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
 | release | commit | released by | state |
 |---|---|---|---|
 | 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4); design inputs of "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 0b305f9, 2026-12-21, 2 h 43 min, both levels `SIGNOFF PASS` (`runs/release.rst`) | released |
-| 1.1 | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | the release run of 2b37f13 (`runs/release11.rst`) | release run under way |
+| 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures"; design inputs of "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 2b37f13, 2026-12-21 and 22, 1 h 47 min, both levels `SIGNOFF PASS`, every step passed (`runs/release11.rst`) | released |
 
 ## Release 1.0
 
@@ -143,13 +147,25 @@ own build, ended `SIGNOFF PASS` at both levels and renewed
 release commit, on the same build: the top's view check compared the
 corners of the lane clocks' bare wires, and the top at L = 160 ps missed
 setup at `c1_ready` by 1.1 ps, which set the top's L at 120 ps
-(`runs/release11.rst`). The release run of 1.1 is `make signoff
-SIGNOFF_FLAGS='--release'` from a fresh clone of 2b37f13.
+(`runs/release11.rst`).
+
+Release 1.1 is the commit on main titled "Release 1.1: the release run of
+2b37f13, its record and figures". Its design inputs are those of 2b37f13:
+the commits between the two change the README, documents and records only.
+The release run, `make signoff SIGNOFF_FLAGS='--release'` once, whole, from
+a fresh clone of 2b37f13 with an empty build folder, ran from 23:03 UTC on
+2026-12-21 to 00:51 UTC on 2026-12-22 (1 h 47 min). Both levels ended
+`SIGNOFF PASS` with the release bars, the lock check, the record check (20
+of 20 figures each) and empty pending lists, and every step passed
+(`runs/release11_run.txt`, `runs/release11_release_signoff.txt`). Each
+figure of its sign-off, hierarchy and power steps equals the record run's.
+What is released is what 1.0 listed, rebuilt from this commit: the RTL,
+constraints and flow, the 22 hand-off views in `build/handoff`, and the
+integration notes, whose sections on view limits and spare cells describe
+1.1.
 
 ## Open items
 
-- The release run of 1.1 is under way; until it ends with every step
-  passed, release 1.0 stays the released design.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
@@ -174,22 +190,25 @@ failed, and the target fails at the end if any did. A release run takes
 `SIGNOFF_FLAGS='--release'` alone: the sign-off command refuses `--record`
 beside it, and the script stops on that pair before it builds.
 
-The times below are those of the release run at 0b305f9, from its
-`steps.txt` (`runs/release_steps.txt`), on the `chip` machine with
-nothing else running. The last column gives what had been expected from
-earlier runs, most of them measured beside other jobs.
+The times below are those of the release run of 1.1 at 2b37f13, from its
+`steps.txt` (`runs/release11_run.txt`), on the `chip` machine. A CI run of
+the project ran beside its lane build at a lower priority; nothing else ran.
+The last column gives the release run of 1.0 at 0b305f9, which had no
+analyses at L and no lane-pin check.
 
-| step | beside | threads | release run | expected |
+| step | beside | threads | release run 1.1 | release run 1.0 |
 |---|---|---|---|---|
-| lane build, synthesis to views | nothing | 6 | 61 min | 1 h 47 min |
-| lane sign-off | top build | `-j 4` | 36 min | 48 min |
-| top build, synthesis to views | lane sign-off | 6, 8 for the tree and global route, 10 for detailed route and the ECO | 59 min | 1 h 45 min |
-| top sign-off | gate simulations, power checks, hand-off | `-j 8` | 27 min | 41 min |
-| gate simulations | top sign-off | 2 | 4.1 min | 8.9 min |
-| power checks | top sign-off | 2 | 20 min | 17 min |
-| hand-off views | top sign-off | 1 | 2.3 min | 4.8 min |
-| hierarchy timing | nothing | 2 | 15 min | 21 min |
-| whole run | | at most 14 | 2 h 43 min | 4 h 35 min |
+| lane build, synthesis to views | nothing | 6 | 40 min | 61 min |
+| lane at L | lane sign-off, top build | 1 | 1.5 min | |
+| lane sign-off | top build | `-j 4` | 22 min | 36 min |
+| top build, synthesis to views | lane sign-off | 6, 8 for the tree and global route, 10 for detailed route and the ECO | 37 min | 59 min |
+| top at L | top sign-off | 1 | 1.6 min | |
+| top sign-off | gate simulations, power checks, hand-off, top at L | `-j 8` | 18 min | 27 min |
+| gate simulations | top sign-off | 2 | 2.4 min | 4.1 min |
+| power checks | top sign-off | 2 | 13 min | 20 min |
+| hand-off views | top sign-off | 1 | 1.5 min | 2.3 min |
+| hierarchy timing and lane-pin slew | nothing | 2 | 12 min | 15 min |
+| whole run | | at most 15 | 1 h 47 min | 2 h 43 min |
 
 ## Using the repository
 
