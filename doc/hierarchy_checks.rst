@@ -226,7 +226,47 @@ only buffers (``BUF`` or ``HB`` cells), and fails every other bit.
 Latest results
 --------------
 
-Release run
+Release 1.1
+~~~~~~~~~~~
+
+``make sta-checks`` ran as the last step of the release run of 1.1 at
+2b37f13 (Release 1.1, "Release run"), on the netlists and SPEF of its two
+sign-off runs, with the lane-pin slew check added. Every check passed, and
+every figure equals that of the record run of 1.1. Flat timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - flat setup
+     - flat hold
+   * - ``func``
+     - SS
+     - 7.3
+     - 28.0
+   * - ``func``
+     - FF
+     - 261.9
+     - 8.1
+   * - ``shift``
+     - SS
+     - 174.3
+     - 28.0
+   * - ``shift``
+     - FF
+     - 456.9
+     - 8.1
+
+There is no failing endpoint in any mode or corner. ``clk_core`` spans
+373.3 to 422.7 ps across the hierarchy with 49.4 ps of skew at SS, and
+251.7 to 295.6 ps with 44.0 ps at FF. Each lane clock spans 82.0 to
+89.2 ps with 7.1 ps at SS, and the Gray buses show at most 18.1 ps of
+spread and 120.1 ps of bit delay. All 601 port bits meet a buffer. The
+slowest lane-pin edge is 88.8 ps at SS and 49.7 ps at FF, against the lane
+view's L of 160 and 80 ps, with no pin over it. The step took 12 min 26 s.
+
+Release 1.0
 ~~~~~~~~~~~
 
 ``make sta-checks`` ran as the last step of the release run at 0b305f9

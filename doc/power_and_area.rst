@@ -244,7 +244,57 @@ the same removal raised VDD from 0.59% to 0.80%, which is still within 1%.
 Last figures
 ------------
 
-Release run
+Release 1.1
+~~~~~~~~~~~
+
+``make power-checks`` ran as a step of the release run of 1.1 at 2b37f13
+(Release 1.1, "Release run"), on the routed ``6_final.odb`` of both levels,
+with workload VCDs from gate-level simulations of the final netlists. Every
+check passed, and every figure equals that of the record run of 1.1. Cell
+share, from its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - logic cells
+     - cell area (um2)
+     - rows (um2)
+     - utilization
+     - SLVT by count
+     - SLVT by area
+   * - lane
+     - 35,128
+     - 4,749.7
+     - 8,112.5
+     - 59.0%
+     - 613 (1.75%)
+     - 3.01%
+   * - top
+     - 34,924
+     - 4,666.1
+     - 10,171.5
+     - 46.7%
+     - 425 (1.22%)
+     - 2.12%
+   * - all (top and four lanes)
+     - 175,436
+     - 23,664.7
+     - 42,621.7
+     - 56.0%
+     - 2,877 (1.64%)
+     - 2.84%
+
+The counts include the spare cells: 144 in the lane (16.1 um2) and 504 at
+the top (56.3 um2), without which the lane's utilization is 58.8% and the
+top's 46.1%. The top's cells and SRAMs over the die outside the lanes come
+to 38.5% (4,747 and 2,247 um2 over 18,147 um2). Static IR drop at TT, with
+99.61% of the lane's and 99.45% of the top's pins annotated from the
+workload: lane at worst 0.45% on ``VDD`` and 0.39% on ``VSS`` (limit 1%),
+top 1.00% and 1.08% with the chip's feed lines 20 um apart (limit 2%), and
+1.45% and 1.47% for a lane's drop on top of the top's (limit 3%).
+
+Release 1.0
 ~~~~~~~~~~~
 
 ``make power-checks`` ran as a step of the release run at 0b305f9 (Release

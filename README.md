@@ -69,7 +69,7 @@ logic is above the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
 | release | commit | released by | state |
 |---|---|---|---|
 | 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4); design inputs of "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 0b305f9, 2026-12-21, 2 h 43 min, both levels `SIGNOFF PASS` (`runs/release.rst`) | released |
-| 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures"; design inputs of "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 2b37f13, 2026-12-21 and 22, 1 h 47 min, both levels `SIGNOFF PASS`, every step passed (`runs/release11.rst`) | released |
+| 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8); design inputs of "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 2b37f13, 2026-12-21 and 22, 1 h 47 min, both levels `SIGNOFF PASS`, every step passed (`runs/release11.rst`) | released |
 
 ## Release 1.0
 
@@ -150,7 +150,7 @@ setup at `c1_ready` by 1.1 ps, which set the top's L at 120 ps
 (`runs/release11.rst`).
 
 Release 1.1 is the commit on main titled "Release 1.1: the release run of
-2b37f13, its record and figures". Its design inputs are those of 2b37f13:
+2b37f13, its record and figures" (048d3d8). No tag marks it. Its design inputs are those of 2b37f13:
 the commits between the two change the README, documents and records only.
 The release run, `make signoff SIGNOFF_FLAGS='--release'` once, whole, from
 a fresh clone of 2b37f13 with an empty build folder, ran from 23:03 UTC on
