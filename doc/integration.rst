@@ -9,20 +9,19 @@ M1 to M7 and takes its supplies on M7 straps across the whole die. These
 notes give what you need to place it in the chip: the views, the pins, the
 clocks, the port rules, the resets, the power feed and the test modes.
 
-Both levels are signed off. In the release run of Astilbe-FDTS 1.0,
-``make signoff SIGNOFF_FLAGS='--release'`` at 0b305f9 from a fresh clone
-with an empty build folder (Release run), the full sign-off run of
-``fdts_lane`` and that of ``fdts_top`` each end ``SIGNOFF PASS`` with the
-release bars, and every check of the project's own passes, flat timing
-across both levels included. The views below are the ones that run wrote
-(``build/flow_lane`` and ``build/flow_top``), and every figure below is
-that run's unless it names another.
-
-The repository's head is the Astilbe-FDTS 1.1 respin, a change of the base
-layers with the RTL, outline, constraints and targets of release 1.0. Both
-levels of it ended ``SIGNOFF PASS`` in its record run, whose figures the
-README gives; the sections on view limits and spare cells below describe
-1.1.
+These notes describe release 1.1, a respin of the base layers of release
+1.0 with the same RTL, outline, constraints and targets. Both levels are
+signed off. The release run of 1.1 was
+``make signoff SIGNOFF_FLAGS='--release'`` at 2b37f13, from a fresh clone
+with an empty build folder (Release 1.1, "Release run"). In it the full
+sign-off run of ``fdts_lane`` passed 28 checks and that of ``fdts_top``
+30, each with the release bars, the lock and the record judged, and both
+ended ``SIGNOFF PASS``. Every check of the project's own passed as well,
+flat timing across both levels and each level's analysis at its view limit
+included. The views below are the ones that run wrote (``build/flow_lane``
+and ``build/flow_top``), and every figure below is that run's unless it
+names another. Release 1.0's figures, from its own release run at 0b305f9
+(Release run), appear only where they are labelled as such.
 
 Views
 -----
@@ -64,11 +63,12 @@ lanes' layout is merged into the top's GDS in full.
 
 The kit's extraction rules hold a single RC corner, so one extraction
 serves all three corners, and the three SPEF files of a level carry the
-same extraction. In the release run the flow's SPEF of each level matched
-the SPEF that the sign-off command extracted for each corner, net for net
-and value for value; the files differ only in the date and in how they
-write the hierarchy divider (``|`` in the sign-off command's, an escaped
-``/`` in the flow's). The SPEF is taken from the flow because the sign-off
+same extraction. In the release run of 1.0 the flow's SPEF of each level
+matched the SPEF that the sign-off command extracted for each corner, net
+for net and value for value (Release run). The files differed only in the
+date and in how they write the hierarchy divider (``|`` in the sign-off
+command's, an escaped ``/`` in the flow's). This comparison was not repeated
+on release 1.1. The SPEF is taken from the flow because the sign-off
 command empties its output folder on every run, including partial ones,
 while the flow writes its SPEF beside the database it came from.
 
@@ -156,7 +156,9 @@ edge would loosen with every build (Astilbe-FDTS design review, "Release
 ``LANE_VIEW_LIMITS`` in ``flow/lane.mk`` and ``TOP_VIEW_LIMITS`` in
 ``flow/top.mk``, and still writes the edge that the driving cell gives at
 each input beside the views, as ``NAME_CORNER_input_transition.txt``, for
-reference.
+reference. In the release run of 1.1 the slowest such edge at a non-clock
+input was 15.8 ps in the lane (``scan_en``) and 24.9 ps at the top
+(``scan_in[19]``), both at SS.
 
 Every non-clock port of both levels has a buffer of its own at its pin, so
 the load of each input pin is one cell input. The flow's ``buffer_ports``
@@ -183,20 +185,41 @@ L on every non-clock input (``flow/scripts/level_at_limit.tcl``). They run
 at SS and FF, in ``func`` and ``shift``, with one corner and one mode per
 session, and fail on any setup, hold, slew or capacitance violation. Both
 targets are part of ``make signoff``, while the sign-off runs themselves
-keep the locked driving cell. In a probe on the release 1.0 databases,
-outside any build, the lane passed at 160 ps (SS) and 80 ps (FF) in both
-modes with the slack it has with the driving cell (+37.4 ps setup at SS,
-+7.9 ps hold at FF), and showed 111 slew violations at 320 ps (SS). The
-release 1.0 top, with its far port buffers, lost setup at 200 ps (SS) by
-5.4 ps.
+keep the locked driving cell. In the release run of 1.1 both levels passed
+in both modes with no slew or capacitance violation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - L at SS and FF (ps)
+     - setup at SS, ``func`` (ps)
+     - hold at FF (ps)
+   * - ``fdts_lane``
+     - 160, 80
+     - +40.6
+     - +8.2
+   * - ``fdts_top``
+     - 120, 60
+     - +6.9
+     - +8.1
+
+In a probe on the release 1.0 databases, outside any build, the release
+1.0 lane passed at 160 ps (SS) and 80 ps (FF) in both modes with the slack
+it had with the driving cell (+37.4 ps setup at SS, +7.9 ps hold at FF),
+and showed 111 slew violations at 320 ps (SS). The release 1.0 top, with
+its far port buffers, lost setup at 200 ps (SS) by 5.4 ps.
 
 The top reads the lane's limits at its lane pins, in its repair, in its
 sign-off's electrical check and in ``flow/scripts/lane_pin_slew.tcl``.
 After global route every net that drives a lane pin is repaired to 75% of
 the lane's L, because routed slew exceeds the global-route figure (on run
 G by up to 1.27 times on 99% of nets, and 1.33 times on nets with 32 loads
-or more). A chip that drives the top's inputs must keep every edge at a
-non-clock input within the top view's L in the same way.
+or more). In the release run of 1.1, ``make lane-pin-slew`` found the
+slowest routed edge at the 484 lane input pins to be 88.8 ps at SS
+(``u_lane2/cfg_addr[6]``) and 49.7 ps at FF (``u_lane3/scan_en``), with
+no pin over the lane's L. A chip that drives the top's inputs must keep
+every edge at a non-clock input within the top view's L in the same way.
 
 Since the lane's ``scan_mode`` pin now loads one buffer input, the top needs
 no driver for a particular lane pin. Release 1.0 gave each lane's
@@ -225,7 +248,9 @@ reset, scan and test pins are on the west edge, the C1 port is on the east
 edge, ``clk_core`` enters at the northwest corner, and each lane's ports are
 on the south edge under that lane. Port budgets are given in the interfaces
 document. Every input assumes a ``BUFx4_ASAP7_75t_R`` driver and every
-output a 10 fF load.
+output a 10 fF load. The table below was generated from the abstract of
+release 1.0's release run. Generated again from the abstract of release
+1.1's release run, it comes out the same, row for row.
 
 .. include:: integration_pins.rst
 
@@ -235,18 +260,20 @@ into them from the south. Every south port except the four lane clocks
 drives or is driven by one buffer of the top, so the top owns each port's
 pin capacitance and drive. The release run's netlist has 396 such buffers,
 268 ``BUFx2`` on the inputs and 128 ``BUFx4`` on the ``laneN_error``
-outputs, all RVT. The flow places them fixed in the lower of the strip's
-two rows (y = 0.81 to 1.08 um), each within 0.18 um of the x of its port,
-between the port and its lane pin; their positions were measured on run G
-and not again. The lane clocks go straight to their lane pins and meet the
-lanes' own clock buffers. The release run's ``fdts_top_SS.lib`` gives 0.56
-to 0.61 fF on the
-``laneN_sample`` pins and 0.57 fF on ``laneN_valid``, ``laneN_frame`` and
-``rst_laneN_n``. It gives 2.39 fF on ``lane_clkN``, an estimate, since that
-pin reaches the lane's view.
+outputs, all RVT. The flow places them in the floorplan stage as ``FIRM``
+cells in the strip's two rows (y = 0.81 and 1.08 um), and in the release
+run each stood within 0.18 um of the x of its port (the top build's log).
+That every buffer lies in the lower row, between its port and its lane pin,
+was measured on run G and not again. The lane clocks go straight to their
+lane pins and meet the lanes' own clock buffers. The release run's
+``fdts_top_SS.lib`` gives 0.56 to 0.61 fF on the ``laneN_sample`` pins and
+0.57 fF on ``laneN_valid``, ``laneN_frame`` and ``rst_laneN_n``. It gives
+2.34 fF on ``lane_clkN``, an estimate, since that pin reaches the lane's
+view.
 
-With the flow's constraints on the release run's extracted wires (``make -f
-flow/top.mk top-port-slack`` on its build, ``runs/release_ports.txt``) the
+With the flow's constraints on the release run's extracted wires, measured
+on its build after the run (``flow/scripts/port_slack.tcl``, as ``make -f
+flow/top.mk top-port-slack`` runs it, ``runs/release11_ports.txt``), the
 south ports have the following slack:
 
 .. list-table::
@@ -258,20 +285,20 @@ south ports have the following slack:
      - hold at FF (ps)
    * - ``laneN_sample``, ``laneN_valid``, ``laneN_frame``
      - 264
-     - +1223.8
-     - +1458.9
+     - +1225.6
+     - +1458.5
    * - ``rst_laneN_n``
      - 4
-     - +213.3
+     - +208.5
      - not timed
    * - ``laneN_error``
      - 128
-     - +3130.4
-     - +131.6
+     - +3130.5
+     - +131.9
 
 These paths end or start in the lanes' views, so the figures are estimates.
 The flat timing of the release run, with the lane netlists, is given in the
-hierarchy timing checks document.
+hierarchy timing checks document ("Release 1.1").
 
 Clocks
 ------
@@ -286,7 +313,7 @@ each clock pin to the register and SRAM clock pins that it reaches, without
 the port driver and without derates. The figures are the release run's,
 measured flat across both levels by ``scripts/clock_tree_report.py`` on
 its sign-off extraction (``make sta-checks``, reported in the hierarchy
-timing checks document).
+timing checks document, "Release 1.1").
 
 .. list-table::
    :header-rows: 1
@@ -299,26 +326,26 @@ timing checks document).
    * - ``clk_core``
      - north edge, M5, x = 2.028 um
      - 22,344 (top, SRAMs, four lanes)
-     - 378.5 to 437.4, skew 58.9
-     - 256.1 to 308.3, skew 52.2
+     - 373.3 to 422.7, skew 49.4
+     - 251.7 to 295.6, skew 44.0
    * - ``lane_clk0`` to ``lane_clk3``
      - south edge, M3, at the middle of each lane
      - 673 per lane
-     - 82.2 to 90.5, skew 8.4
-     - 53.1 to 61.2, skew 8.1
+     - 82.0 to 89.2, skew 7.1
+     - 53.0 to 59.7, skew 6.8
    * - ``reg_clk``
      - west edge, M4, y = 135.132 um
      - 88
-     - 48.8 to 50.3, skew 1.5
-     - 32.1 to 33.7, skew 1.7
+     - 48.4 to 50.1, skew 1.7
+     - 32.2 to 33.8, skew 1.7
 
 Both ends of the ``clk_core`` range are top registers. The SRAM clock pins
-lie inside it at 402.9 to 431.8 ps at SS and 272.9 to 294.2 ps at FF, which
+lie inside it at 398.1 to 421.3 ps at SS and 268.1 to 287.4 ps at FF, which
 are estimates because they rest on the typical-only SRAM model. The lanes'
-registers span 385.6 to 414.2 ps at SS and 264.6 to 287.6 ps at FF.
-The block's budget is 600 ps of ``clk_core``
-insertion and 100 ps of skew across the hierarchy, and 350 ps and 80 ps
-for each lane clock (Astilbe-FDTS plan, "Clock trees and budgets").
+registers span 380.5 to 410.1 ps at SS and 260.1 to 284.9 ps at FF. The
+block's budget is 600 ps of ``clk_core`` insertion and 100 ps of skew
+across the hierarchy, and 350 ps and 80 ps for each lane clock
+(Astilbe-FDTS plan, "Clock trees and budgets").
 
 C1 port
 -------
@@ -339,10 +366,10 @@ therefore be reset with ``rst_core_n``. ``c1_valid`` stays low while the core
 is in reset and while no frame is open.
 
 Routed and extracted, with the flow's constraints, the release run leaves
-+40.1 ps of setup at SS and +22.6 ps of hold at FF on ``c1_ready`` into the
-output register's enables, and +343.9 ps and +57.4 ps on ``c1_valid`` and
-``c1_data`` (``make -f flow/top.mk top-port-slack``,
-``runs/release_ports.txt``).
++43.9 ps of setup at SS and +22.1 ps of hold at FF on ``c1_ready`` into the
+output register's enables, and +331.0 ps and +59.0 ps on ``c1_valid`` and
+``c1_data`` (measured on its build after the run, as ``make -f
+flow/top.mk top-port-slack`` does, ``runs/release11_ports.txt``).
 
 Resets
 ------
@@ -415,12 +442,13 @@ in the top level, with 4 mW per SRAM. The chip grid must contact every M7
 strap of each rail along east-west lines at most 20 um apart, the first
 within 10 um of the south edge and the last within 10 um of the north edge
 (seven lines over the 136.62 um height). With that feed the top's drop at TT
-is 1.09% on ``VDD`` and 1.21% on ``VSS``, and 1.44% and 1.59% with a lane's
+is 1.00% on ``VDD`` and 1.08% on ``VSS``, and 1.45% and 1.47% with a lane's
 drop added. These figures come from ``make power-checks`` in the release
 run, with the activity of gate-level workload VCDs of both levels, in
-which the top's cells and SRAMs draw 44.7 mW and each lane 12.8 mW (area
-and power checks document). The sign-off run's own IR check, with ideal
-supplies on the M7 pins, reads 1.11% on each rail.
+which the top's cells and SRAMs draw 44.6 mW and each lane 12.8 mW (area
+and power checks document, "Release 1.1"). The top's own sign-off IR
+check, with ideal supplies on the M7 pins, reads 1.11% on ``VDD`` and 0.98%
+on ``VSS``.
 
 With OpenSTA's default activity instead, run E's top drew 67.3 mW and
 dropped 1.25% on ``VDD`` and 1.38% on ``VSS`` at the 20 um feed, and lines
@@ -481,13 +509,13 @@ both levels (gate-level simulations document).
 
 Timed flat across both levels on the release run's extraction, every path
 passes in ``func`` and ``shift`` at SS and FF (hierarchy timing checks
-document, "Latest results"). On run G, two scan inputs into lane 3
-(``scan_in[16]`` and ``scan_in[18]``) had missed setup in ``func`` at SS
-by 10.7 ps and 8.0 ps flat, while the top timed with the lane's view
-passed them. Since run I the lane's views carry a transition limit on every
-input pin, and the top repairs to it, which removed the slow edges at
-those pins. A flat analysis of the chip in ``func`` still times the scan
-inputs if they are constrained in that mode.
+document, "Release 1.1"). The closest paths across the lane boundaries in
+``func`` at SS are the scan inputs and outputs of lane 3, the nearest at
++74.1 ps (``scan_in[15]``). A flat analysis of the chip in ``func`` times
+the scan inputs too if they are constrained in that mode. On run G, before
+the lane's views carried a transition limit for the top to repair to,
+``scan_in[16]`` and ``scan_in[18]`` had missed setup there by 10.7 ps and
+8.0 ps flat, while the top timed with the lane's view passed them.
 
 Spare cells and metal-only ECOs
 -------------------------------
@@ -578,11 +606,14 @@ cluster of its own. The count thus follows from the reach alone:
      - 42
      - 19.8 um
 
-The trial insertion was made on the release 1.0 placements. The top's reach
-is measured over the top's own rows only, since points in the middle of a
-lane lie 44 um or more from any top row. The floorplan checks count each
-level's clusters, with ``SPARE_CLUSTERS`` in the level's ``config.mk`` as the
-planned figure, and fail a level with a row point beyond the reach.
+The trial insertion was made on the release 1.0 placements. In the release
+run of 1.1 the flow inserted the same 12 and 42 clusters, and its placement
+logs give the same farthest row points, 19.2 um in the lane and 19.8 um at
+the top. The top's reach is measured over the top's own rows only, since
+points in the middle of a lane lie 44 um or more from any top row. The
+floorplan checks count each level's clusters, with ``SPARE_CLUSTERS`` in
+the level's ``config.mk`` as the planned figure, and fail a level with a
+row point beyond the reach.
 
 A metal-only ECO rewires spares and never moves or resizes a cell. A round
 on a level's routed database runs as follows in OpenROAD:
@@ -613,8 +644,8 @@ naming the netlist synthesised from it. Release 1.1 contains no ECO.
 What was checked
 ----------------
 
-Every row below is the release run at 0b305f9 (Release run) unless it
-names another run.
+Every row below is the release run of 1.1 at 2b37f13 (Release 1.1,
+"Release run") unless it names another run.
 
 .. list-table::
    :header-rows: 1
@@ -623,25 +654,34 @@ names another run.
      - result
      - run
    * - full sign-off, ``fdts_lane``, with the release bars
-     - ``SIGNOFF PASS``, 28 checks passed: +37.4 ps setup at SS, +7.9 ps
-       hold at FF, no DRC marker, 0.31% IR drop
+     - ``SIGNOFF PASS``, 28 checks passed, lock and record included:
+       +37.0 ps setup at SS, +8.2 ps hold at FF, no DRC violation, 0.41%
+       IR drop
      - release run
    * - full sign-off, ``fdts_top``, with the release bars
-     - ``SIGNOFF PASS``, 30 checks passed: +14.8 ps setup at SS, +7.3 ps
-       hold at FF, no DRC marker, 1.11% IR drop
+     - ``SIGNOFF PASS``, 30 checks passed, lock and record included:
+       +7.3 ps setup at SS, +8.1 ps hold at FF, no DRC violation, 1.11% IR
+       drop
      - release run
    * - flat timing over both levels
-     - no violation in ``func`` and ``shift`` at SS and FF: +14.8 ps setup
-       at SS and +7.3 ps hold at FF in ``func``
+     - no violation in ``func`` and ``shift`` at SS and FF: +7.3 ps setup
+       at SS and +8.1 ps hold at FF in ``func``
      - release run, hierarchy timing checks document
+   * - each level at its view limit L, both modes at SS and FF
+     - no violation: lane +40.6 ps setup at SS and +8.2 ps hold at FF, top
+       +6.9 ps and +8.1 ps
+     - release run
+   * - edges at the lanes' input pins against the lane view's L
+     - 0 of 484 pins over it, slowest 88.8 ps at SS and 49.7 ps at FF
+     - release run
    * - clock insertion and skew across the hierarchy
-     - within budget: ``clk_core`` 437.4 ps and 58.9 ps of skew, lane
-       clocks 90.5 ps and 8.4 ps (SS)
+     - within budget: ``clk_core`` 422.7 ps and 49.4 ps of skew, lane
+       clocks 89.2 ps and 7.1 ps (SS)
      - release run
    * - Gray pointer crossings, every bus flat at SS and FF
-     - within the 150 ps spread and 1.0 ns bit delay, at most 19.7 ps and
-       119.0 ps (table in the hierarchy timing checks document)
-     - release run
+     - within the 150 ps spread and 1.0 ns bit delay, at most 18.1 ps and
+       120.1 ps (SS)
+     - release run, hierarchy timing checks document
    * - port buffers
      - every one of 601 port bits meets a buffer, 597 of them a buffer of
        the top
@@ -665,8 +705,12 @@ names another run.
 
 The following were not checked. The hand-off SDC files were read back on
 the netlists but not timed against the sign-off results path by path, and
-the sign-off command reads ``constraints/`` itself. The top's Liberty views
-were not compared with a flat analysis at the block's ports, while the
-lane's views are checked against the lane's database when they are
-written. No SRAM corner other than typical exists. The positions of the
-port buffers were measured on run G and not again.
+the sign-off command reads ``constraints/`` itself. The flow's SPEF was
+compared with the sign-off command's extraction in the release run of 1.0
+only. The top's Liberty views were not compared with a flat analysis at the
+block's ports, while the lane's views are checked against the lane's
+database when they are written. No SRAM corner other than typical exists.
+The final positions of the south strip's port buffers were measured on run
+G and not again. The edges at the lanes' input pins were measured at SS
+and FF only, and the sign-off electrical check holds them to the lane
+view's TT limit.
