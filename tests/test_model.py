@@ -267,3 +267,96 @@ def test_pattern_case_replays():
     beats = deskew.c1_beats(tracks)
     assert beats == read_hex(os.path.join(folder, 'c1.hex'))[:-1]
     assert beats[5] == 0x0505050505058505
+
+
+# LOCK_LOST
+
+def case_words(name, lane_number):
+    words = read_hex(os.path.join(CASES, name, 'lane%d.hex' % lane_number))
+    return [(lane_model.unpack_word(line), (line >> 64) & 1) for line in words[:-1]]
+
+
+def case_lane(name, lane_number):
+    lane = lane_model.Lane()
+    writes = read_hex(os.path.join(CASES, name, 'regs.hex'))
+    for line in writes[:-1]:
+        address, data = (line >> 32) & 0xFFFF, line & 0xFFFFFFFF
+        if address >> 12 in (5, lane_number + 1):
+            lane.write(address & 0x3FF, data)
+    return lane
+
+
+def locked_lane():
+    lane = case_lane('short', 0)
+    for samples, frame in case_words('short', 0):
+        lane.word(samples, frame)
+        if lane.read(0x000) >> 8 == 0xFF:
+            return lane, samples
+    pytest.fail('the short case never locks all tracks of lane 0')
+
+
+@pytest.mark.parametrize('name', ['short', 'pattern'])
+def test_lock_lost_stays_clear_in_clean_frames(name):
+    for number in range(4):
+        lane = case_lane(name, number)
+        locked_words = 0
+        for samples, frame in case_words(name, number):
+            lane.word(samples, frame)
+            assert lane.read(0x000) & 0xFF == 0
+            locked_words += lane.read(0x000) >> 8 != 0
+        assert locked_words > 0
+
+
+@pytest.mark.parametrize('lost, frame', [(True, 1), (True, 0), (False, 0)])
+def test_lock_lost_set_by_locked_track(lost, frame):
+    lane, samples = locked_lane()
+    lane.word(samples, frame, lost)
+    assert lane.read(0x000) == 0x002
+
+
+def test_lock_lost_set_by_one_track():
+    lane, samples = locked_lane()
+    for track in lane.tracks[1:]:
+        track.decoder.mode = code17.HUNTING
+    lane.word(samples, 0)
+    assert lane.read(0x000) == 0x002
+
+
+@pytest.mark.parametrize('mode', [code17.IDLE, code17.HUNTING])
+def test_lock_lost_not_set_unlocked(mode):
+    lane, samples = locked_lane()
+    for track in lane.tracks:
+        track.decoder.mode = mode
+    lane.word(samples, 1, True)
+    lane.word(samples, 0, True)
+    lane.word(samples, 0)
+    assert lane.read(0x000) == 0
+
+
+def test_lock_lost_not_set_by_end_mark():
+    lane = case_lane('short', 2)
+    ends = 0
+    for samples, frame in case_words('short', 2):
+        events, _, _ = lane.word(samples, frame)
+        ends += sum(kind == 'end' for _, kind, _, _ in events)
+        assert lane.read(0x000) & 0x2 == 0
+    assert ends == 16
+    assert all(track.decoder.mode == code17.HUNTING for track in lane.tracks)
+
+
+def test_lock_lost_write_clears():
+    lane, samples = locked_lane()
+    lane.word(samples, 0)
+    lane.write(0x000, 0xFFFFFFFD)
+    lane.write(0x004, 0x2)
+    assert lane.read(0x000) == 0x002
+    lane.write(0x000, 0x2)
+    assert lane.read(0x000) == 0
+
+
+def test_lock_lost_set_beside_clear():
+    lane, samples = locked_lane()
+    lane.write(0x000, 0x2)
+    lane.word(samples, 1, True)
+    assert lane.read(0x000) == 0x002
+    assert lane_model.Lane().read(0x000) == 0

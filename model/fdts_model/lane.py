@@ -43,11 +43,14 @@ class Lane:
         self.t1 = 32
         self.weight = 48
         self.frame_count = 0
+        self.lock_lost = False
 
     # register access, lane-local address
     def write(self, address, data):
         address &= 0x3FF
-        if address == 0x001:
+        if address == 0x000 and data & 0x2:
+            self.lock_lost = False
+        elif address == 0x001:
             self.sync_pattern = data & 0xFFFFFF
         elif address == 0x002:
             self.t1 = data & 0xFF
@@ -70,7 +73,7 @@ class Lane:
         address &= 0x3FF
         if address == 0x000:
             locked = sum(1 << t for t in range(8) if self.tracks[t].decoder.mode == LOCKED)
-            return locked << 8
+            return (locked << 8) | (int(self.lock_lost) << 1)
         if address == 0x001:
             return self.sync_pattern
         if address == 0x002:
@@ -125,6 +128,10 @@ class Lane:
         track.timing_acc = sat(track.timing_acc + a2 * v1 - a1 * track.v_last, 18)
         track.gain_acc = sat(track.gain_acc + a1 * e1, 18)
         track.offset_acc = sat(track.offset_acc + e1, 18)
+
+        # lock lost before the end-of-data mark
+        if track.decoder.mode == LOCKED and (lost or not frame):
+            self.lock_lost = True
 
         # sync search and decoding
         bit = int(a1 != a2)

@@ -44,7 +44,8 @@ module fdts_datapath #(
 
   // Statistics
   output logic        word_taken,
-  output logic [7:0]  locked_tracks
+  output logic [7:0]  locked_tracks,
+  output logic        lock_loss
 );
 
   localparam int TAPS = FFE_TAPS;
@@ -362,6 +363,11 @@ module fdts_datapath #(
     event_sync7 <= event_sync;
     event_end7 <= event_end;
     event_byte7 <= event_byte;
+  end
+
+  // Flag a locked track that loses its frame before the end-of-data mark
+  always_ff @(posedge clk) begin
+    lock_loss <= pipe_valid[6] && mode6 == LOCKED && (pipe_lost[6] || !pipe_frame[6]);
   end
 
   always_ff @(posedge clk) begin

@@ -53,6 +53,7 @@ module fdts_lane #(
   logic        word_take;
   logic        word_taken;
   logic [7:0]  locked_tracks;
+  logic        lock_loss;
 
   logic [23:0] sync_pattern;
   logic [7:0]  target_t1;
@@ -177,7 +178,8 @@ module fdts_lane #(
     .error_write         (error_write),
     .error_word          (error_word),
     .word_taken          (word_taken),
-    .locked_tracks       (locked_tracks)
+    .locked_tracks       (locked_tracks),
+    .lock_loss           (lock_loss)
   );
 
   // Lane registers
@@ -207,7 +209,8 @@ module fdts_lane #(
     .word_taken          (word_taken),
     .occupancy           (eb_occupancy),
     .buffer_in_reset     (eb_read_in_reset),
-    .locked_tracks       (locked_tracks)
+    .locked_tracks       (locked_tracks),
+    .lock_loss           (lock_loss)
   );
 
   // Boundary output registers

@@ -32,7 +32,8 @@ module fdts_lane_regs #(
   input  logic        word_taken,
   input  logic [3:0]  occupancy,
   input  logic        buffer_in_reset,
-  input  logic [7:0]  locked_tracks
+  input  logic [7:0]  locked_tracks,
+  input  logic        lock_loss
 );
 
   localparam logic [9:0] LANE_STATUS     = 10'h000;
@@ -49,6 +50,7 @@ module fdts_lane_regs #(
   logic [15:0] drop_count;
   logic [3:0]  min_headroom;
   logic [3:0]  headroom;
+  logic        lock_lost;
   logic [5:0]  config_field [8];
 
   logic        track_space;
@@ -129,6 +131,18 @@ module fdts_lane_regs #(
     end
   end
 
+  // Lock-loss flag. A loss in the cycle of a clearing write wins, so that
+  // no loss goes unseen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_lost <= 1'b0;
+    end else if (lock_loss) begin
+      lock_lost <= 1'b1;
+    end else if (lane_write && cfg_addr == LANE_STATUS && cfg_wdata[1]) begin
+      lock_lost <= 1'b0;
+    end
+  end
+
   // Forward field writes until the datapath applies them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -167,7 +181,7 @@ module fdts_lane_regs #(
       end
     end else begin
       case (cfg_addr)
-        LANE_STATUS:     immediate_rdata = {16'd0, locked_tracks, 7'd0, buffer_in_reset};
+        LANE_STATUS:     immediate_rdata = {16'd0, locked_tracks, 6'd0, lock_lost, buffer_in_reset};
         SYNC_PATTERN:    immediate_rdata = {8'd0, sync_pattern};
         DETECTOR:        immediate_rdata = {16'd0, disc_weight, target_t1};
         FRAME_COUNT:     immediate_rdata = frame_count;
