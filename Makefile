@@ -8,13 +8,10 @@ include flow/lane.mk
 include flow/sim.mk
 include flow/sta_checks.mk
 include flow/power_checks.mk
-include eco/function.mk
 include eco/base.mk
 include eco/spares.mk
-include eco/sims.mk
-include eco/eco.mk
 
-.PHONY: model cases bench mutants test early-lane early-top early-top-place ci ci-function ci-layout
+.PHONY: model cases bench lane-bench mutants test early-lane early-top early-top-place ci ci-function ci-layout
 
 # Reference model and cases
 model:
@@ -26,6 +23,22 @@ cases:
 # Testbench on the RTL through the sign-off command
 bench:
 	$(SIGNOFF) run signoff/fdts_top.toml --only lock,design,bench --out build/signoff_bench
+
+# Lane bench of LOCK_LOST, which places a clearing write in the cycle of a loss.
+# The sign-off command counts it for coverage and mutants but not at a release,
+# so it runs here in CI and in every sign-off run.
+VERILATOR ?= verilator
+LANE_BENCH_WORK ?= build/lane_bench
+LANE_BENCH_FILES = $(shell $(PYTHON) flow/scripts/design_files.py $(CURDIR) designs/fdts_lane.json files)
+
+lane-bench:
+	mkdir -p $(LANE_BENCH_WORK)
+	$(VERILATOR) --binary --timing -Wno-fatal --assert --timescale 1ns/1ps -j 4 --top-module fdts_lane_tb \
+	  -Mdir $(LANE_BENCH_WORK)/obj tb/icg_model.sv $(LANE_BENCH_FILES) tb/fdts_lane_tb.sv \
+	  > $(LANE_BENCH_WORK)/build.log 2>&1 || { tail -n 20 $(LANE_BENCH_WORK)/build.log; exit 1; }
+	$(LANE_BENCH_WORK)/obj/Vfdts_lane_tb +test=lock_lost > $(LANE_BENCH_WORK)/run.log 2>&1 || true
+	grep "^lane: \|^BENCH" $(LANE_BENCH_WORK)/run.log
+	grep -qx "BENCH PASS" $(LANE_BENCH_WORK)/run.log && ! grep -q "^BENCH FAIL" $(LANE_BENCH_WORK)/run.log
 
 mutants:
 	$(SIGNOFF) run signoff/fdts_top.toml --only mutants --out build/signoff_mutants
@@ -50,9 +63,7 @@ early-top: lane-place
 ci-function: model
 	$(SIGNOFF) run signoff/fdts_top.toml --only lock,design,bench,mutants,coverage --out build/ci_top_function
 	$(SIGNOFF) run signoff/fdts_lane.toml --only lock,design,coverage --out build/ci_lane_function
-	$(MAKE) --no-print-directory eco-src
-	$(MAKE) --no-print-directory eco-model
-	$(MAKE) --no-print-directory eco-bench
+	$(MAKE) --no-print-directory lane-bench
 
 # The top is placed on the placed lane's views, so that its floorplan check
 # (spare clusters and port buffers among them) runs in CI too
@@ -63,7 +74,6 @@ early-top-place: early-top
 ci-layout:
 	$(MAKE) --no-print-directory early-lane
 	$(MAKE) --no-print-directory early-top-place
-	$(MAKE) --no-print-directory eco-spares-placed
 
 # The two halves run side by side as separate makes, because the flow's own
 # makefiles lose targets when they share a parallel job server.

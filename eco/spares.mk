@@ -1,7 +1,7 @@
 # Spare cells of the lane ECO
 
 PYTHON ?= python3
-ECO_CHANGES ?= eco/lane_changes.csv
+ECO_CHANGES ?=
 ECO_LANE_ODB ?= build/eco/lane/results/6_final.odb
 ECO_START_ODB ?= build/flow_lane/results/asap7/fdts_lane/base/6_final.odb
 ECO_BASE_ODB ?= $(ECO_START_ODB)

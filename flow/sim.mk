@@ -10,7 +10,7 @@ SIM_LANE_NETLIST ?= $(firstword $(wildcard $(SIM_LANE_BASE)/6_final.v) $(SIM_LAN
 SIM_TOP_NETLIST ?= $(firstword $(wildcard $(SIM_TOP_BASE)/6_final.v) $(SIM_TOP_BASE)/6_final.odb)
 
 SIM_SCAN = $(SIM_PYTHON) scripts/scan_shift_sim.py
-SIM_RESET = $(SIM_PYTHON) scripts/reset_x_sim.py
+SIM_RESET = $(SIM_PYTHON) scripts/reset_x_sim.py --read-status
 
 .PHONY: sim-scan-lane sim-scan-top sim-reset-rtl sim-reset-lane sim-reset-top gate-sims sim-self-test
 

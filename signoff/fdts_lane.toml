@@ -125,3 +125,16 @@ reason = "scan flops and chains are added in the floorplan and placement steps, 
 module = "fdts_loop_error"
 text = ["if (value[18] == value[17]) begin"]
 reason = "An accumulator takes at most eight terms between two clears, one per word of its track. With |y| <= 2048, three feedback taps of at most 512 and T1 <= 255, |v| stays below 3,840, so a term is below 7,700 and a sum below 61,600. The 18-bit clamp never acts."
+
+# Release 1.3 power recovery
+[[goal]]
+figure = "power_mw"
+max = 12.0
+
+# The lane alone, which aligns a loss with a clearing write. It counts for
+# coverage and mutants but not at a release, so make's lane-bench also runs it
+# in every sign-off run.
+[[extra_bench]]
+top = "fdts_lane_tb"
+files = ["tb/fdts_lane_tb.sv"]
+plusargs = ["+test=lock_lost"]

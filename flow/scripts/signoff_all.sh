@@ -87,6 +87,8 @@ run_step power-checks make_quiet power-checks &
 power_checks=$!
 run_step handoff make_quiet handoff &
 handoff=$!
+run_step lane-bench make_quiet lane-bench &
+lane_bench=$!
 wait $lane_signoff
 # shellcheck disable=SC2086
 run_step top-signoff $SIGNOFF run signoff/fdts_top.toml -j "$TOP_SIGNOFF_JOBS" $SIGNOFF_FLAGS &
@@ -95,7 +97,7 @@ top_signoff=$!
 # 4. Hierarchy timing on both sign-off extractions
 wait $top_signoff
 run_step sta-checks make_quiet sta-checks
-wait $gate_sims $power_checks $handoff $lane_limit $top_limit
+wait $gate_sims $power_checks $handoff $lane_bench $lane_limit $top_limit
 
 # Verdicts and summary
 echo "signoff: sign-off verdicts"
@@ -105,7 +107,7 @@ done
 echo "signoff: steps (start, end, wall seconds, result)"
 sed 1d "$LOGS/steps.txt" | sed 's/^/  /'
 failed=""
-for name in lane-build lane-signoff lane-limit top-build top-signoff top-limit gate-sims power-checks handoff sta-checks; do
+for name in lane-build lane-signoff lane-limit top-build top-signoff top-limit gate-sims power-checks handoff lane-bench sta-checks; do
   if [ ! -f "$LOGS/$name.rc" ] || [ "$(cat "$LOGS/$name.rc")" != 0 ]; then
     failed="$failed $name"
     echo "signoff: last lines of $LOGS/$name.log"

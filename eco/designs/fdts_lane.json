@@ -1,108 +1,0 @@
-{
-  "top": "fdts_lane",
-  "files": [
-    "build/eco/src/rtl/common/fdts_clock_gate.sv",
-    "build/eco/src/rtl/common/fdts_sync2.sv",
-    "build/eco/src/rtl/common/fdts_reset_sync.sv",
-    "build/eco/src/rtl/lane/fdts_async_fifo.sv",
-    "build/eco/src/rtl/lane/fdts_booth_row.sv",
-    "build/eco/src/rtl/lane/fdts_capture.sv",
-    "build/eco/src/rtl/lane/fdts_carry_save.sv",
-    "build/eco/src/rtl/lane/fdts_datapath.sv",
-    "build/eco/src/rtl/lane/fdts_detector.sv",
-    "build/eco/src/rtl/lane/fdts_ffe.sv",
-    "build/eco/src/rtl/lane/fdts_field_access.sv",
-    "build/eco/src/rtl/lane/fdts_fifo_reset.sv",
-    "build/eco/src/rtl/lane/fdts_lane.sv",
-    "build/eco/src/rtl/lane/fdts_lane_regs.sv",
-    "build/eco/src/rtl/lane/fdts_lms.sv",
-    "build/eco/src/rtl/lane/fdts_loop_error.sv",
-    "build/eco/src/rtl/lane/fdts_state_file.sv",
-    "build/eco/src/rtl/lane/fdts_sync_decode.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    },
-    {
-      "port": "lane_clk",
-      "period_ns": 8.29,
-      "target_ns": 8.29
-    }
-  ],
-  "reset": {
-    "port": "rst_core_n",
-    "active": "low",
-    "sync": true
-  },
-  "more_resets": [
-    {
-      "port": "rst_lane_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "fdts_tb",
-    "files": [
-      "build/eco/src/rtl/top/fdts_cfg_pipe.sv",
-      "build/eco/src/rtl/top/fdts_deskew_write.sv",
-      "build/eco/src/rtl/top/fdts_frame_control.sv",
-      "build/eco/src/rtl/top/fdts_read_chain.sv",
-      "build/eco/src/rtl/top/fdts_read_control.sv",
-      "build/eco/src/rtl/top/fdts_reg_block.sv",
-      "build/eco/src/rtl/top/fdts_reg_handshake.sv",
-      "build/eco/src/rtl/top/fdts_reset_dist.sv",
-      "build/eco/src/rtl/top/fdts_skid_buffer.sv",
-      "build/eco/src/rtl/top/fdts_top.sv",
-      "build/eco/src/rtl/common/fdts_sram_128x64.sv",
-      "build/eco/src/rtl/models/fakeregfile_128x64.v",
-      "build/eco/src/tb/fdts_tb.sv"
-    ],
-    "inc": [
-      "tb"
-    ],
-    "data": [
-      "build/eco/src/tests/cases"
-    ],
-    "seconds": 40,
-    "instance": "dut.u_lane0",
-    "plusargs": [
-      "+test=workload",
-      "+test=group",
-      "+test=adapt",
-      "+test=reset_core",
-      "+test=reset_lane",
-      "+test=reset_reg",
-      "+test=core_reset_stopped",
-      "+test=regs",
-      "+test=collide",
-      "+test=backpressure",
-      "+test=lost",
-      "+test=restart"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/fdts_model/lane.py",
-  "macros": [],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/lane/config.mk",
-    "sdc": [
-      "constraints/fdts_lane.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": [
-      "Multi-level decision feedback equalization for saturation recording"
-    ]
-  }
-}
