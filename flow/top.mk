@@ -33,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit lane-pin-slew top-check-floorplan top-record top-route-runs top-spares-picture top-port-slack top-eco top-early top-clean
+.PHONY: top-macro-clocks top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit lane-pin-slew top-check-floorplan top-record top-route-runs top-spares-picture top-port-slack top-eco top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -205,3 +205,17 @@ top-early:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
+
+# Every macro clock pin of the routed top (SRAMs and lanes) traced back to its
+# clock port through buffers and inverters alone, never behind a clock gate.
+# MACRO_CLOCKS_BAD=1 moves one SRAM clock pin behind a gate, to see the check fail.
+TOP_MACRO_CLOCKS_ODB ?= $(TOP_RESULTS)/6_final.odb
+TOP_MACRO_CLOCKS_OUT ?= $(CURDIR)/build/sta_checks/macro_clocks
+MACRO_CLOCKS_BAD ?= 0
+
+top-macro-clocks:
+	mkdir -p $(TOP_MACRO_CLOCKS_OUT)
+	MACRO_CLOCKS_ODB=$(TOP_MACRO_CLOCKS_ODB) MACRO_CLOCKS_BAD=$(MACRO_CLOCKS_BAD) \
+	  MACRO_CLOCKS_PORTS='clk_core lane_clk0 lane_clk1 lane_clk2 lane_clk3 reg_clk' \
+	  MACRO_CLOCKS_REPORT=$(TOP_MACRO_CLOCKS_OUT)/macro_clocks$(if $(filter 1,$(MACRO_CLOCKS_BAD)),_bad).txt \
+	  openroad -no_splash -exit flow/scripts/macro_clocks.tcl

@@ -138,6 +138,107 @@ proc lane_latency {file} {
   return [expr {($low + $high) / 2}]
 }
 
+# Find the clock gate above a register's clock pin, if any
+proc gate_above {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Earliest clk_core arrival at the sinks of a clock net
+proc net_arrival {net} {
+  set earliest ""
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "cts_post.tcl: clock net [$net getName] has no timed sink"
+  }
+  return $earliest
+}
+
+# Hang each clock gate where its registers meet the free-running ones
+# A gate and the tree below it add their delay to its registers, so the gate's clock pin
+# moves up the register tree, one buffer level at a time, to the net whose arrival plus
+# that delay comes closest to the free-running registers' mean arrival.
+set free_pins {}
+set gated_pins {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq "fdts_lane"} continue
+  set gate [gate_above [sta::sta_to_db_pin $pin]]
+  if {$gate eq ""} {
+    lappend free_pins $pin
+  } else {
+    dict lappend gated_pins [$gate getName] $pin
+  }
+}
+if {[dict size $gated_pins]} {
+  set free_mean [mean_arrival $free_pins]
+  set moved 0
+  dict for {gate_name pins} $gated_pins {
+    set gate [$block findInst $gate_name]
+    set clock_iterm [$gate findITerm CLK]
+    set net [$clock_iterm getNet]
+    set below [expr {[mean_arrival $pins] - [net_arrival $net]}]
+
+    # Walk up the buffers above the gate, keeping the best net
+    set best_net $net
+    set best_error [expr {abs([net_arrival $net] + $below - $free_mean)}]
+    for {set level 0} {$level < 8} {incr level} {
+      set driver ""
+      foreach net_iterm [$net getITerms] {
+        if {[$net_iterm isOutputSignal]} {
+          set driver [$net_iterm getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
+      set net [[$driver findITerm A] getNet]
+      if {[$net getSigType] ne "CLOCK" || [$net getName] in $::trunk_nets} break
+      set error [expr {abs([net_arrival $net] + $below - $free_mean)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_net $net
+      }
+    }
+    if {$best_net ne [$clock_iterm getNet]} {
+      $clock_iterm disconnect
+      $clock_iterm connect $best_net
+      incr moved
+    }
+    puts [format "%s: %d registers, %.1f ps below the gate, clock pin on %s, %.1f ps from the free mean" \
+      $gate_name [llength $pins] $below [$best_net getName] $best_error]
+  }
+  estimate_parasitics -placement
+  set gated_all {}
+  dict for {gate_name pins} $gated_pins {
+    lappend gated_all {*}$pins
+  }
+  puts [format "Clock gates matched: %d of %d moved up; free registers %.1f ps, gated registers %.1f ps" \
+    $moved [dict size $gated_pins] [mean_arrival $free_pins] [mean_arrival $gated_all]]
+}
+
 # Balance the register tree to the lanes' full latency
 # A lane's registers see the trunk up to its pin and then its own tree, so delay buffers
 # go ahead of the register tap until the top's registers arrive as late on average.

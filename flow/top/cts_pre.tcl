@@ -153,8 +153,21 @@ foreach name $::trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
 
-# Build trees below the register tap and on reg_clk only, so the trunk stays as drawn
+# List the clock gates' output nets too
+# With -clk_nets the builder gives a net behind a gate a tree only if it is listed.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+puts "Clock gates: [llength $gated_nets]"
+
+# Build trees below the register tap, on reg_clk and behind the gates only, so the trunk stays as drawn
 set reg_clock_net [[$block findBTerm reg_clk] getNet]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) \
-  -clk_nets [list clk_core_regs [$reg_clock_net getName]]]
+set tree_nets [list clk_core_regs [$reg_clock_net getName]]
+foreach net $gated_nets {
+  lappend tree_nets [$net getName]
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -clk_nets $tree_nets]
 puts "CTS arguments: $::env(CTS_ARGS)"
