@@ -16,7 +16,9 @@ module fdts_async_fifo #(
   output logic [WIDTH-1:0] read_data,
   output logic             empty,
   output logic [3:0]       occupancy,
-  output logic             read_in_reset
+  output logic             read_in_reset,
+
+  input  logic             scan_en
 );
 
   logic [WIDTH-1:0] memory [8];
@@ -90,9 +92,34 @@ module fdts_async_fifo #(
   // Keep the storage out of reset. Until the read side has seen the write
   // side's request it can still pop words it saw before, and those must
   // come out as written.
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      memory[write_pointer[2:0]] <= write_data;
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    logic             selected;
+    logic             load;
+    logic             word_clk;
+    logic [WIDTH-1:0] word_next;
+
+    // Gate on the offered write and leave full out of the enable, which
+    // keeps it short. A write refused at full reloads the word's own value.
+    assign selected = write_pointer[2:0] == 3'(entry);
+    assign load = write_enable && selected;
+    assign word_next = (write_accept && selected) ? write_data : memory[entry];
+
+    fdts_clock_gate u_gate (
+      .clk         (write_clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    fdts_gate_check #(.WIDTH(WIDTH)) u_gate_check (
+      .clk        (write_clk),
+      .enable     (load),
+      .next_state (word_next),
+      .state      (memory[entry])
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory[entry] <= word_next;
     end
   end
 

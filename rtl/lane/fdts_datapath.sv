@@ -13,6 +13,7 @@ module fdts_datapath #(
   input  logic        word_frame,
   input  logic        word_lost,
   output logic        word_take,
+  output logic        word_boundary,
 
   // Lane configuration
   input  logic [23:0] sync_pattern,
@@ -26,6 +27,7 @@ module fdts_datapath #(
   input  logic [4:0]  field_write_index,
   input  logic [15:0] field_write_data,
   output logic        field_write_done,
+  input  logic        field_read_request,
   input  logic [2:0]  field_read_track,
   input  logic [4:0]  field_read_index,
   output logic [31:0] field_read_data,
@@ -79,26 +81,19 @@ module fdts_datapath #(
   logic [2:0]  words_taken;
 
   // Take a word on a slot boundary, so frames run back to back
-  assign word_take = word_available && (!frame_active || slot == 3'd7);
+  assign word_boundary = !frame_active || slot == 3'd7;
+  assign word_take = word_available && word_boundary;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_active <= 1'b0;
       slot <= '0;
-      frame_bit <= 1'b0;
-      lost_bit <= 1'b0;
-      frame_index <= '0;
-      words_taken <= '0;
       word_taken <= 1'b0;
     end else begin
       word_taken <= word_take;
       if (word_take) begin
         frame_active <= 1'b1;
         slot <= '0;
-        frame_bit <= word_frame;
-        lost_bit <= word_lost;
-        frame_index <= words_taken;
-        words_taken <= words_taken + 3'd1;
       end else if (frame_active) begin
         slot <= slot + 3'd1;
         frame_active <= slot != 3'd7;
@@ -106,10 +101,60 @@ module fdts_datapath #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Word and its frame fields. The buffer's empty flag comes late, so the
+  // gate opens on every slot boundary and the take selects the load.
+  logic        word_load;
+  logic        word_clk;
+  logic [63:0] word_next;
+  logic        frame_bit_next;
+  logic        lost_bit_next;
+  logic [2:0]  frame_index_next;
+  logic [2:0]  words_taken_next;
+
+  assign word_load = !rst_n || word_boundary;
+
+  always_comb begin
+    word_next = word;
+    frame_bit_next = frame_bit;
+    lost_bit_next = lost_bit;
+    frame_index_next = frame_index;
+    words_taken_next = words_taken;
     if (word_take) begin
-      word <= word_sample;
+      word_next = word_sample;
     end
+    if (!rst_n) begin
+      frame_bit_next = 1'b0;
+      lost_bit_next = 1'b0;
+      frame_index_next = '0;
+      words_taken_next = '0;
+    end else if (word_take) begin
+      frame_bit_next = word_frame;
+      lost_bit_next = word_lost;
+      frame_index_next = words_taken;
+      words_taken_next = words_taken + 3'd1;
+    end
+  end
+
+  fdts_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  fdts_gate_check #(.WIDTH(72)) u_word_check (
+    .clk        (clk),
+    .enable     (word_load),
+    .next_state ({word_next, frame_bit_next, lost_bit_next, frame_index_next, words_taken_next}),
+    .state      ({word, frame_bit, lost_bit, frame_index, words_taken})
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= word_next;
+    frame_bit <= frame_bit_next;
+    lost_bit <= lost_bit_next;
+    frame_index <= frame_index_next;
+    words_taken <= words_taken_next;
   end
 
   // Sample control down the pipeline, index = stage
@@ -280,6 +325,7 @@ module fdts_datapath #(
   fdts_loop_error u_loop_error (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .decision          (decision),
     .previous_decision (previous_decision),
     .v_last            (state_v_last[pipe_track[5]]),
@@ -395,6 +441,7 @@ module fdts_datapath #(
   ) u_field_access (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .write_request (field_write_request),
     .write_track   (field_write_track),
     .write_index   (field_write_index),
@@ -407,6 +454,7 @@ module fdts_datapath #(
     .target_track  (field_track),
     .next_track    (field_next_track),
     .apply         (field_apply),
+    .read_request  (field_read_request),
     .read_track    (field_read_track),
     .read_index    (field_read_index),
     .coeffs        (state_coeffs),

@@ -5,6 +5,7 @@ module fdts_field_access #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Write request, held until done
   input  logic                        write_request,
@@ -26,6 +27,7 @@ module fdts_field_access #(
   output logic                        apply,
 
   // Read port
+  input  logic                        read_request,
   input  logic [2:0]                  read_track,
   input  logic [4:0]                  read_index,
   input  logic [7:0][TAPS-1:0][15:0]  coeffs,
@@ -120,18 +122,46 @@ module fdts_field_access #(
   assign track_mode = mode[read_track];
   assign read_tap = read_index[TAP_BITS-1:0];
 
-  always_ff @(posedge clk) begin
+  // Load the read data only for a read. Otherwise it would follow the
+  // adapting coefficients of the last track addressed on every sample.
+  logic        read_load;
+  logic        read_clk;
+  logic [31:0] read_data_next;
+
+  assign read_load = !rst_n || read_request;
+
+  always_comb begin
     if (!rst_n) begin
-      read_data <= '0;
+      read_data_next = '0;
+    end else if (!read_request) begin
+      read_data_next = read_data;
     end else if (32'(read_index) < TAPS) begin
-      read_data <= 32'($signed(track_coeffs[read_tap]));
+      read_data_next = 32'($signed(track_coeffs[read_tap]));
     end else if (read_index >= 5'd16 && read_index <= 5'd18) begin
-      read_data <= 32'($signed(track_feedback[read_index[1:0]]));
+      read_data_next = 32'($signed(track_feedback[read_index[1:0]]));
     end else if (read_index == 5'd21) begin
-      read_data <= {23'd0, last_decision[read_track], 6'd0, track_mode};
+      read_data_next = {23'd0, last_decision[read_track], 6'd0, track_mode};
     end else begin
-      read_data <= '0;
+      read_data_next = '0;
     end
+  end
+
+  fdts_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  fdts_gate_check #(.WIDTH(32)) u_read_check (
+    .clk        (clk),
+    .enable     (read_load),
+    .next_state (read_data_next),
+    .state      (read_data)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_data_next;
   end
 
 endmodule

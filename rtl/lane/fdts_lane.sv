@@ -51,6 +51,7 @@ module fdts_lane #(
   logic        eb_read_in_reset;
 
   logic        word_take;
+  logic        word_boundary;
   logic        word_taken;
   logic [7:0]  locked_tracks;
   logic        lock_loss;
@@ -64,9 +65,11 @@ module fdts_lane #(
   logic [4:0]  field_write_index;
   logic [15:0] field_write_data;
   logic        field_write_done;
+  logic        field_read_request;
   logic [2:0]  field_read_track;
   logic [4:0]  field_read_index;
   logic [31:0] field_read_data;
+  logic        read_pending;
 
   logic        event_valid;
   logic        event_sync;
@@ -144,7 +147,8 @@ module fdts_lane #(
     .read_data      (eb_read_data),
     .empty          (eb_empty),
     .occupancy      (eb_occupancy),
-    .read_in_reset  (eb_read_in_reset)
+    .read_in_reset  (eb_read_in_reset),
+    .scan_en        (scan_en)
   );
 
   // Datapath
@@ -157,6 +161,7 @@ module fdts_lane #(
     .word_frame          (eb_read_data[64]),
     .word_lost           (eb_read_data[65]),
     .word_take           (word_take),
+    .word_boundary       (word_boundary),
     .sync_pattern        (sync_pattern),
     .target_t1           (target_t1),
     .disc_weight         (disc_weight),
@@ -166,6 +171,7 @@ module fdts_lane #(
     .field_write_index   (field_write_index),
     .field_write_data    (field_write_data),
     .field_write_done    (field_write_done),
+    .field_read_request  (field_read_request),
     .field_read_track    (field_read_track),
     .field_read_index    (field_read_index),
     .field_read_data     (field_read_data),
@@ -186,6 +192,7 @@ module fdts_lane #(
   fdts_lane_regs #(.FFE_TAPS(FFE_TAPS)) u_regs (
     .clk                 (clk_core),
     .rst_n               (rst_n),
+    .scan_en             (scan_en),
     .cfg_req             (cfg_req_q),
     .cfg_write           (cfg_write_q),
     .cfg_addr            (cfg_addr_q),
@@ -201,9 +208,12 @@ module fdts_lane #(
     .field_write_index   (field_write_index),
     .field_write_data    (field_write_data),
     .field_write_done    (field_write_done),
+    .field_read_request  (field_read_request),
     .field_read_track    (field_read_track),
     .field_read_index    (field_read_index),
     .field_read_data     (field_read_data),
+    .read_pending        (read_pending),
+    .word_boundary       (word_boundary),
     .word_take           (word_take),
     .word_lost           (eb_read_data[65]),
     .word_taken          (word_taken),
@@ -217,7 +227,6 @@ module fdts_lane #(
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
-      cfg_rdata <= 32'd0;
       dsk_valid <= 1'b0;
       dsk_track <= 3'd0;
       dsk_byte <= 8'd0;
@@ -226,7 +235,6 @@ module fdts_lane #(
       dsk_lost <= 1'b0;
     end else begin
       cfg_ack <= access_done;
-      cfg_rdata <= access_rdata;
       dsk_valid <= event_valid;
       dsk_track <= event_track;
       dsk_byte <= event_byte;
@@ -234,6 +242,33 @@ module fdts_lane #(
       dsk_end <= event_end;
       dsk_lost <= event_lost;
     end
+  end
+
+  // Read data out. Access data is zero outside an access, so the gate opens
+  // for a request, a pending field read and the cycle after an answer.
+  logic        rdata_load;
+  logic        rdata_clk;
+  logic [31:0] cfg_rdata_next;
+
+  assign rdata_load = !rst_n || cfg_req_q || read_pending || cfg_ack;
+  assign cfg_rdata_next = rst_n ? access_rdata : 32'd0;
+
+  fdts_clock_gate u_rdata_gate (
+    .clk         (clk_core),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  fdts_gate_check #(.WIDTH(32)) u_rdata_check (
+    .clk        (clk_core),
+    .enable     (rdata_load),
+    .next_state (cfg_rdata_next),
+    .state      (cfg_rdata)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    cfg_rdata <= cfg_rdata_next;
   end
 
   // Error return, one word per lane clock cycle
@@ -250,7 +285,8 @@ module fdts_lane #(
     .read_data      (error_read_data),
     .empty          (error_empty),
     .occupancy      (error_occupancy),
-    .read_in_reset  (error_read_in_reset)
+    .read_in_reset  (error_read_in_reset),
+    .scan_en        (scan_en)
   );
 
   always_ff @(posedge lane_clk) begin

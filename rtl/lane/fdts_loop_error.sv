@@ -3,6 +3,7 @@
 module fdts_loop_error (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Stage 5
   input  logic [13:0] v_last,
@@ -116,13 +117,44 @@ module fdts_loop_error (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_write <= 1'b0;
-      error_word <= '0;
     end else begin
       error_write <= send;
-      if (send) begin
-        error_word <= {1'b1, track, timing_field, gain_field, offset_field};
-      end
     end
+  end
+
+  // Error word, loaded once a frame
+  logic        word_load;
+  logic        word_clk;
+  logic [31:0] error_word_next;
+
+  assign word_load = !rst_n || send;
+
+  always_comb begin
+    if (!rst_n) begin
+      error_word_next = '0;
+    end else if (send) begin
+      error_word_next = {1'b1, track, timing_field, gain_field, offset_field};
+    end else begin
+      error_word_next = error_word;
+    end
+  end
+
+  fdts_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  fdts_gate_check #(.WIDTH(32)) u_word_check (
+    .clk        (clk),
+    .enable     (word_load),
+    .next_state (error_word_next),
+    .state      (error_word)
+  );
+
+  always_ff @(posedge word_clk) begin
+    error_word <= error_word_next;
   end
 
 endmodule
