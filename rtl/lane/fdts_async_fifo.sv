@@ -21,7 +21,7 @@ module fdts_async_fifo #(
   input  logic             scan_en
 );
 
-  logic [WIDTH-1:0] memory [8];
+  logic [7:0][WIDTH-1:0] memory;
 
   logic [3:0] write_pointer;
   logic [3:0] write_pointer_next;
