@@ -123,7 +123,9 @@ module fdts_field_access #(
   assign read_tap = read_index[TAP_BITS-1:0];
 
   // Load the read data only for a read. Otherwise it would follow the
-  // adapting coefficients of the last track addressed on every sample.
+  // adapting coefficients of the last track addressed on every sample. The
+  // lane registers forward reads of coefficients, feedback taps and the
+  // status alone, so every other index is a feedback tap.
   logic        read_load;
   logic        read_clk;
   logic [31:0] read_data_next;
@@ -137,12 +139,10 @@ module fdts_field_access #(
       read_data_next = read_data;
     end else if (32'(read_index) < TAPS) begin
       read_data_next = 32'($signed(track_coeffs[read_tap]));
-    end else if (read_index >= 5'd16 && read_index <= 5'd18) begin
-      read_data_next = 32'($signed(track_feedback[read_index[1:0]]));
     end else if (read_index == 5'd21) begin
       read_data_next = {23'd0, last_decision[read_track], 6'd0, track_mode};
     end else begin
-      read_data_next = '0;
+      read_data_next = 32'($signed(track_feedback[read_index[1:0]]));
     end
   end
 
