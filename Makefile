@@ -11,7 +11,7 @@ include flow/power_checks.mk
 include eco/base.mk
 include eco/spares.mk
 
-.PHONY: model cases bench lane-bench mutants test early-lane early-top early-top-place ci ci-function ci-layout
+.PHONY: model cases bench lane-bench bench-assert bench-assert-self-test mutants test early-lane early-top early-top-place ci ci-function ci-layout
 
 # Reference model and cases
 model:
@@ -40,6 +40,56 @@ lane-bench:
 	grep "^lane: \|^BENCH" $(LANE_BENCH_WORK)/run.log
 	grep -qx "BENCH PASS" $(LANE_BENCH_WORK)/run.log && ! grep -q "^BENCH FAIL" $(LANE_BENCH_WORK)/run.log
 
+# Testbench with assertions on
+# The sign-off command builds the bench without Verilator's --assert, so the
+# RTL's assertions, the clock-gate checks among them, are judged here in every
+# run of the bench. bench-assert-self-test breaks one gate's enable in a copy
+# and must see its check fail.
+BENCH_ASSERT_WORK ?= build/bench_assert
+BENCH_ASSERT_JOBS ?= 4
+BENCH_ASSERT_SRC ?= .
+BENCH_ASSERT_RUNS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=", 1)[1] \
+  for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_ASSERT_FILES = $(shell $(PYTHON) flow/scripts/design_files.py $(BENCH_ASSERT_SRC) design.json files)
+
+bench-assert:
+	rm -rf $(BENCH_ASSERT_WORK)/runs
+	mkdir -p $(BENCH_ASSERT_WORK)/runs
+	@echo "bench-assert: building fdts_tb with --assert from $(BENCH_ASSERT_SRC)"
+	$(VERILATOR) --binary --timing -Wno-fatal --assert --timescale 1ns/1ps -j $(BENCH_ASSERT_JOBS) \
+	  --top-module fdts_tb -Mdir $(BENCH_ASSERT_WORK)/obj -I$(BENCH_ASSERT_SRC)/tb \
+	  $(BENCH_ASSERT_SRC)/rtl/models/fakeregfile_128x64.v $(BENCH_ASSERT_SRC)/tb/icg_model.sv $(BENCH_ASSERT_FILES) $(BENCH_ASSERT_SRC)/tb/fdts_tb.sv \
+	  > $(BENCH_ASSERT_WORK)/build.log 2>&1 || { tail -n 20 $(BENCH_ASSERT_WORK)/build.log; exit 1; }
+	@echo "bench-assert: running $(words $(BENCH_ASSERT_RUNS)) runs"
+	@for run in $(BENCH_ASSERT_RUNS); do echo $$run; done | xargs -P $(BENCH_ASSERT_JOBS) -I RUN \
+	  sh -c '$(BENCH_ASSERT_WORK)/obj/Vfdts_tb +test=RUN +period_ns=1 > $(BENCH_ASSERT_WORK)/runs/RUN.log 2>&1; \
+	  echo $$? > $(BENCH_ASSERT_WORK)/runs/RUN.rc'
+	@status=0; \
+	for run in $(BENCH_ASSERT_RUNS); do \
+	  log=$(BENCH_ASSERT_WORK)/runs/$$run.log; \
+	  failures=$$(grep -c "Assertion failed\|^%Error\|^BENCH FAIL" $$log); \
+	  if grep -qx "BENCH PASS" $$log && [ "$$(cat $(BENCH_ASSERT_WORK)/runs/$$run.rc)" = 0 ] && [ $$failures = 0 ]; then \
+	    echo "bench-assert: $$run passed"; \
+	  else \
+	    echo "bench-assert: $$run FAILED ($$failures failure lines)"; grep -m 3 "Assertion failed\|^%Error\|^BENCH FAIL" $$log; status=1; \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "bench-assert: PASS"; else echo "bench-assert: FAIL"; fi; \
+	exit $$status
+
+bench-assert-self-test:
+	rm -rf $(BENCH_ASSERT_WORK)/bad_src
+	mkdir -p $(BENCH_ASSERT_WORK)/bad_src
+	cp -R rtl tb design.json $(BENCH_ASSERT_WORK)/bad_src/
+	sed -i 's/assign word_load = !rst_n || word_boundary;/assign word_load = !rst_n || (frame_active \&\& slot == 3'"'"'d7);/' \
+	  $(BENCH_ASSERT_WORK)/bad_src/rtl/lane/fdts_datapath.sv
+	grep -q 'assign word_load = !rst_n || (frame_active && slot == 3.d7);' $(BENCH_ASSERT_WORK)/bad_src/rtl/lane/fdts_datapath.sv
+	@echo "bench-assert-self-test: the word register's gate opens on slot 7 alone in the copy"
+	! $(MAKE) --no-print-directory bench-assert BENCH_ASSERT_SRC=$(BENCH_ASSERT_WORK)/bad_src \
+	  BENCH_ASSERT_WORK=$(BENCH_ASSERT_WORK)/bad BENCH_ASSERT_RUNS=workload > $(BENCH_ASSERT_WORK)/self_test.log 2>&1
+	grep "u_word_check" $(BENCH_ASSERT_WORK)/bad/runs/workload.log | head -n 1
+	@echo "bench-assert-self-test: PASS, the broken enable fails its check"
+
 mutants:
 	$(SIGNOFF) run signoff/fdts_top.toml --only mutants --out build/signoff_mutants
 
@@ -64,6 +114,7 @@ ci-function: model
 	$(SIGNOFF) run signoff/fdts_top.toml --only lock,design,bench,mutants,coverage --out build/ci_top_function
 	$(SIGNOFF) run signoff/fdts_lane.toml --only lock,design,coverage --out build/ci_lane_function
 	$(MAKE) --no-print-directory lane-bench
+	$(MAKE) --no-print-directory bench-assert
 
 # The top is placed on the placed lane's views, so that its floorplan check
 # (spare clusters and port buffers among them) runs in CI too
