@@ -115,6 +115,7 @@ ci-function: model
 	$(SIGNOFF) run signoff/fdts_lane.toml --only lock,design,coverage --out build/ci_lane_function
 	$(MAKE) --no-print-directory lane-bench
 	$(MAKE) --no-print-directory bench-assert
+	$(MAKE) --no-print-directory bench-assert-self-test
 
 # The top is placed on the placed lane's views, so that its floorplan check
 # (spare clusters and port buffers among them) runs in CI too
