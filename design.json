@@ -2,6 +2,7 @@
   "top": "fdts_top",
   "files": [
     "rtl/common/fdts_clock_gate.sv",
+    "rtl/common/fdts_gate_check.sv",
     "rtl/common/fdts_sync2.sv",
     "rtl/common/fdts_reset_sync.sv",
     "rtl/lane/fdts_async_fifo.sv",
