@@ -3,6 +3,7 @@
 module fdts_frame_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] track_enable,
   input  logic [15:0] sync_window,
@@ -32,7 +33,8 @@ module fdts_frame_control (
   output logic [31:0] present,
   output logic [6:0]  unread [32],
   output logic [31:0] absent_set,
-  output logic [31:0] overflow_set
+  output logic [31:0] overflow_set,
+  output logic [3:0]  lane_changed
 );
 
   localparam logic [21:0] ELAPSED_MAX = '1;
@@ -58,6 +60,7 @@ module fdts_frame_control (
   logic        head_next;
   logic [1:0]  started_next;
   logic [21:0] elapsed_next [2];
+  logic [1:0]  within_window_aged;
   logic [1:0]  within_window_next;
   logic [31:0] joined_next [2];
   logic [31:0] absent_next [2];
@@ -117,7 +120,7 @@ module fdts_frame_control (
       if (frame_open[s] && elapsed[s] != ELAPSED_MAX) begin
         elapsed_next[s] = elapsed[s] + 22'd1;
       end
-      within_window_next[s] = elapsed_next[s] < window_cycles;
+      within_window_aged[s] = elapsed_next[s] < window_cycles;
       window_running[s]     = frame_open[s] & ~started[s] & within_window[s];
     end
   end
@@ -335,44 +338,115 @@ module fdts_frame_control (
     end
   end
 
+  // Reload a closed slot's window flag
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      within_window_next[s] = cleared[s] ? (sync_window != 16'd0) : within_window_aged[s];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_open    <= '0;
       head          <= 1'b0;
       started       <= '0;
       within_window <= '0;
-      in_frame      <= '0;
-      current_slot  <= '0;
-      absent_set    <= '0;
-      overflow_set  <= '0;
-      for (int s = 0; s < 2; s++) begin
-        elapsed[s] <= '0;
-        joined[s]  <= '0;
-        absent[s]  <= '0;
-        ended[s]   <= '0;
-        for (int t = 0; t < 32; t++) begin
-          start[s][t] <= '0;
-          avail[s][t] <= '0;
-        end
-      end
     end else begin
-      frame_open   <= frame_open_next;
-      head         <= head_next;
-      started      <= started_next;
-      in_frame     <= in_frame_next;
-      current_slot <= current_slot_next;
-      joined       <= joined_next;
-      absent       <= absent_next;
-      ended        <= ended_next;
-      start        <= start_next;
-      avail        <= avail_next;
-      absent_set   <= absent_set_next;
-      overflow_set <= overflow_set_next;
-      for (int s = 0; s < 2; s++) begin
-        elapsed[s]       <= cleared[s] ? 22'd0 : elapsed_next[s];
-        within_window[s] <= cleared[s] ? (sync_window != 16'd0) : within_window_next[s];
+      frame_open    <= frame_open_next;
+      head          <= head_next;
+      started       <= started_next;
+      within_window <= within_window_next;
+    end
+  end
+
+  // Clock each slot's window age only while the slot is open
+  // A closed slot's age stays at the zero it takes at the closing edge.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic        age_clk;
+    logic        age_load;
+    logic [21:0] age_next;
+    logic [21:0] age;
+
+    assign age_load = !rst_n || frame_open[s];
+    assign age_next = cleared[s] ? 22'd0 : elapsed_next[s];
+
+    fdts_clock_gate u_age_gate (
+      .clk         (clk),
+      .enable      (age_load),
+      .test_enable (scan_en),
+      .gated_clk   (age_clk)
+    );
+
+    always_ff @(posedge age_clk) begin
+      if (!rst_n) begin
+        age <= '0;
+      end else begin
+        age <= age_next;
       end
     end
+
+    assign elapsed[s] = age;
+
+    fdts_gate_check #(
+      .WIDTH (22)
+    ) u_age_check (
+      .clk        (clk),
+      .enable     (age_load),
+      .next_state (age_next),
+      .state      (age)
+    );
+  end
+
+  // Open a track's gate on anything that can change its frame state
+  // Every term is a register output, so the enable settles early in the cycle.
+  logic [31:0] track_load;
+
+  always_comb begin
+    for (int t = 0; t < 32; t++) begin
+      track_load[t] = !rst_n || event_hit[t/8][t%8] || event_lost[t/8] || !track_enable[t]
+                   || drop_waiting[t] || (retire && retire_ready[t]) || frame_complete
+                   || absent_set[t] || overflow_set[t];
+    end
+  end
+
+  for (genvar t = 0; t < 32; t++) begin : g_track
+    logic        track_clk;
+    logic [37:0] track_next;
+    logic [37:0] track_state;
+
+    assign track_next = {joined_next[1][t], joined_next[0][t], absent_next[1][t], absent_next[0][t],
+                         ended_next[1][t], ended_next[0][t], start_next[1][t], start_next[0][t],
+                         avail_next[1][t], avail_next[0][t], in_frame_next[t], current_slot_next[t],
+                         absent_set_next[t], overflow_set_next[t]};
+
+    fdts_clock_gate u_track_gate (
+      .clk         (clk),
+      .enable      (track_load[t]),
+      .test_enable (scan_en),
+      .gated_clk   (track_clk)
+    );
+
+    always_ff @(posedge track_clk) begin
+      if (!rst_n) begin
+        track_state <= '0;
+      end else begin
+        track_state <= track_next;
+      end
+    end
+
+    assign {joined[1][t], joined[0][t], absent[1][t], absent[0][t],
+            ended[1][t], ended[0][t], start[1][t], start[0][t],
+            avail[1][t], avail[0][t], in_frame[t], current_slot[t],
+            absent_set[t], overflow_set[t]} = track_state;
+
+    fdts_gate_check #(
+      .WIDTH (38)
+    ) u_track_check (
+      .clk        (clk),
+      .enable     (track_load[t]),
+      .next_state (track_next),
+      .state      (track_state)
+    );
   end
 
   // Copy head for each group of eight tracks
@@ -421,21 +495,82 @@ module fdts_frame_control (
     end
   end
 
-  // Register the counts with the full flag and the present tracks
+  // Note which lanes' frame state moved, and any change of the slot flags
+  // Both come up set out of reset, so that every stage that follows the
+  // frame state recomputes its reset value in the first cycles after it.
+  logic [3:0] lane_loaded;
+  logic       slots_changed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      present   <= '0;
-      ring_full <= '0;
-      for (int t = 0; t < 32; t++) begin
-        unread[t] <= '0;
-      end
+      lane_loaded   <= '1;
+      slots_changed <= 1'b1;
     end else begin
-      present <= {32{frame_open[head]}} & joined[head] & ~absent[head] & track_enable;
-      for (int t = 0; t < 32; t++) begin
-        unread[t]    <= unread_next[t];
-        ring_full[t] <= unread_next[t] >= 7'd32;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_loaded[lane] <= |track_load[lane*8 +: 8];
+      end
+      slots_changed <= frame_open_next != frame_open || head_next != head
+                    || started_next != started || within_window_next != within_window;
+    end
+  end
+
+  // Flag each lane whose frame state may have changed at the last edge
+  // A disabled track keeps its lane flagged, which covers the edge at which it is disabled.
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_changed[lane] = !rst_n || lane_loaded[lane] || slots_changed || !(&track_enable[lane*8 +: 8]);
+    end
+  end
+
+  // Register the counts with the full flag and the present tracks, a lane at a time
+  logic [31:0] present_next;
+
+  assign present_next = {32{frame_open[head]}} & joined[head] & ~absent[head] & track_enable;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_count
+    logic        count_clk;
+    logic        count_load;
+    logic [71:0] count_next;
+    logic [71:0] count_state;
+
+    assign count_load = lane_changed[lane];
+
+    always_comb begin
+      count_next[71:64] = present_next[lane*8 +: 8];
+      for (int offset = 0; offset < 8; offset++) begin
+        count_next[8*offset +: 8] = {unread_next[lane*8+offset] >= 7'd32, unread_next[lane*8+offset]};
       end
     end
+
+    fdts_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_load),
+      .test_enable (scan_en),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n) begin
+        count_state <= '0;
+      end else begin
+        count_state <= count_next;
+      end
+    end
+
+    assign present[lane*8 +: 8] = count_state[71:64];
+
+    for (genvar offset = 0; offset < 8; offset++) begin : g_offset
+      assign {ring_full[lane*8+offset], unread[lane*8+offset]} = count_state[8*offset +: 8];
+    end
+
+    fdts_gate_check #(
+      .WIDTH (72)
+    ) u_count_check (
+      .clk        (clk),
+      .enable     (count_load),
+      .next_state (count_next),
+      .state      (count_state)
+    );
   end
 
 endmodule

@@ -119,6 +119,7 @@ module fdts_top (
   logic [31:0] overflow_set;
   logic        headroom_valid;
   logic [5:0]  headroom;
+  logic [3:0]  lane_changed;
 
   // Read chain and output
   logic        credit_return;
@@ -509,6 +510,7 @@ module fdts_top (
   fdts_frame_control u_frame_control (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .track_enable     (track_enable),
     .sync_window      (sync_window),
     .event_valid      (event_valid),
@@ -534,12 +536,14 @@ module fdts_top (
     .present          (present),
     .unread           (unread),
     .absent_set       (write_absent_set),
-    .overflow_set     (overflow_set)
+    .overflow_set     (overflow_set),
+    .lane_changed     (lane_changed)
   );
 
   fdts_read_control u_read_control (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .track_enable     (track_enable),
     .ring_high        (ring_high),
     .a_open           (a_open),
@@ -551,6 +555,7 @@ module fdts_top (
     .a_start          (a_start),
     .present          (present),
     .unread           (unread),
+    .lane_changed     (lane_changed),
     .frame_complete   (frame_complete),
     .frame_start      (frame_start),
     .drop_waiting     (drop_waiting),
