@@ -3,6 +3,7 @@
 module fdts_read_chain (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        issue_valid,
   input  logic [4:0]  issue_track,
@@ -67,31 +68,75 @@ module fdts_read_chain (
     if (!rst_n) begin
       for (int k = 0; k < SLICES; k++) begin
         slice_valid[k] <= 1'b0;
-        slice_track[k] <= '0;
         slice_read[k]  <= 1'b0;
-        slice_word[k]  <= '0;
-        slice_bytes[k] <= '0;
         slice_last[k]  <= 1'b0;
-        slice_data[k]  <= '0;
       end
     end else begin
       slice_valid[0] <= issue_valid;
-      slice_track[0] <= issue_track;
       slice_read[0]  <= issue_valid & issue_read;
-      slice_word[0]  <= issue_word;
-      slice_bytes[0] <= issue_bytes;
       slice_last[0]  <= issue_valid & issue_last;
-      slice_data[0]  <= '0;
       for (int k = 1; k < SLICES; k++) begin
         slice_valid[k] <= slice_valid[k-1];
-        slice_track[k] <= slice_track[k-1];
         slice_read[k]  <= slice_read[k-1];
-        slice_word[k]  <= slice_word[k-1];
-        slice_bytes[k] <= slice_bytes[k-1];
         slice_last[k]  <= slice_last[k-1];
-        slice_data[k]  <= merged[k-1];
       end
     end
+  end
+
+  // Move a slice's fields and data only with a request
+  // A slice without a request keeps its old fields. Its slice_read is clear,
+  // which blocks the SRAM read and the data merge, and the skid buffer takes
+  // no beat without beat_valid.
+  logic [SLICES-1:0] slice_load;
+  logic [77:0]       slice_next [SLICES];
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      if (k == 0) begin
+        slice_load[k] = issue_valid;
+        slice_next[k] = {issue_track, issue_word, issue_bytes, 64'd0};
+      end else begin
+        slice_load[k] = slice_valid[k-1];
+        slice_next[k] = {slice_track[k-1], slice_word[k-1], slice_bytes[k-1], merged[k-1]};
+      end
+      if (!slice_load[k]) begin
+        slice_next[k] = {slice_track[k], slice_word[k], slice_bytes[k], slice_data[k]};
+      end
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_slice
+    logic        slice_clk;
+    logic        slice_enable;
+    logic [77:0] slice_state;
+
+    assign slice_enable = !rst_n || slice_load[k];
+
+    fdts_clock_gate u_slice_gate (
+      .clk         (clk),
+      .enable      (slice_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      if (!rst_n) begin
+        slice_state <= '0;
+      end else begin
+        slice_state <= slice_next[k];
+      end
+    end
+
+    assign {slice_track[k], slice_word[k], slice_bytes[k], slice_data[k]} = slice_state;
+
+    fdts_gate_check #(
+      .WIDTH (78)
+    ) u_slice_check (
+      .clk        (clk),
+      .enable     (slice_enable),
+      .next_state (slice_next[k]),
+      .state      (slice_state)
+    );
   end
 
   // The last beat was read from pair 3 at the end of the previous cycle

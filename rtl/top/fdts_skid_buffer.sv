@@ -3,6 +3,7 @@
 module fdts_skid_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        credit_return,
   input  logic        beat_valid,
@@ -30,17 +31,49 @@ module fdts_skid_buffer (
   assign load = c1_ready | ~c1_valid;
   assign pop  = load & (count != '0);
 
-  // Store beats from the read chain
+  // Store beats from the read chain, each entry on its own gate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      for (int index = 0; index < DEPTH; index++) begin
-        entry[index] <= '0;
-      end
     end else if (beat_valid) begin
-      entry[write_pointer] <= beat_data;
-      write_pointer        <= write_pointer + 1'b1;
+      write_pointer <= write_pointer + 1'b1;
     end
+  end
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        entry_clk;
+    logic        entry_load;
+    logic [63:0] entry_next;
+    logic [63:0] stored;
+
+    assign entry_load = !rst_n || (beat_valid && write_pointer == POINTER_WIDTH'(index));
+    assign entry_next = (beat_valid && write_pointer == POINTER_WIDTH'(index)) ? beat_data : stored;
+
+    fdts_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        stored <= entry_next;
+      end
+    end
+
+    assign entry[index] = stored;
+
+    fdts_gate_check #(
+      .WIDTH (64)
+    ) u_entry_check (
+      .clk        (clk),
+      .enable     (entry_load),
+      .next_state (entry_next),
+      .state      (stored)
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -64,13 +97,39 @@ module fdts_skid_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Open the data register's gate while the buffer holds a beat
+  // pop depends on c1_ready, which arrives too late for a gate enable. The
+  // registered count opens the gate instead.
+  logic        output_clk;
+  logic        output_load;
+  logic [63:0] c1_data_next;
+
+  assign output_load  = !rst_n || count != '0;
+  assign c1_data_next = pop ? entry[read_pointer] : c1_data;
+
+  fdts_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (!rst_n) begin
       c1_data <= '0;
-    end else if (pop) begin
-      c1_data <= entry[read_pointer];
+    end else begin
+      c1_data <= c1_data_next;
     end
   end
+
+  fdts_gate_check #(
+    .WIDTH (64)
+  ) u_output_check (
+    .clk        (clk),
+    .enable     (output_load),
+    .next_state (c1_data_next),
+    .state      (c1_data)
+  );
 
   // Return the credit of a beat that left the buffer for the output register
   always_ff @(posedge clk) begin

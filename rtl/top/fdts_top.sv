@@ -330,6 +330,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write0 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[0]),
     .dsk_track          (dsk_track[0]),
     .dsk_byte           (dsk_byte[0]),
@@ -353,6 +354,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write1 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[1]),
     .dsk_track          (dsk_track[1]),
     .dsk_byte           (dsk_byte[1]),
@@ -376,6 +378,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write2 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[2]),
     .dsk_track          (dsk_track[2]),
     .dsk_byte           (dsk_byte[2]),
@@ -399,6 +402,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write3 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[3]),
     .dsk_track          (dsk_track[3]),
     .dsk_byte           (dsk_byte[3]),
@@ -577,6 +581,7 @@ module fdts_top (
   fdts_read_chain u_read_chain (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .issue_valid       (issue_valid),
     .issue_track       (issue_track),
     .issue_read        (issue_read),
@@ -594,6 +599,7 @@ module fdts_top (
   fdts_skid_buffer u_skid_buffer (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .credit_return    (credit_return),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
