@@ -12,6 +12,7 @@ module fdts_reg_handshake (
 
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   output logic        access_start,
   output logic        access_write,
   output logic [15:0] access_addr,
@@ -95,33 +96,97 @@ module fdts_reg_handshake (
   );
 
   // Take one access per request, hold the acknowledge until the request falls
+  logic take;
+  logic finish;
+
+  assign take   = !busy & !acknowledge & request_sync;
+  assign finish = busy & access_done;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       access_start <= 1'b0;
-      access_write <= 1'b0;
-      access_addr  <= '0;
-      access_wdata <= '0;
       busy         <= 1'b0;
       acknowledge  <= 1'b0;
-      rdata_hold   <= '0;
     end else begin
       access_start <= 1'b0;
-      if (!busy & !acknowledge & request_sync) begin
+      if (take) begin
         access_start <= 1'b1;
-        access_write <= hold_write;
-        access_addr  <= hold_addr;
-        access_wdata <= hold_wdata;
         busy         <= 1'b1;
       end
-      if (busy & access_done) begin
+      if (finish) begin
         busy        <= 1'b0;
         acknowledge <= 1'b1;
-        rdata_hold  <= access_rdata;
       end
       if (acknowledge & !request_sync) begin
         acknowledge <= 1'b0;
       end
     end
   end
+
+  // Capture the held access as it is taken
+  logic        access_clk;
+  logic        access_load;
+  logic [48:0] access_next;
+
+  assign access_load = !rst_core_n || take;
+  assign access_next = take ? {hold_write, hold_addr, hold_wdata} : {access_write, access_addr, access_wdata};
+
+  fdts_clock_gate u_access_gate (
+    .clk         (clk_core),
+    .enable      (access_load),
+    .test_enable (scan_en),
+    .gated_clk   (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (!rst_core_n) begin
+      access_write <= 1'b0;
+      access_addr  <= '0;
+      access_wdata <= '0;
+    end else begin
+      {access_write, access_addr, access_wdata} <= access_next;
+    end
+  end
+
+  fdts_gate_check #(
+    .WIDTH (49)
+  ) u_access_check (
+    .clk        (clk_core),
+    .enable     (access_load),
+    .next_state (access_next),
+    .state      ({access_write, access_addr, access_wdata})
+  );
+
+  // Keep the read data for the register side
+  logic        rdata_clk;
+  logic        rdata_load;
+  logic [31:0] rdata_next;
+
+  assign rdata_load = !rst_core_n || finish;
+  assign rdata_next = finish ? access_rdata : rdata_hold;
+
+  fdts_clock_gate u_rdata_gate (
+    .clk         (clk_core),
+    .enable      (rdata_load),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    if (!rst_core_n) begin
+      rdata_hold <= '0;
+    end else begin
+      rdata_hold <= rdata_next;
+    end
+  end
+
+  fdts_gate_check #(
+    .WIDTH (32)
+  ) u_rdata_check (
+    .clk        (clk_core),
+    .enable     (rdata_load),
+    .next_state (rdata_next),
+    .state      (rdata_hold)
+  );
 
 endmodule

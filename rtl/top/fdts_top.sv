@@ -274,6 +274,7 @@ module fdts_top (
     .reg_rdata    (reg_rdata),
     .clk_core     (clk_core),
     .rst_core_n   (rst_n),
+    .scan_en      (scan_en),
     .access_start (access_start),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -285,6 +286,7 @@ module fdts_top (
   fdts_reg_block u_reg_block (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .access_start   (access_start),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -312,6 +314,7 @@ module fdts_top (
   fdts_cfg_pipe u_cfg_pipe (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .request_valid  (request_valid),
     .request_lanes  (request_lanes),
     .request_write  (request_write),
