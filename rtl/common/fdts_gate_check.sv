@@ -9,7 +9,7 @@ module fdts_gate_check #(
   input  logic [WIDTH-1:0] state
 );
 
-  // A closed gate must never hide a change of state
-  hold: assert property (@(posedge clk) !enable |-> next_state == state);
+  // Require an open gate at every edge that changes the bank
+  assert property (@(posedge clk) enable || next_state == state);
 
 endmodule

@@ -119,6 +119,7 @@ module fdts_top (
   logic [31:0] overflow_set;
   logic        headroom_valid;
   logic [5:0]  headroom;
+  logic [3:0]  lane_changed;
 
   // Read chain and output
   logic        credit_return;
@@ -273,6 +274,7 @@ module fdts_top (
     .reg_rdata    (reg_rdata),
     .clk_core     (clk_core),
     .rst_core_n   (rst_n),
+    .scan_en      (scan_en),
     .access_start (access_start),
     .access_write (access_write),
     .access_addr  (access_addr),
@@ -284,6 +286,7 @@ module fdts_top (
   fdts_reg_block u_reg_block (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .access_start   (access_start),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -311,6 +314,7 @@ module fdts_top (
   fdts_cfg_pipe u_cfg_pipe (
     .clk            (clk_core),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .request_valid  (request_valid),
     .request_lanes  (request_lanes),
     .request_write  (request_write),
@@ -329,6 +333,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write0 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[0]),
     .dsk_track          (dsk_track[0]),
     .dsk_byte           (dsk_byte[0]),
@@ -352,6 +357,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write1 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[1]),
     .dsk_track          (dsk_track[1]),
     .dsk_byte           (dsk_byte[1]),
@@ -375,6 +381,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write2 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[2]),
     .dsk_track          (dsk_track[2]),
     .dsk_byte           (dsk_byte[2]),
@@ -398,6 +405,7 @@ module fdts_top (
   fdts_deskew_write u_deskew_write3 (
     .clk                (clk_core),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .dsk_valid          (dsk_valid[3]),
     .dsk_track          (dsk_track[3]),
     .dsk_byte           (dsk_byte[3]),
@@ -509,6 +517,7 @@ module fdts_top (
   fdts_frame_control u_frame_control (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .track_enable     (track_enable),
     .sync_window      (sync_window),
     .event_valid      (event_valid),
@@ -534,12 +543,14 @@ module fdts_top (
     .present          (present),
     .unread           (unread),
     .absent_set       (write_absent_set),
-    .overflow_set     (overflow_set)
+    .overflow_set     (overflow_set),
+    .lane_changed     (lane_changed)
   );
 
   fdts_read_control u_read_control (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .track_enable     (track_enable),
     .ring_high        (ring_high),
     .a_open           (a_open),
@@ -551,6 +562,7 @@ module fdts_top (
     .a_start          (a_start),
     .present          (present),
     .unread           (unread),
+    .lane_changed     (lane_changed),
     .frame_complete   (frame_complete),
     .frame_start      (frame_start),
     .drop_waiting     (drop_waiting),
@@ -572,6 +584,7 @@ module fdts_top (
   fdts_read_chain u_read_chain (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .issue_valid       (issue_valid),
     .issue_track       (issue_track),
     .issue_read        (issue_read),
@@ -589,6 +602,7 @@ module fdts_top (
   fdts_skid_buffer u_skid_buffer (
     .clk              (clk_core),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .credit_return    (credit_return),
     .beat_valid       (beat_valid),
     .beat_data        (beat_data),
