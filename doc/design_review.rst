@@ -474,3 +474,68 @@ The last column gives the checks and the results of the record run of 1.2
        since wires are not base layers.
      - the ECO route log: no DRT-1231, so ``ECO_REROUTE_NETS`` stayed
        empty and only the 34 changed nets lost their wires
+
+Release 1.3 review
+------------------
+
+These findings were raised against the plan of release 1.3, a base-layer
+respin that takes power out of both levels by clock gating (Astilbe-FDTS
+plan, "Clock gating"). The last column gives the test or run that covers
+each finding and its result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - SRAM clocks behind gates. An SRAM's ``wclk`` hung on the leaf of
+       gated deskew write registers misses a write whenever that gate is
+       closed.
+     - serious
+     - Every SRAM clock pin stays on a free-running leaf. The tree script
+       hangs the SRAM pins beside the nearest free-running register's
+       leaf, because gated registers are on their gates' nets and not on
+       the register tap.
+     - ``make -f flow/top.mk top-macro-clocks`` traces every macro clock
+       pin of the routed top to its port and fails on a clock gate on the
+       way; ``MACRO_CLOCKS_BAD=1`` moves one SRAM pin behind a gate and is
+       seen to fail (K1_RESULT)
+   * - K2
+     - Power target premise. 125 mW leaves about 45 mW for the top's logic
+       once the lanes and SRAMs are counted, more than gating its flops
+       alone can recover.
+     - medium
+     - The power breakdown of the release 1.2 function comes first, by
+       group and unit, with the annotated-activity share, and every RTL
+       change names the line that calls for it. A target that is missed
+       is listed with its best figure and its limit.
+     - ``scripts/power/breakdown.py`` on the sign-off power reports
+       (K2_RESULT)
+   * - K3
+     - Top setup margin. Gated frame-state registers lose common clock path
+       into the read control at 5% OCV, and the top had +7.3 ps.
+     - serious
+     - Top setup is judged by the requirement at SS and at L, and its change
+       from 1.2 is reported. Each gate's clock pin is moved up the
+       register tree until its registers meet the free-running ones, so the
+       gate stands where clock paths already split and the delay above it
+       matches the free-running leaves.
+     - the top's sign-off and ``make -f flow/top.mk top-limit`` (K3_RESULT)
+   * - K4
+     - Wrong enables pass equivalence and a frozen testbench. A track's
+       frame-state gate that misses ``drop_waiting``, retire, ``event_lost``,
+       a disabled track or reset changes no output of the bench's runs, and
+       ``equiv`` compares netlists of the same RTL.
+     - serious
+     - Each gated bank has a checker, ``fdts_gate_check``, in a file of its
+       own beside the gate: at every edge with the enable low, the ungated
+       next state equals the present state.
+     - ``make bench-assert``: the twelve runs built with ``--assert``, in CI
+       and in every sign-off run, every checker passing;
+       ``make bench-assert-self-test`` breaks the word register's enable and
+       sees its checker fail (K4_RESULT)

@@ -625,6 +625,54 @@ full latency. The SRAM clock pins join the register tree at the leaf nets of
 their nearest registers. Each lane clock enters at the middle of its lane's
 south edge.
 
+Clock gating
+------------
+
+From release 1.3 every register bank that loads on an enable and repays a
+gate is clocked through ``fdts_clock_gate``, an ASAP7 ICG behind a wrapper
+whose test enable is ``scan_en``. A gate's enable comes from registers or a
+short decode of registers, because the gate's clock arrives ahead of its
+flops by the gated subtree's delay and the enable path loses that time. The
+enable covers every condition under which the bank changes, the synchronous
+reset included, and where the exact load condition is only known late in
+the cycle the gate opens on a coarser registered condition and the bank's
+own next-state logic picks the load. A checker beside each gate
+(``fdts_gate_check``) asserts at every edge that a bank whose gate is closed
+would not have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - gated banks
+     - gates
+     - flops behind gates
+   * - lane
+     - per-track state file (from 1.0), elastic-buffer and error-FIFO words,
+       lane registers and their counters, the word register, the error word,
+       the field read data and the read data output
+     - 42
+     - 3,950 of 5,063
+   * - top
+     - per-track frame state, window ages and per-lane counts, read control
+       status and issue fields, deskew write pointers and SRAM write
+       registers, read-chain slices, the C1 buffer, register block,
+       configuration bus stages and the core side of the register handshake
+     - 102
+     - 4,353 of 4,689
+
+Synchronizers, Gray pointers, reset synchronizers, the reset distribution,
+spare flops and every SRAM and lane clock pin stay on free-running leaves.
+The lane's boundary input registers, capture registers and datapath
+pipeline, which load in nearly every cycle, stay free-running too.
+
+In ``shift`` ``scan_en`` opens every gate, so the chains shift on every
+edge. In capture the enables act, so their logic is tested. The top's tree
+gives each gate's output a tree of its own and then moves the gate's clock
+pin up the register tree, one buffer level at a time, to the net at which
+the gate and its subtree bring its registers closest to the free-running
+registers' mean arrival. The lane's tree builder balances its gates itself.
+
 Input transition limits
 -----------------------
 
