@@ -155,10 +155,14 @@ foreach name $::trunk_nets {
 
 # List the clock gates' output nets too
 # With -clk_nets the builder gives a net behind a gate a tree only if it is listed.
+# It cannot find a net whose name holds escaped brackets (CTS-0056), so each gated
+# net takes a plain name first.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gated_nets [[$inst findITerm GCLK] getNet]
+    set net [[$inst findITerm GCLK] getNet]
+    $net rename clk_core_gated[llength $gated_nets]
+    lappend gated_nets $net
   }
 }
 puts "Clock gates: [llength $gated_nets]"
