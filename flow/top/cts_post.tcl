@@ -163,80 +163,91 @@ proc gate_above {iterm} {
   return ""
 }
 
-# Earliest clk_core arrival at the sinks of a clock net
-proc net_arrival {net} {
-  set earliest ""
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$earliest eq "" || $arrival < $earliest} {
-      set earliest $arrival
-    }
+# Centre of a list of STA pins, in microns
+proc pins_centre {pins} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
   }
-  if {$earliest eq ""} {
-    error "cts_post.tcl: clock net [$net getName] has no timed sink"
-  }
-  return $earliest
+  return [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
 }
 
-# Hang each clock gate where its registers meet the free-running ones
-# A gate and the tree below it add their delay to its registers, so the gate's clock pin
-# moves up the register tree, one buffer level at a time, to the net whose arrival plus
-# that delay comes closest to the free-running registers' mean arrival.
+# Match the registers behind gates and the free-running ones
+# A gate and the tree below it add their delay to its registers, which are most of the
+# top's. Delay buffers go in ahead of every group that arrives early: the free-running
+# registers of each leaf net, each SRAM's clock buffer and each gate whose registers
+# arrive early. Each group gets a chain of its own, so that no upper net takes the load.
+set groups {}
+set leaf_pins {}
+set gate_registers {}
 set free_pins {}
 set gated_pins {}
 foreach pin [all_registers -clock_pins -clock [get_clocks clk_core]] {
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq "fdts_lane"} continue
-  set gate [gate_above [sta::sta_to_db_pin $pin]]
+  set iterm [sta::sta_to_db_pin $pin]
+  set gate [gate_above $iterm]
   if {$gate eq ""} {
+    dict lappend leaf_pins [[$iterm getNet] getName] $pin
     lappend free_pins $pin
   } else {
-    dict lappend gated_pins [$gate getName] $pin
+    dict lappend gate_registers [$gate getName] $pin
+    lappend gated_pins $pin
   }
 }
-if {[dict size $gated_pins]} {
-  set free_mean [mean_arrival $free_pins]
-  set moved 0
-  dict for {gate_name pins} $gated_pins {
-    set gate [$block findInst $gate_name]
-    set clock_iterm [$gate findITerm CLK]
-    set net [$clock_iterm getNet]
-    set below [expr {[mean_arrival $pins] - [net_arrival $net]}]
+dict for {net pins} $leaf_pins {
+  dict set groups "leaf $net" [list $pins $pins]
+}
+dict for {gate_name pins} $gate_registers {
+  set clock_iterm [[$block findInst $gate_name] findITerm CLK]
+  foreach pin [get_pins -of_objects [get_nets [[$clock_iterm getNet] getName]] -filter "direction == input"] {
+    if {[sta::sta_to_db_pin $pin] eq $clock_iterm} {
+      dict set groups "gate $gate_name" [list [list $pin] $pins]
+    }
+  }
+}
+set sram_nets {}
+foreach iterm $::sram_clock_pins {
+  dict set sram_nets [[$iterm getNet] getName] 1
+}
+foreach net [dict keys $sram_nets] {
+  foreach net_iterm [[$block findNet $net] getITerms] {
+    if {[$net_iterm isOutputSignal]} {
+      set buffer [[$net_iterm getInst] getName]
+    }
+  }
+  set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
+  set sram_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+  dict set groups "sram $buffer" [list $input $sram_pins]
+}
 
-    # Walk up the buffers above the gate, keeping the best net
-    set best_net $net
-    set best_error [expr {abs([net_arrival $net] + $below - $free_mean)}]
-    for {set level 0} {$level < 8} {incr level} {
-      set driver ""
-      foreach net_iterm [$net getITerms] {
-        if {[$net_iterm isOutputSignal]} {
-          set driver [$net_iterm getInst]
-        }
-      }
-      if {$driver eq "" || [$driver findITerm A] eq "NULL"} break
-      set net [[$driver findITerm A] getNet]
-      if {[$net getSigType] ne "CLOCK" || [$net getName] in $::trunk_nets} break
-      set error [expr {abs([net_arrival $net] + $below - $free_mean)}]
-      if {$error < $best_error} {
-        set best_error $error
-        set best_net $net
-      }
+if {[llength $gated_pins]} {
+  set target [mean_arrival $gated_pins]
+  puts [format "Gated registers %.1f ps behind %d gates, free-running registers %.1f ps" $target \
+    [dict size $gate_registers] [mean_arrival $free_pins]]
+
+  # Add one delay buffer ahead of each early group a round
+  set added 0
+  for {set round 0} {$round < $::env(TOP_BALANCE_MAX_BUFFERS)} {incr round} {
+    set early 0
+    dict for {key entry} $groups {
+      lassign $entry loads measured
+      if {[mean_arrival $measured] >= $target - $::env(TOP_BALANCE_TOLERANCE)} continue
+      set net [get_nets -of_objects [lindex $loads 0]]
+      insert_buffer -buffer_cell $::env(TOP_DELAY_BUFFER) -net [get_full_name $net] -load_pins $loads \
+        -location [pins_centre $loads] -buffer_name clk_core_match${added}_buffer -net_name clk_core_match$added
+      incr added
+      incr early
     }
-    if {$best_net ne [$clock_iterm getNet]} {
-      $clock_iterm disconnect
-      $clock_iterm connect $best_net
-      incr moved
-    }
-    puts [format "%s: %d registers, %.1f ps below the gate, clock pin on %s, %.1f ps from the free mean" \
-      $gate_name [llength $pins] $below [$best_net getName] $best_error]
+    if {!$early} break
+    estimate_parasitics -placement
   }
-  estimate_parasitics -placement
-  set gated_all {}
-  dict for {gate_name pins} $gated_pins {
-    lappend gated_all {*}$pins
-  }
-  puts [format "Clock gates matched: %d of %d moved up; free registers %.1f ps, gated registers %.1f ps" \
-    $moved [dict size $gated_pins] [mean_arrival $free_pins] [mean_arrival $gated_all]]
+  puts [format "Registers matched with %d delay buffers in %d rounds: gated %.1f ps, free-running %.1f ps" \
+    $added $round [mean_arrival $gated_pins] [mean_arrival $free_pins]]
 }
 
 # Balance the register tree to the lanes' full latency
@@ -266,6 +277,29 @@ while {[set arrival [mean_arrival $register_pins]] < $target - $::env(TOP_BALANC
 }
 puts [format "Register tree balanced with %d delay buffers: registers %.1f ps, lanes %.1f ps (pins %.1f ps + %.1f ps inside)" \
   $step $arrival $target [mean_arrival $lane_pins] $inside]
+
+# Delay the lane branches when the top's registers arrive later
+# Each lane pin's leaf buffer takes the same number of delay buffers ahead of it, so the
+# four lane pins stay together.
+set lane_step 0
+while {[mean_arrival $lane_pins] + $inside < [set arrival [mean_arrival $register_pins]] - $::env(TOP_BALANCE_TOLERANCE)} {
+  if {$lane_step == $::env(TOP_BALANCE_MAX_BUFFERS)} {
+    error [format "cts_post.tcl: lanes at %.1f ps after %d delay buffers, registers at %.1f ps" \
+      [expr {[mean_arrival $lane_pins] + $inside}] $lane_step $arrival]
+  }
+  foreach index {0 1 2 3} {
+    set leaf [$block findInst clk_core_lane${index}_buffer]
+    set input [get_pins -of_objects [get_cells clk_core_lane${index}_buffer] -filter "direction == input"]
+    lassign [$leaf getLocation] x y
+    insert_buffer -buffer_cell $::env(TOP_DELAY_BUFFER) -net [get_full_name [get_nets -of_objects $input]] \
+      -load_pins $input -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clk_core_lane${index}_delay${lane_step}_buffer -net_name clk_core_lane${index}_delay$lane_step
+  }
+  estimate_parasitics -placement
+  incr lane_step
+}
+puts [format "Lane branches delayed with %d buffers each: registers %.1f ps, lanes %.1f ps" $lane_step \
+  [mean_arrival $register_pins] [expr {[mean_arrival $lane_pins] + $inside}]]
 
 # Record the tree before repair
 clock_report::write $::env(REPORTS_DIR)/top_cts_clocks.txt
