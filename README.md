@@ -321,7 +321,7 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane flow through global placement with its floorplan check, `signoff --early` on both levels, and the top placed on the placed lane's views with its floorplan check (spare clusters and port buffers of both levels); for release 1.2 the patched copy, its model tests and benches, and the change list checked against the placed lane |
+| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane bench, the testbench with assertions and its self-test, the lane flow through global placement with its floorplan check, `signoff --early` on both levels, and the top placed on the placed lane's views with its floorplan check (spare clusters and port buffers of both levels) |
 | `make signoff` | both levels from a clean checkout to GDS and views, the full sign-off run of each, the own checks below and the hand-off views in `build/handoff`, steps side by side (Build and sign-off times); `SIGNOFF_FLAGS='--release'` hands both sign-off runs the release bars, under which the figures must lie within 2% of `runs/signoff.csv` (`--record`, which rewrites that file, is refused beside it); it fails at the end if any step failed |
 | `make model` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the channel generator |
@@ -332,14 +332,11 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 | `make sta-checks` | flat timing, clock insertion and skew across the hierarchy, the Gray bus report, the port buffers behind the south ports (`doc/hierarchy_checks.rst`) and the edges at the lanes' input pins against the lane view's L (`make lane-pin-slew`) |
 | `make -f flow/lane.mk lane-limit`, `make -f flow/top.mk top-limit` | each routed level timed with an edge of L at every non-clock input, SS and FF, both modes; `LIMIT_SCALE=2` shows the check failing |
 | `make power-checks` | utilization and SLVT share per level, and static IR drop per rail (`doc/power_and_area.rst`) |
-| `make eco-signoff` | release 1.2 from a clean checkout (Release 1.2); `ECO_SIGNOFF_FLAGS='--release'` hands both ECO sign-off runs the release bars; steps and logs in `build/eco/signoff_steps` |
-| `make eco-src`, `make eco-model`, `make eco-bench` | the patched copy in `build/eco/src`, its model tests, and the lane bench and the twelve testbench runs on it through `signoff` |
-| `make eco-bench-base` | the patched testbench on the 1.1 RTL, which must fail every check that expects `LOCK_LOST` set and nothing else |
-| `make eco-mutants` | mutants of the patched design through `signoff` |
-| `make eco-base-check`, `make eco-base-self-test` | each level's routed database against its 1.1 digest, and the check failing on bad copies |
-| `make eco-lane` | the change list applied to the routed 1.1 lane, routed, final report, GDS and views, in `build/eco/flow_lane` |
-| `make eco-spares`, `make eco-spares-placed`, `make eco-spares-self-test` | the spare check on the patched lane, the change list against the placed 1.1 lane, and the check failing on bad copies |
-| `make eco-gate-sims`, `make eco-new-paths`, `make eco-lane-picture` | the gate simulations of the patched design, the paths through the used spares and the clock leaves they joined, and the routed lane's picture |
+| `make lane-bench` | the lane bench of `LOCK_LOST` (`tb/fdts_lane_tb.sv`), built with assertions on |
+| `make bench-assert`, `make bench-assert-self-test` | the twelve testbench runs built with Verilator's `--assert`, so that every clock-gate checker and RTL assertion is judged in every run (the sign-off command's bench build leaves assertions off), and a copy with a broken gate enable that must fail |
+| `make -f flow/top.mk top-macro-clocks` | every macro clock pin of the routed top traced to its port, failing on a clock gate on the way; `MACRO_CLOCKS_BAD=1` shows it failing |
+| `make eco-base-digest`, `make eco-base-check`, `make eco-base-self-test` | a digest of each routed level (every instance's master, place and orientation and every wire) for the next metal-only ECO, the check of a rebuilt level against it, and the check failing on bad copies |
+| `make eco-spares-self-test` | the spare-cell check of a metal-only ECO (`scripts/check_eco_spares.py`) failing on bad copies; `eco/apply_changes.tcl` applies a change list to a routed level |
 
 ## Layout of the repository
 
@@ -353,5 +350,5 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 | `flow/` | OpenROAD-flow-scripts settings and hooks for each level |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks: floorplans, gate-level simulations, hierarchy timing, area and IR drop |
-| `eco/` | release 1.2's ECO: RTL and bench patches, change list and the script that applies it, sign-off configurations, base digests, make files and the release script |
+| `eco/` | metal-only ECO tools: the change-list script, the digest and spare-check make files, and the digests of the released databases |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
