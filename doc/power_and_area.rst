@@ -7,6 +7,8 @@ static IR drop of each rail summed over the lane and the top. Both read the
 final databases of the flow, print their progress, write a short report and
 end with a verdict line and an exit code. The sign-off command still judges
 each level's own drop in its ``ir`` check; these scripts do not replace it.
+A third script breaks the power that the sign-off command measured down by
+cell group, unit and register bank.
 
 Running the checks
 ------------------
@@ -208,6 +210,73 @@ it would lower the drop unseen. ``--global-connect LEVEL`` joins such pins
 by the database's own connection rules before the analysis, and the report
 says so.
 
+Power breakdown
+---------------
+
+``scripts/power/breakdown.py`` divides a level's power, as the sign-off
+command's ``power`` check measured it, by cell group and by unit. It reads the
+run's ``report.json``, its table of instance powers (``power/instances.tsv``),
+the activity that the check annotated (``activity/activity.tcl``) and the
+database that the run exported (``layout/final.odb``). It runs no analysis of
+its own, so its figures are those of the sign-off run. To break down the lane,
+run the check and then the script::
+
+    signoff run signoff/fdts_lane.toml --only power -j 2 --out build/signoff_lane_power
+    python3 scripts/power/breakdown.py build/signoff_lane_power --out build/power_breakdown_lane.txt
+
+The check took 22 minutes for the lane with two cores, most of it in the
+gate-level workload run. The script takes about ten seconds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - cells
+   * - clock gates
+     - ``ICG`` cells
+   * - clock buffers
+     - cells that drive a net that the database marks as a clock, and the
+       clock tree's dummy loads, whose inputs are all on clock nets
+   * - registers
+     - flip-flops and latches (``DFF``, ``SDF``, ``ASYNC_DFF``, ``DHL``,
+       ``DLL``)
+   * - combinational
+     - every other cell with a Liberty model
+   * - macros
+     - block masters (SRAMs and lanes at the top)
+   * - fill, decap, tap
+     - physical cells, which draw only leakage
+
+Leakage is given as a column of the group table and apart from the dynamic
+power in the unit tables. A unit is the module instance that holds a cell,
+cut at each depth given with ``--depth`` (default 1 and 2). Cells of the
+level's own module, among them the whole clock tree, form one row. Only
+prefixes that name a module instance of the database count as hierarchy,
+because the clock tree's cells carry dividers in their own names.
+
+The sign-off adds the power of each macro to the analysis (``[power]
+macro_mw``, and for a hardened block its own run's power), and the table of
+instances does not hold it. At the top you must give it for each macro
+master, for example ``--macro-mw fakeregfile_128x64=4 --macro-mw
+fdts_lane=12.634``.
+
+The register tables weigh each flop's clock-pin power against its data
+activity. The internal energy per clock transition of each register cell is
+the median over its flops whose data, scan and output pins never toggle in
+the workload. A flop's clock-pin power is that energy times its clock
+activity, and its share of the leaf clock driver is the driver's dynamic
+power divided by the driver's sinks. A flop is idle when its output changes
+in fewer than 5% of its clock cycles (``--idle-rate``). Flops are summed by
+unit and by bank, a bank being a register name without bit indices. The
+clock gate table gives, for each ICG, the activity of its gated clock and
+the buffers and registers behind it.
+
+The script fails with exit code 1 when a file is missing, when a row of the
+table can't be parsed or its parts do not add up to its total, when the
+table and the database do not hold the same instances, when a macro's power
+is not given, or when the instances and macros differ from the report's
+``power_mw`` by more than 0.01 mW or 0.1% of it, whichever is larger.
+
 Checking the checks
 -------------------
 
@@ -222,6 +291,15 @@ the same removal raised VDD from 0.59% to 0.80%, which is still within 1%.
    * - command
      - bad input
      - failing line
+   * - ``breakdown.py`` on a copy of the lane's power run
+     - ``instances.tsv`` cut inside a row
+     - ``FAIL ... instances.tsv line 15960: 4 fields, not 6: ...``
+   * - the same
+     - ``instances.tsv`` cut after 60,000 lines, which loses only fill cells
+     - ``FAIL 13355 instances of ... final.odb are not in ... instances.tsv, first FILLER_207_1009``
+   * - the same
+     - ``power_mw`` of ``report.json`` raised by 0.05 mW
+     - ``FAIL instances and macro powers add up to 12.6339 mW, but ... gives power_mw 12.6839 (tolerance 0.0127 mW)``
    * - ``cell_share.py --only lane --slvt-limit 1.0``
      - SLVT limit below the routed lane's 1.76%
      - ``FAIL SLVT share of lane is 1.76%, above 1%``
