@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import hashlib
 import json
 import os
 import re
@@ -493,10 +494,13 @@ def breakdown(arguments, depths, work):
 
     # Head the breakdown
     stamp = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(report_path)))
-    odb_digest = next((digest for name, digest in report.get("inputs", {}).items() if name.endswith(".odb")), "")
+    digest = hashlib.sha256()
+    with open(odb_path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
     say(f"Power breakdown of {top}, written by scripts/power/breakdown.py from the sign-off run in {arguments.run}")
     say(f"({arguments.command or 'signoff run'}; signoff {report.get('version')}, verdict {report.get('verdict')}, "
-        f"report {stamp}, database sha256 {odb_digest[:12]})")
+        f"report {stamp}, {os.path.basename(odb_path)} sha256 {digest.hexdigest()[:12]})")
     say()
     say(f"Total {total:.3f} mW over a {figures.get('workload_ns', 0) / 1000:.1f} us workload "
         f"({figures.get('workload_energy_nj', 0):.0f} nJ), typical corner.")
