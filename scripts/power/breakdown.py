@@ -287,7 +287,7 @@ def flop_activity(rows, activity, database, idle_rate):
         clock = activity.get(f"{stem}.CLK", 0.0)
         data = activity.get(f"{stem}.D")
         outputs = [activity[f"{stem}.{pin}"] for pin in ("QN", "Q") if f"{stem}.{pin}" in activity]
-        others = [activity.get(f"{stem}.{pin}", 0.0) for pin in ("SI", "SE", "RESETN", "SETN")]
+        others = [activity.get(f"{stem}.{pin}", 0.0) for pin in ("SI", "SE", "RESETN", "SETN", "RESET", "SET")]
         if data is None or not outputs:
             raise tools.CheckError(f"register {row['instance']} has no activity on its D or output pin")
         flops.append({"row": row, "clock": clock, "data": data, "output": outputs[0],
