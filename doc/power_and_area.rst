@@ -257,8 +257,19 @@ because the clock tree's cells carry dividers in their own names.
 The sign-off adds the power of each macro to the analysis (``[power]
 macro_mw``, and for a hardened block its own run's power), and the table of
 instances does not hold it. At the top you must give it for each macro
-master, for example ``--macro-mw fakeregfile_128x64=4 --macro-mw
-fdts_lane=12.634``.
+master, either in mW or as the folder of the block's own sign-off run, for
+example ``--macro-mw fakeregfile_128x64=4 --macro-mw
+fdts_lane=build/signoff/fdts_lane``. The group table then gives the sum of
+the instances, the added power and the report's ``power_mw`` on separate
+lines, and the unit tables count the added power in the macro column. A
+macro placed in the level's own module, such as a lane at the top, is a unit
+of its own.
+
+To compare two runs, write each breakdown with ``--json FILE`` as well, and
+give both files to ``scripts/power/compare.py``::
+
+    python3 scripts/power/compare.py --level lane build/lane_before.json build/lane_after.json \
+        --depth lane=1,2 --out build/power_compare.txt
 
 The register tables weigh each flop's clock-pin power against its data
 activity. The internal energy per clock transition of each register cell is

@@ -184,7 +184,7 @@ def group_of(row, entry):
 def unit_of(entry, depth, top):
     levels = entry["path"][:-1]
     if not levels:
-        return f"({top})"
+        return entry["path"][-1] if entry["block"] else f"({top})"
     return "/".join(levels[:depth])
 
 
@@ -197,8 +197,9 @@ def group_table(rows, total, say):
     for row in rows:
         entry = sums[row["group"]]
         entry["cells"] += 1
-        for key in ("internal", "switching", "leakage", "total"):
+        for key in ("internal", "switching", "leakage"):
             entry[key] += row[key]
+        entry["total"] += row["total"] - row["added"]
 
     say(f"{'group':<22} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9} {'share':>7}")
     say(f"{'':<22} {'':>7} {'mW':>9} {'mW':>9} {'mW':>9} {'mW':>9} {'%':>7}")
@@ -217,7 +218,7 @@ def unit_table(rows, depth, total, top, limit, say):
     for row in rows:
         unit = units[unit_of(row["entry"], depth, top)]
         unit["cells"] += 1
-        unit[row["group"]] += row["internal"] + row["switching"]
+        unit[row["group"]] += row["total"] - row["leakage"]
         unit["leakage"] += row["leakage"]
         unit["total"] += row["total"]
 
@@ -234,6 +235,7 @@ def unit_table(rows, depth, total, top, limit, say):
         say(unit_line(name, unit, total))
     if rest:
         say(unit_line(f"{rest['units']} more units", rest, total))
+    return {name: unit["total"] for name, unit in ordered}
 
 
 def unit_line(name, unit, total):
@@ -397,10 +399,15 @@ def macro_additions(values):
     additions = {}
     for value in values:
         name, _, milliwatts = value.partition("=")
+        if os.path.isdir(milliwatts):
+            report, path = read_report(milliwatts)
+            additions[name] = report["figures"]["power_mw"]
+            log(f"{name}: power_mw {additions[name]:.3f} from {path}")
+            continue
         try:
             additions[name] = float(milliwatts)
         except ValueError:
-            raise tools.CheckError(f"--macro-mw {value}: give NAME=MW")
+            raise tools.CheckError(f"--macro-mw {value}: give NAME=MW or NAME=FOLDER of the block's sign-off run")
     return additions
 
 
@@ -411,11 +418,13 @@ def main():
     parser.add_argument("--depth", default="1,2", help="unit depths, with commas between them")
     parser.add_argument("--units", type=int, default=24, help="rows of each unit table")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="NAME=MW",
-                        help="power that the sign-off adds to each instance of a macro")
+                        help="power that the sign-off adds to each instance of a macro, or the folder of "
+                             "the block's own sign-off run")
     parser.add_argument("--idle-rate", type=float, default=0.05,
                         help="a register is idle when its output changes in fewer cycles than this share")
     parser.add_argument("--command", help="command of the sign-off run, for the heading")
     parser.add_argument("--out", help="file for the breakdown")
+    parser.add_argument("--json", help="file for the group and unit totals, for a comparison of two runs")
     parser.add_argument("--work", default="build/power_breakdown", help="folder for the database log")
     parser.add_argument("--classify", help=argparse.SUPPRESS)
     arguments = parser.parse_args()
@@ -516,6 +525,10 @@ def breakdown(arguments, depths, work):
         say(f"{'macro power added':<22} {'':>7} {'':>9} {'':>9} {'':>9} {added:>9.3f} {share(added, total):>7.1f}")
     say(f"{'power_mw of the report':<22} {'':>7} {'':>9} {'':>9} {'':>9} {total:>9.3f} {100.0:>7.1f}")
     clock = sums["clock gates"]["total"] + sums["clock buffers"]["total"]
+    masters = collections.Counter(row["cell"] for row in rows if row["added"])
+    if masters:
+        say("Macro power added by the sign-off: " + ", ".join(
+            f"{count} x {additions[cell]:.3f} mW for {cell}" for cell, count in sorted(masters.items())) + ".")
     say(f"Clock network with its gates: {clock:.3f} mW ({share(clock, total):.1f}%). Leakage in all: "
         f"{figures.get('leakage_power_mw', 0):.3f} mW. The report's own groups: clock "
         f"{figures.get('clock_power_mw', 0):.3f}, sequential {figures.get('sequential_power_mw', 0):.3f}, "
@@ -523,9 +536,10 @@ def breakdown(arguments, depths, work):
     say()
 
     # Tabulate by unit
+    units = {}
     for depth in depths:
         say(f"By unit, depth {depth} (dynamic power by group, leakage apart; ({top}) is the level's own cells)")
-        unit_table(rows, depth, total, top, arguments.units, say)
+        units[depth] = unit_table(rows, depth, total, top, arguments.units, say)
         say()
 
     # Show the existing clock gates
@@ -560,6 +574,18 @@ def breakdown(arguments, depths, work):
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     log(f"wrote {arguments.out}")
+
+    # Keep the totals for a comparison
+    if arguments.json:
+        summary = {"design": top, "run": arguments.run, "power_mw": total, "added_mw": added,
+                   "groups": {group: entry["total"] + (added if group == "macros" else 0.0)
+                              for group, entry in sums.items()},
+                   "leakage_mw": sum(row["leakage"] for row in rows),
+                   "units": {str(depth): table for depth, table in units.items()}}
+        os.makedirs(os.path.dirname(os.path.abspath(arguments.json)), exist_ok=True)
+        with open(arguments.json, "w") as handle:
+            json.dump(summary, handle, indent=1)
+        log(f"wrote {arguments.json}")
     return 0
 
 
