@@ -249,10 +249,15 @@ gate-level workload run. The script takes about ten seconds.
 
 Leakage is given as a column of the group table and apart from the dynamic
 power in the unit tables. A unit is the module instance that holds a cell,
-cut at each depth given with ``--depth`` (default 1 and 2). Cells of the
-level's own module, among them the whole clock tree, form one row. Only
-prefixes that name a module instance of the database count as hierarchy,
-because the clock tree's cells carry dividers in their own names.
+cut at each depth given with ``--depth`` (default 1 and 2). The clock tree
+of the level's own module forms the row ``(clock network)``, and its other
+cells the row of the level's name. Only prefixes that name a module instance
+of the database count as hierarchy, because the clock tree's cells carry
+dividers in their own names. The top's database is flat. Its registers and
+macros keep their module path in their names (``u_frame_control.avail``), so
+the dots in a name stand in for the hierarchy there, while logic that
+synthesis named afresh (``_58791_``) counts as the top's own cells. At the
+top, depth 1 is enough.
 
 The sign-off adds the power of each macro to the analysis (``[power]
 macro_mw``, and for a hardened block its own run's power), and the table of
@@ -264,6 +269,19 @@ the instances, the added power and the report's ``power_mw`` on separate
 lines, and the unit tables count the added power in the macro column. A
 macro placed in the level's own module, such as a lane at the top, is a unit
 of its own.
+
+The sign-off takes a lane's power only from a whole run of the lane on the
+same GDS. After a lane run of the ``power`` check alone, the top's check
+notes that the power of ``fdts_lane`` is only what Liberty states, and the
+lane's views state none, so the lanes count as zero in ``power_mw``. Give
+the lane's run with ``--block-mw`` instead of ``--macro-mw`` in that case.
+The script then checks the instances against ``power_mw`` without the
+lanes, prints the lanes' power on a line of its own below it, and counts it
+in the unit tables::
+
+    python3 scripts/power/breakdown.py build/signoff_top_power --depth 1 --units 40 \
+        --macro-mw fakeregfile_128x64=4 --block-mw fdts_lane=build/signoff_lane_power \
+        --out build/power_breakdown_top.txt
 
 To compare two runs, write each breakdown with ``--json FILE`` as well, and
 give both files to ``scripts/power/compare.py``::

@@ -25,6 +25,7 @@ PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 READ_SECONDS = 900
 TOLERANCE_MW = 0.01
 TOLERANCE_SHARE = 0.001
+NEGATIVE_INTERNAL_W = 1e-12
 
 
 def log(text):
@@ -60,7 +61,10 @@ def classify(path):
     clock_nets = {net.getName() for net in block.getNets() if net.getSigType() == "CLOCK"}
 
     # List the module instances
+    # A flattened netlist (the top's) has none, and its registers and macros keep their
+    # module path in their names with dots, so those dots stand in for the hierarchy.
     modules = {modinst.getHierarchicalName().replace("\\", "") for modinst in block.getModInsts()}
+    flat = not modules
 
     # Describe each instance
     # A dummy load of the clock tree (clkload) drives no net, so it counts as clock
@@ -93,7 +97,8 @@ def classify(path):
             "clock_net": clock_input,
             "clock_in": clock_loads,
             "drives": [name.replace("\\", "") for name in outputs if name in clock_nets],
-            "path": split_path(inst.getName().replace("\\", ""), modules),
+            "path": (inst.getName().replace("\\", "").split(".") if flat
+                     else split_path(inst.getName().replace("\\", ""), modules)),
         }
 
     # Count the sinks of each clock net
@@ -101,7 +106,8 @@ def classify(path):
     for net in block.getNets():
         if net.getName() in clock_nets:
             sinks[net.getName().replace("\\", "")] = sum(1 for iterm in net.getITerms() if iterm.isInputSignal())
-    return {"design": block.getName(), "clock_nets": len(clock_nets), "sinks": sinks, "instances": instances}
+    return {"design": block.getName(), "flat": flat, "clock_nets": len(clock_nets), "sinks": sinks,
+            "instances": instances}
 
 
 def read_database(path, out):
@@ -154,7 +160,9 @@ def read_instances(path):
             watts = [float(value) for value in fields[2:]]
         except ValueError:
             raise tools.CheckError(f"{path} line {number}: a power is not a number: {line!r}")
-        if any(value != value or value < 0 for value in watts):
+        # Liberty tables can give a cell that barely switches a slightly negative internal power
+        # (-7e-17 W on an AND2 at the top), so only the other parts must not be negative.
+        if any(value != value for value in watts) or min(watts[1:]) < 0 or watts[0] < -NEGATIVE_INTERNAL_W:
             raise tools.CheckError(f"{path} line {number}: a power is negative or NaN: {line!r}")
         internal, switching, leakage, total = (value * 1e3 for value in watts)
         if abs(internal + switching + leakage - total) > 1e-6 + 1e-4 * total:
@@ -181,10 +189,14 @@ def group_of(row, entry):
     return "combinational"
 
 
-def unit_of(entry, depth, top):
+def unit_of(entry, depth, top, group=None):
     levels = entry["path"][:-1]
     if not levels:
-        return entry["path"][-1] if entry["block"] else f"({top})"
+        if entry["block"]:
+            return entry["path"][-1]
+        if group in ("clock gates", "clock buffers"):
+            return "(clock network)"
+        return f"({top})"
     return "/".join(levels[:depth])
 
 
@@ -199,7 +211,7 @@ def group_table(rows, total, say):
         entry["cells"] += 1
         for key in ("internal", "switching", "leakage"):
             entry[key] += row[key]
-        entry["total"] += row["total"] - row["added"]
+        entry["total"] += row["total"] - row["added"] - row["block"]
 
     say(f"{'group':<22} {'cells':>7} {'internal':>9} {'switching':>9} {'leakage':>9} {'total':>9} {'share':>7}")
     say(f"{'':<22} {'':>7} {'mW':>9} {'mW':>9} {'mW':>9} {'mW':>9} {'%':>7}")
@@ -216,7 +228,7 @@ def group_table(rows, total, say):
 def unit_table(rows, depth, total, top, limit, say):
     units = collections.defaultdict(collections.Counter)
     for row in rows:
-        unit = units[unit_of(row["entry"], depth, top)]
+        unit = units[unit_of(row["entry"], depth, top, row["group"])]
         unit["cells"] += 1
         unit[row["group"]] += row["total"] - row["leakage"]
         unit["leakage"] += row["leakage"]
@@ -225,7 +237,7 @@ def unit_table(rows, depth, total, top, limit, say):
     say(f"{'unit':<34} {'cells':>7} {'clock':>7} {'regs':>7} {'comb':>7} {'macros':>7} {'leak':>7} "
         f"{'total':>7} {'share':>6}")
     say(f"{'':<34} {'':>7} {'mW':>7} {'mW':>7} {'mW':>7} {'mW':>7} {'mW':>7} {'mW':>7} {'%':>6}")
-    ordered = sorted(units.items(), key=lambda item: -item[1]["total"])
+    ordered = sorted(units.items(), key=lambda item: (-round(item[1]["total"], 6), item[0]))
     rest = collections.Counter()
     for number, (name, unit) in enumerate(ordered):
         if number >= limit:
@@ -420,6 +432,9 @@ def main():
     parser.add_argument("--macro-mw", action="append", default=[], metavar="NAME=MW",
                         help="power that the sign-off adds to each instance of a macro, or the folder of "
                              "the block's own sign-off run")
+    parser.add_argument("--block-mw", action="append", default=[], metavar="NAME=MW",
+                        help="power of each copy of a hardened block that the report left out, or the folder "
+                             "of the block's own sign-off run; counted beside power_mw")
     parser.add_argument("--idle-rate", type=float, default=0.05,
                         help="a register is idle when its output changes in fewer cycles than this share")
     parser.add_argument("--command", help="command of the sign-off run, for the heading")
@@ -484,18 +499,26 @@ def breakdown(arguments, depths, work):
         row["entry"] = database["instances"][row["instance"]]
         row["group"] = group_of(row, row["entry"])
         row["added"] = 0.0
+        row["block"] = 0.0
 
     # Add what the sign-off gives each macro
     additions = macro_additions(arguments.macro_mw)
+    blocks = macro_additions(arguments.block_mw)
     for row in rows:
-        if row["group"] == "macros":
-            if row["cell"] not in additions:
-                raise tools.CheckError(f"macro {row['instance']} ({row['cell']}): give its power with --macro-mw")
+        if row["group"] != "macros":
+            continue
+        if row["cell"] in blocks:
+            row["block"] = blocks[row["cell"]]
+        elif row["cell"] in additions:
             row["added"] = additions[row["cell"]]
-            row["total"] += row["added"]
+        else:
+            raise tools.CheckError(f"macro {row['instance']} ({row['cell']}): give its power with --macro-mw "
+                                   f"or --block-mw")
+        row["total"] += row["added"] + row["block"]
+    left_out = sum(row["block"] for row in rows)
 
     # Check the sum against the report
-    summed = sum(row["total"] for row in rows)
+    summed = sum(row["total"] for row in rows) - left_out
     tolerance = max(TOLERANCE_MW, TOLERANCE_SHARE * total)
     if abs(summed - total) > tolerance:
         raise tools.CheckError(f"instances and macro powers add up to {summed:.4f} mW, but {report_path} gives "
@@ -515,31 +538,48 @@ def breakdown(arguments, depths, work):
         f"({figures.get('workload_energy_nj', 0):.0f} nJ), typical corner.")
     say(f"Pins annotated from the workload: {pins - unannotated} of {pins} ({share(pins - unannotated, pins):.2f}%); "
         f"the power check says {annotated_text}.")
+    for note in report["checks"].get("power", {}).get("notes", []):
+        say(f"The power check notes: {note}.")
     say()
 
     # Tabulate by group
     say("By group (clock gates are ICG cells; clock buffers drive or load a clock net of the database)")
-    sums = group_table(rows, total, say)
+    whole = total + left_out
+    sums = group_table(rows, whole, say)
     added = sum(row["added"] for row in rows)
     if added:
-        say(f"{'macro power added':<22} {'':>7} {'':>9} {'':>9} {'':>9} {added:>9.3f} {share(added, total):>7.1f}")
-    say(f"{'power_mw of the report':<22} {'':>7} {'':>9} {'':>9} {'':>9} {total:>9.3f} {100.0:>7.1f}")
+        say(f"{'macro power added':<22} {'':>7} {'':>9} {'':>9} {'':>9} {added:>9.3f} {share(added, whole):>7.1f}")
+    say(f"{'power_mw of the report':<22} {'':>7} {'':>9} {'':>9} {'':>9} {total:>9.3f} {share(total, whole):>7.1f}")
+    if left_out:
+        say(f"{'block runs left out':<22} {'':>7} {'':>9} {'':>9} {'':>9} {left_out:>9.3f} {share(left_out, whole):>7.1f}")
+        say(f"{'with the block runs':<22} {'':>7} {'':>9} {'':>9} {'':>9} {whole:>9.3f} {100.0:>7.1f}")
     clock = sums["clock gates"]["total"] + sums["clock buffers"]["total"]
     masters = collections.Counter(row["cell"] for row in rows if row["added"])
     if masters:
         say("Macro power added by the sign-off: " + ", ".join(
             f"{count} x {additions[cell]:.3f} mW for {cell}" for cell, count in sorted(masters.items())) + ".")
-    say(f"Clock network with its gates: {clock:.3f} mW ({share(clock, total):.1f}%). Leakage in all: "
+    masters = collections.Counter(row["cell"] for row in rows if row["block"])
+    if masters:
+        say("Block power that the report left out, each copy at its own run's power_mw: " + ", ".join(
+            f"{count} x {blocks[cell]:.3f} mW for {cell}" for cell, count in sorted(masters.items())) + ".")
+    say(f"Clock network with its gates: {clock:.3f} mW ({share(clock, whole):.1f}%). Leakage in all: "
         f"{figures.get('leakage_power_mw', 0):.3f} mW. The report's own groups: clock "
         f"{figures.get('clock_power_mw', 0):.3f}, sequential {figures.get('sequential_power_mw', 0):.3f}, "
         f"combinational {figures.get('combinational_power_mw', 0):.3f}, macro {figures.get('macro_power_mw', 0):.3f} mW.")
     say()
 
     # Tabulate by unit
+    if database["flat"]:
+        named = [row for row in rows if len(row["entry"]["path"]) > 1]
+        say(f"The database of {top} is flat. Registers and macros keep their unit in their names, and so do "
+            f"{sum(1 for row in named if row['group'] == 'combinational')} logic cells, while logic and buffers "
+            f"that synthesis and the flow named afresh (_58791_, place12, hold12) count as ({top}).")
+        say()
     units = {}
     for depth in depths:
-        say(f"By unit, depth {depth} (dynamic power by group, leakage apart; ({top}) is the level's own cells)")
-        units[depth] = unit_table(rows, depth, total, top, arguments.units, say)
+        say(f"By unit, depth {depth} (dynamic power by group, leakage apart; (clock network) is the clock tree "
+            f"of the level's own module, and ({top}) its other cells)")
+        units[depth] = unit_table(rows, depth, whole, top, arguments.units, say)
         say()
 
     # Show the existing clock gates
@@ -569,6 +609,8 @@ def breakdown(arguments, depths, work):
     say()
 
     say(f"ok   {len(rows)} instances and {added:.3f} mW of macros add up to {summed:.3f} mW, power_mw {total:.3f} mW")
+    if left_out:
+        say(f"note {left_out:.3f} mW of block runs that the report left out are counted in the unit tables")
     say("BREAKDOWN PASS")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
@@ -578,7 +620,8 @@ def breakdown(arguments, depths, work):
     # Keep the totals for a comparison
     if arguments.json:
         summary = {"design": top, "run": arguments.run, "power_mw": total, "added_mw": added,
-                   "groups": {group: entry["total"] + (added if group == "macros" else 0.0)
+                   "left_out_mw": left_out, "whole_mw": whole,
+                   "groups": {group: entry["total"] + (added + left_out if group == "macros" else 0.0)
                               for group, entry in sums.items()},
                    "leakage_mw": sum(row["leakage"] for row in rows),
                    "units": {str(depth): table for depth, table in units.items()}}
