@@ -270,8 +270,9 @@ lines, and the unit tables count the added power in the macro column. A
 macro placed in the level's own module, such as a lane at the top, is a unit
 of its own.
 
-The sign-off takes a lane's power only from a whole run of the lane on the
-same GDS. After a lane run of the ``power`` check alone, the top's check
+The sign-off takes a lane's power from the lane's own run, which is meant
+to be a whole run on the same GDS. After a lane run of the ``power`` check
+alone, whose report records no GDS, the top's check
 notes that the power of ``fdts_lane`` is only what Liberty states, and the
 lane's views state none, so the lanes count as zero in ``power_mw``. Give
 the lane's run with ``--block-mw`` instead of ``--macro-mw`` in that case.
