@@ -54,9 +54,11 @@ def compare(label, before, after, depths, say):
     rows_after = dict(after["groups"])
     for row in (rows_before, rows_after):
         row["clock network"] = row.get("clock gates", 0.0) + row.get("clock buffers", 0.0)
-    rows_before["power_mw"] = before["power_mw"]
-    rows_after["power_mw"] = after["power_mw"]
-    side_by_side("group", rows_before, rows_after, groups + ["clock network", "power_mw"], say)
+    for row, summary in ((rows_before, before), (rows_after, after)):
+        row["power_mw of the report"] = summary["power_mw"]
+        row["with the block runs"] = summary.get("whole_mw", summary["power_mw"])
+    side_by_side("group", rows_before, rows_after,
+                 groups + ["clock network", "power_mw of the report", "with the block runs"], say)
     say()
 
     # Compare the units
@@ -65,7 +67,7 @@ def compare(label, before, after, depths, say):
         new = after["units"].get(str(depth))
         if old is None or new is None:
             raise SystemExit(f"FAIL {label}: no units of depth {depth} in both runs")
-        names = sorted(set(old) | set(new), key=lambda name: -max(old.get(name, 0.0), new.get(name, 0.0)))
+        names = sorted(set(old) | set(new), key=lambda name: (-round(max(old.get(name, 0.0), new.get(name, 0.0)), 6), name))
         side_by_side(f"unit, depth {depth}", old, new, names, say)
         say()
 
