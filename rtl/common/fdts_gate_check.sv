@@ -4,12 +4,21 @@ module fdts_gate_check #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk,
+  input  logic             rst_n,
   input  logic             enable,
   input  logic [WIDTH-1:0] next_state,
   input  logic [WIDTH-1:0] state
 );
 
+  // A gate-level run starts every register at random, so the check waits for
+  // the first reset
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+
   // Require an open gate at every edge that changes the bank
-  assert property (@(posedge clk) enable || next_state == state);
+  assert property (@(posedge clk) disable iff (!reset_seen) enable || next_state == state);
 
 endmodule

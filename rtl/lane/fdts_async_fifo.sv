@@ -113,6 +113,7 @@ module fdts_async_fifo #(
 
     fdts_gate_check #(.WIDTH(WIDTH)) u_gate_check (
       .clk        (write_clk),
+      .rst_n      (write_rst_n),
       .enable     (load),
       .next_state (word_next),
       .state      (memory[entry])

@@ -144,6 +144,7 @@ module fdts_datapath #(
 
   fdts_gate_check #(.WIDTH(72)) u_word_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (word_load),
     .next_state ({word_next, frame_bit_next, lost_bit_next, frame_index_next, words_taken_next}),
     .state      ({word, frame_bit, lost_bit, frame_index, words_taken})

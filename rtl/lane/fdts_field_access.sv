@@ -155,6 +155,7 @@ module fdts_field_access #(
 
   fdts_gate_check #(.WIDTH(32)) u_read_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_load),
     .next_state (read_data_next),
     .state      (read_data)

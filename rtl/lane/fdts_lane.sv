@@ -262,6 +262,7 @@ module fdts_lane #(
 
   fdts_gate_check #(.WIDTH(32)) u_rdata_check (
     .clk        (clk_core),
+    .rst_n      (rst_n),
     .enable     (rdata_load),
     .next_state (cfg_rdata_next),
     .state      (cfg_rdata)

@@ -104,6 +104,7 @@ module fdts_lane_regs #(
 
   fdts_gate_check #(.WIDTH(24)) u_sync_pattern_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (sync_pattern_load),
     .next_state (sync_pattern_next),
     .state      (sync_pattern)
@@ -138,6 +139,7 @@ module fdts_lane_regs #(
 
   fdts_gate_check #(.WIDTH(16)) u_detector_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (detector_load),
     .next_state (detector_next),
     .state      ({disc_weight, target_t1})
@@ -175,6 +177,7 @@ module fdts_lane_regs #(
 
     fdts_gate_check #(.WIDTH(6)) u_config_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (config_load),
       .next_state (config_next[t]),
       .state      (config_field[t])
@@ -213,6 +216,7 @@ module fdts_lane_regs #(
 
   fdts_gate_check #(.WIDTH(32)) u_frame_count_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (frame_count_load),
     .next_state (frame_count_next),
     .state      (frame_count)
@@ -264,6 +268,7 @@ module fdts_lane_regs #(
 
   fdts_gate_check #(.WIDTH(20)) u_statistics_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (statistics_load),
     .next_state ({drop_count_next, min_headroom_next}),
     .state      ({drop_count, min_headroom})
@@ -325,6 +330,7 @@ module fdts_lane_regs #(
 
   fdts_gate_check #(.WIDTH(26)) u_forward_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (forward_load),
     .next_state ({field_write_request_next, field_write_track_next,
                   field_write_index_next, field_write_data_next}),

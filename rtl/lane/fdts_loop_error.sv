@@ -148,6 +148,7 @@ module fdts_loop_error (
 
   fdts_gate_check #(.WIDTH(32)) u_word_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (word_load),
     .next_state (error_word_next),
     .state      (error_word)

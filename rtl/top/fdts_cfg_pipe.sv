@@ -95,6 +95,7 @@ module fdts_cfg_pipe (
       .WIDTH (47)
     ) u_stage_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (stage_load),
       .next_state (stage_next[lane]),
       .state      (stage_state)
@@ -147,6 +148,7 @@ module fdts_cfg_pipe (
       .WIDTH (32)
     ) u_response_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (response_load),
       .next_state (response_next),
       .state      (response_state)
@@ -203,6 +205,7 @@ module fdts_cfg_pipe (
       .WIDTH (36)
     ) u_return_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (return_load),
       .next_state ({return_acks_next[lane], return_rdata_next[lane]}),
       .state      (return_state)

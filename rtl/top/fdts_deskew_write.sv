@@ -123,6 +123,7 @@ module fdts_deskew_write (
     .WIDTH (21)
   ) u_event_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (event_load),
     .next_state (event_next),
     .state      ({event_track, event_sync, event_end, event_byte, event_pointer})
@@ -173,6 +174,7 @@ module fdts_deskew_write (
     .WIDTH (19)
   ) u_accept_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (accept_load),
     .next_state (accept_next),
     .state      ({accept_track, accept_byte, accept_pointer})
@@ -237,6 +239,7 @@ module fdts_deskew_write (
     .WIDTH (82)
   ) u_write_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (write_load),
     .next_state ({write_pointer_next[0], write_pointer_next[1], write_pointer_next[2], write_pointer_next[3],
                   write_pointer_next[4], write_pointer_next[5], write_pointer_next[6], write_pointer_next[7],

@@ -391,6 +391,7 @@ module fdts_frame_control (
       .WIDTH (22)
     ) u_age_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (age_load),
       .next_state (age_next),
       .state      (age)
@@ -443,6 +444,7 @@ module fdts_frame_control (
       .WIDTH (38)
     ) u_track_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (track_load[t]),
       .next_state (track_next),
       .state      (track_state)
@@ -567,6 +569,7 @@ module fdts_frame_control (
       .WIDTH (72)
     ) u_count_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (count_load),
       .next_state (count_next),
       .state      (count_state)

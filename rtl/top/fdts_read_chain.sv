@@ -133,6 +133,7 @@ module fdts_read_chain (
       .WIDTH (78)
     ) u_slice_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (slice_enable),
       .next_state (slice_next[k]),
       .state      (slice_state)

@@ -150,6 +150,7 @@ module fdts_read_control (
       .WIDTH (24)
     ) u_status_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (lane_changed[lane]),
       .next_state (status_next[lane]),
       .state      (status_state)
@@ -203,6 +204,7 @@ module fdts_read_control (
       .WIDTH (32)
     ) u_reduce_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (reduce_load),
       .next_state (reduce_next),
       .state      (reduce_state)
@@ -314,6 +316,7 @@ module fdts_read_control (
     .WIDTH (160)
   ) u_group_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (group_load),
     .next_state ({group_ready_next, group_bytes_next_packed}),
     .state      ({group_ready, group_bytes_packed})
@@ -366,6 +369,7 @@ module fdts_read_control (
     .WIDTH (64)
   ) u_mask_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (mask_load),
     .next_state ({drop_waiting_next, absent_set_next}),
     .state      ({drop_waiting, absent_set})
@@ -426,6 +430,7 @@ module fdts_read_control (
     .WIDTH (16)
   ) u_issue_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (issue_load),
     .next_state (issue_next),
     .state      ({issue_track, issue_read, issue_word, issue_bytes, issue_last})
@@ -487,6 +492,7 @@ module fdts_read_control (
       .WIDTH (56)
     ) u_masked_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (masked_load),
       .next_state (masked_next),
       .state      (masked_state)
@@ -511,6 +517,7 @@ module fdts_read_control (
       .WIDTH (14)
     ) u_quarter_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (quarter_load),
       .next_state (quarter_next),
       .state      (quarter_state)

@@ -119,6 +119,7 @@ module fdts_reg_block (
     .WIDTH (54)
   ) u_config_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (config_load),
     .next_state ({track_enable_next, sync_window_next, ring_high_next}),
     .state      ({track_enable, sync_window, ring_high})
@@ -155,6 +156,7 @@ module fdts_reg_block (
     .WIDTH (64)
   ) u_sticky_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (sticky_load),
     .next_state ({absent_next, overflow_next}),
     .state      ({absent, overflow})
@@ -187,6 +189,7 @@ module fdts_reg_block (
     .WIDTH (16)
   ) u_frame_count_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (frame_count_load),
     .next_state (frame_count_next),
     .state      (frame_count)
@@ -298,6 +301,7 @@ module fdts_reg_block (
     .WIDTH (51)
   ) u_request_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (request_load),
     .next_state ({request_lanes_next, request_write_next, request_addr_next, request_wdata_next, acks_expected_next}),
     .state      ({request_lanes, request_write, request_addr, request_wdata, acks_expected})
@@ -330,6 +334,7 @@ module fdts_reg_block (
     .WIDTH (36)
   ) u_response_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (response_load),
     .next_state ({acks_seen_next, access_rdata_next}),
     .state      ({acks_seen, access_rdata})

@@ -152,6 +152,7 @@ module fdts_reg_handshake (
     .WIDTH (49)
   ) u_access_check (
     .clk        (clk_core),
+    .rst_n      (rst_core_n),
     .enable     (access_load),
     .next_state (access_next),
     .state      ({access_write, access_addr, access_wdata})
@@ -184,6 +185,7 @@ module fdts_reg_handshake (
     .WIDTH (32)
   ) u_rdata_check (
     .clk        (clk_core),
+    .rst_n      (rst_core_n),
     .enable     (rdata_load),
     .next_state (rdata_next),
     .state      (rdata_hold)

@@ -70,6 +70,7 @@ module fdts_skid_buffer (
       .WIDTH (64)
     ) u_entry_check (
       .clk        (clk),
+      .rst_n      (rst_n),
       .enable     (entry_load),
       .next_state (entry_next),
       .state      (stored)
@@ -126,6 +127,7 @@ module fdts_skid_buffer (
     .WIDTH (64)
   ) u_output_check (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (output_load),
     .next_state (c1_data_next),
     .state      (c1_data)

@@ -1,0 +1,194 @@
+Release 1.3 (in progress)
+=========================
+
+Release 1.3 is a base-layer respin that takes power out of both levels by
+clock gating, with release 1.2's function (``LOCK_LOST`` now in ``rtl/``)
+and release 1.1's outline, pins, grid, port buffers and spare clusters
+(Astilbe-FDTS plan, "Clock gating"). This record covers the runs made so
+far. The lane is gated, built and signed off in a record build; the top is
+gated in RTL but its clock tree does not close yet, so release 1.3 is not
+released and release 1.2 stays the released design.
+
+Every run used the ``chip`` machine kind (15 cores, 48 GiB) with OpenROAD
+26Q2, Yosys 0.69, Verilator 5.046 and the sign-off command 1.6d. Several
+builds ran side by side, so the step times here are longer than a quiet
+machine gives.
+
+Folding release 1.2 into the base
+---------------------------------
+
+Release 1.2's RTL, model and bench patches were applied to ``rtl/``,
+``model/``, ``tb/`` and ``tests/``, so ``tb/fdts_tb.sv``,
+``tb/fdts_lane_tb.sv`` and ``tb/icg_model.sv`` equal the locked copies
+(``signoff run signoff/fdts_top.toml --only lock,design``: lock 3 of 3,
+design 14 of 14). The pending list moved to ``tb/pending``. The patches,
+ECO configurations, 1.1 digests and change list left the head; the
+change-list script, the digest and spare-check tools stay in ``eco/`` and
+``scripts/``. ``.ci/run`` passed in a clean clone with an empty ``HOME`` at
+84a2381 (51 min, beside three builds): mutants 29 of 30 and 19 of 20 in
+control at the top, coverage 98.8% of lines and 98.4% of branches.
+
+Power of the release 1.2 function
+---------------------------------
+
+Both levels were built from the folded RTL before any gate was added (lane
+at 2ddba2d, top at a13ecc2 on that lane) and measured with the sign-off
+command's own power check, ``--only power``. ``scripts/power/breakdown.py``
+splits its ``power/instances.tsv`` by group and unit
+(``runs/power_breakdown_12_lane.txt``, ``runs/power_breakdown_12_top.txt``).
+Every pin of both levels was annotated from the workload (121,195 and
+127,892 pins, 100%).
+
+.. list-table:: Release 1.2 function, sign-off power check (mW)
+   :header-rows: 1
+
+   * - group
+     - lane
+     - top
+   * - clock network
+     - 3.301
+     - 6.133
+   * - registers
+     - 3.822
+     - 5.702
+   * - combinational
+     - 5.512
+     - 0.718
+   * - SRAMs, Liberty power
+     - 
+     - 44.079
+   * - SRAMs, 4 mW each added by ``power.macro_mw``
+     - 
+     - 32.000
+   * - four lanes at the lane run's power
+     - 
+     - 50.536
+   * - total
+     - 12.634
+     - 139.168
+
+Two lines of these tables set the work. In the lane, 2,353 of the 5,111
+clocked flops change in under 5% of cycles and their clock pins and leaf
+share draw 2.37 mW, most of it in the error FIFO's words (0.566 mW), the
+lane registers (0.399 mW), the word register (0.156 mW), the elastic
+buffer's words (0.133 mW), the read data out (0.079 mW) and the error word
+(0.073 mW). At the top, the clock network and registers draw 11.8 of the
+top's own 12.55 mW, on 4,714 flops without a gate.
+
+The top's own cells are 12.55 mW, not the 56.8 mW that the release 1.2
+figures suggested: 44.08 mW of the top's total is the SRAMs' own Liberty
+power, which the sign-off command counts on top of the 4 mW per SRAM that
+``power.macro_mw`` adds. The top's goal of 125.0 mW is 14.2 mW below 139.17
+mW. The lanes can give about 4.9 mW (below), so the top's own cells would
+have to lose about 9.3 of their 12.55 mW, which gating can approach but is
+unlikely to reach. This is review finding K2's case.
+
+The lane
+--------
+
+26 gates were added to the lane's 16, over 1,102 more flops: each of the
+eight elastic-buffer and eight error-FIFO words, ``SYNC_PATTERN``,
+``DETECTOR``, ``TRACK_CONFIG``, ``FRAME_COUNT``, ``DROP_COUNT`` with
+``EB_MIN_HEADROOM``, the field-write forward registers, the word register
+with its frame and lost bits, the error word, the field read data and
+``cfg_rdata``. The field read data now loads only on a forwarded read,
+which is when it is used. Each enable is a register or a decode of up to
+six gate levels of registers, and includes the reset. Measured on
+``test=workload``, the gates open on 0.03% (configuration) to 17.8% (word
+register) of edges.
+
+.. list-table:: Lane, release 1.2 function against the gated lane
+   :header-rows: 1
+
+   * - figure
+     - 1.2 function (2ddba2d)
+     - trial (1807137)
+     - record build (da8f3b4)
+   * - sign-off power
+     - 12.634 mW
+     - 11.42 mW
+     - LANE_POWER
+   * - clock gates, flops behind them
+     - 16, 2,848
+     - 42, 3,950
+     - 42, 3,950
+   * - cell area after routing (flow)
+     - 4,793 um2 (59%)
+     - 4,859 um2 (60%)
+     - LANE_AREA
+   * - worst setup at the flow's final report
+     - +13.0 ps
+     - +21.2 ps
+     - LANE_FLOW_WNS
+
+LANE_SIGNOFF_TEXT
+
+The top
+-------
+
+102 gates cover 4,353 of the top's 4,689 flops: 32 per-track frame-state
+gates, window ages and per-lane counts, read-control status and issue
+fields, deskew write pointers and SRAM write registers, read-chain slices,
+the C1 buffer, the register block, the configuration bus stages and the
+core side of the register handshake. On the workload the flops clocked per
+cycle fall from about 4,672 to about 478. The bench passes all twelve runs,
+mutants catch 29 of 30 and 18 of 20 in control, and coverage is 98.8% of
+lines and 98.4% of branches.
+
+The top's clock tree was built three times on a trial top (84a2381 and
+later scripts, on the trial lane's views).
+
+1. CTS-0056: the tree builder found no ``-clk_nets`` entry for the gates'
+   output nets, whose names hold escaped brackets. The nets now take plain
+   names first (8288da6).
+2. Each gate's clock pin was moved up the register tree to the net whose
+   arrival plus the gate's subtree delay came closest to the free-running
+   registers. 99 of 102 moved, 96 of them onto two level-one nets, whose
+   added load left the gated registers at 484.5 ps against 385.4 ps for the
+   free-running ones.
+3. The gates stay on their leaves, and a chain of delay buffers goes in
+   ahead of each early group (free-running leaf groups, SRAM clock buffers,
+   early gates), then one more buffer ahead of each lane's leaf buffer
+   (da8f3b4): 161 buffers in four rounds, gated registers 457.9 ps,
+   free-running 453.2 ps, lanes 456.3 ps. After the tree's repair the
+   placement estimate read +0.07 ps setup, with 1,009 hold buffers against
+   538 in the ungated top.
+
+Global routing then read -191.6 ps setup on 2,158 endpoints, which repair
+brought to -31.4 ps on 53 endpoints (``u_frame_control`` track state), and
+hold repair left -412.8 ps on scan paths into the configuration bus's stage
+registers. The ungated top read -15.8 ps at the same step. On the
+placement estimate the worst path runs from the reset register
+``u_reset_dist.rst_top_n`` to a gate's enable: the register, a free-running
+one, took two matching buffers and is clocked at 568 ps, while the gate's
+clock pin sees 364 ps, so the reset's fan-out to the 102 enables has about
+800 ps less the difference. The record build's top was stopped at global
+placement, since it would have repeated the trial.
+
+K1 was checked on the trial top's tree (``make -f flow/top.mk
+top-macro-clocks`` on ``4_1_cts.odb``): 24 macro clock pins (16 SRAM, 8
+lane) traced to their ports, none behind a gate; with ``MACRO_CLOCKS_BAD=1``
+the moved ``u_sram0.u_macro/wclk`` was reported behind
+``u_cfg_pipe.g_response[0].u_response_gate.u_icg`` and the check failed.
+
+What failed or went unchecked
+-----------------------------
+
+- The top of release 1.3 is not routed, signed off or measured for power,
+  so neither power goal of the top, its setup against 1.2's +7.3 ps, flat
+  timing, clocks across the hierarchy, Gray buses, IR drop, SLVT share and
+  the gate simulations of the top were run on 1.3.
+- The next attempt at the top: take the reset into each gate's enable from a
+  register beside the gate rather than from ``rst_top_n`` across the die,
+  keep the reset register on an early leaf, and trace the 412.8 ps hold
+  misses on the scan paths before detailed routing.
+- No release run of 1.3 was made, and no digest of a routed 1.3 database
+  is committed.
+- The sign-off command builds the bench without Verilator's ``--assert``,
+  so it never evaluates the gate checkers; ``make bench-assert`` runs them
+  in every run instead (all twelve pass; the self-test's broken word-register
+  enable fails at ``fdts_tb.dut.u_lane0.u_datapath.u_word_check``).
+- Mutant survivors of the gated RTL: in the lane, ``drop_count[15]`` stuck
+  at 0 (no run drops 32,768 words) and an existing ``dsk_sync`` term; at the
+  top, the lane-0 masked-count gate's enable inverted and a ``frame_open``
+  term of ``slots_changed`` (``tb/README.rst``, "Known weaknesses").
