@@ -504,7 +504,9 @@ each finding and its result.
      - ``make -f flow/top.mk top-macro-clocks`` traces every macro clock
        pin of the routed top to its port and fails on a clock gate on the
        way; ``MACRO_CLOCKS_BAD=1`` moves one SRAM pin behind a gate and is
-       seen to fail (K1_RESULT)
+       seen to fail. On the trial top's tree: 24 macro clock pins, none
+       behind a gate, and the moved pin reported behind its gate (release
+       1.3 record)
    * - K2
      - Power target premise. 125 mW leaves about 45 mW for the top's logic
        once the lanes and SRAMs are counted, more than gating its flops
@@ -515,17 +517,24 @@ each finding and its result.
        change names the line that calls for it. A target that is missed
        is listed with its best figure and its limit.
      - ``scripts/power/breakdown.py`` on the sign-off power reports
-       (K2_RESULT)
+       of the release 1.2 function: the top's own cells draw 12.55 of
+       its 139.17 mW and the SRAMs' Liberty power 44.08 mW, so the goal
+       of 125.0 mW is unlikely to be met by gating; the top of 1.3 is
+       not yet measured
    * - K3
      - Top setup margin. Gated frame-state registers lose common clock path
        into the read control at 5% OCV, and the top had +7.3 ps.
      - serious
      - Top setup is judged by the requirement at SS and at L, and its change
-       from 1.2 is reported. Each gate's clock pin is moved up the
-       register tree until its registers meet the free-running ones, so the
-       gate stands where clock paths already split and the delay above it
-       matches the free-running leaves.
-     - the top's sign-off and ``make -f flow/top.mk top-limit`` (K3_RESULT)
+       from 1.2 is reported. After the tree is built, delay buffers go in
+       ahead of every early group (free-running leaves, SRAM clock
+       buffers, early gates) and then ahead of the lane branches, so the
+       gated and free-running registers and the lanes meet. Moving the
+       gates up the tree was tried first and overloaded two upper nets.
+     - the top's sign-off and ``make -f flow/top.mk top-limit``, not yet
+       met: the gated trial top read -31.4 ps setup after global
+       routing, with the reset register's fan-out to the gates' enables
+       as the worst path on the placement estimate
    * - K4
      - Wrong enables pass equivalence and a frozen testbench. A track's
        frame-state gate that misses ``drop_waiting``, retire, ``event_lost``,
@@ -538,4 +547,6 @@ each finding and its result.
      - ``make bench-assert``: the twelve runs built with ``--assert``, in CI
        and in every sign-off run, every checker passing;
        ``make bench-assert-self-test`` breaks the word register's enable and
-       sees its checker fail (K4_RESULT)
+       sees its checker fail. The checkers wait for the first reset,
+       because the sign-off gate simulations start every register at
+       random and failed all 24 lane runs at the first edge before that

@@ -668,10 +668,12 @@ pipeline, which load in nearly every cycle, stay free-running too.
 
 In ``shift`` ``scan_en`` opens every gate, so the chains shift on every
 edge. In capture the enables act, so their logic is tested. The top's tree
-gives each gate's output a tree of its own and then moves the gate's clock
-pin up the register tree, one buffer level at a time, to the net at which
-the gate and its subtree bring its registers closest to the free-running
-registers' mean arrival. The lane's tree builder balances its gates itself.
+gives each gate's output a tree of its own. The gate and its subtree then
+make its registers later than the free-running ones, so delay buffers go
+in ahead of every early group (the free-running registers of a leaf, an
+SRAM's clock buffer, an early gate) until each meets the gated registers'
+mean arrival, and then ahead of each lane's leaf buffer until the lanes
+meet the top. The lane's tree builder balances its gates itself.
 
 Input transition limits
 -----------------------

@@ -9,17 +9,15 @@ aligned 64-bit words to the C1 decoder.
 
 ![Routed top level: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7](runs/top_route.png)
 
-Release 1.2 is signed off and released (Releases, below): a metal-only ECO
-on release 1.1's base layers that adds `LANE_STATUS` bit 1, `LOCK_LOST`,
-with 15 of the lane's spare cells and no cell added, removed, moved or
-resized. Its release run, `make eco-signoff ECO_SIGNOFF_FLAGS='--release'`
-from a fresh clone of 3ca6904 with an empty build folder, rebuilt release
-1.1, matched both levels' digests, and ended `SIGNOFF PASS` for both ECO
-configurations with the release bars; every own step passed (Release 1.2,
-below). Release 1.1, a respin of release 1.0's base layers that puts every
-port buffer at its pin, gives each level's views a fixed input transition
-limit L and adds the spare-cell clusters, stays buildable and signed off
-from the same checkout with `make signoff` (Release 1.1, below).
+Release 1.2 is the released design (Releases, below). Its function now
+lives in the base: `LOCK_LOST` is in `rtl/`, and `tb/` holds release 1.2's
+testbench, which equals the locked copy. The head of `main` builds release
+1.3, a base-layer respin that clock-gates both levels to take power out
+(Release 1.3, below). It is not released: the lane is gated and signed off
+at 11.41 mW against 12.634 mW for the same function ungated (goal 12.0 mW),
+but the gated top does not close timing yet and its power is not measured,
+so `make signoff` on this commit is expected to fail at the top.
+Releases 1.0 to 1.2 are rebuilt from their own commits.
 
 RTL freeze is declared. The outline is fixed at 381.888 x 136.62 um
 (`doc/plan.rst`, section Sizes and floorplan), and an RTL change now needs
@@ -75,6 +73,7 @@ logic is above the 24,000 cells that `signoff/fdts_top.limits.toml` plans.
 | 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4); design inputs of "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 0b305f9, 2026-12-21, 2 h 43 min, both levels `SIGNOFF PASS` (`runs/release.rst`) | released |
 | 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8); design inputs of "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of 2b37f13, 2026-12-21 and 22, 1 h 47 min, both levels `SIGNOFF PASS`, every step passed (`runs/release11.rst`) | released; the base of 1.2 |
 | 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49); design inputs of "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` from a fresh clone of 3ca6904, 2026-12-22, 2 h 0 min, both ECO configurations `SIGNOFF PASS`, every step passed (`runs/release12.rst`) | released |
+| 1.3 | head of `main` | not yet: the lane signed off (`runs/release13.rst`), the top open | in progress |
 
 ## Release 1.0
 
@@ -238,37 +237,67 @@ after reset, the paths through the used spares) and the hand-off views of
 1.2 in `build/eco/handoff`. `runs/release12.rst` records the patch, its
 route and every figure against 1.1.
 
+## Release 1.3 (in progress)
+
+Release 1.3 keeps release 1.2's function and release 1.1's outline, lane
+pins, ports, modes, clocks, floorplan, grid, port buffers and spare
+clusters, and clocks every register bank that loads on an enable through a
+clock gate (`doc/plan.rst`, section Clock gating): 42 gates over 3,950 of
+the lane's 5,063 flops and 102 gates over 4,353 of the top's 4,689. A
+checker beside each gate asserts that a bank whose gate is closed would not
+have changed; `make bench-assert` runs them in every testbench run, because
+the sign-off command builds its bench without assertions.
+
+A power breakdown of the release 1.2 function came first
+(`runs/power_breakdown_12_lane.txt`, `runs/power_breakdown_12_top.txt`,
+made by `scripts/power/breakdown.py` from the sign-off command's own power
+report). The top's 139.17 mW is four lanes at 12.634 mW, the SRAMs' own
+Liberty power of 44.08 mW, the 32 mW that the configuration adds for them,
+and only 12.55 mW of the top's own cells. The top's goal of 125.0 mW
+therefore needs about 9.3 of those 12.55 mW besides the lanes' saving, and
+is unlikely to be met by gating.
+
+What the record build of the head (da8f3b4 for the layout, 3f62c28 for
+the checkers) gave so far is in `runs/release13.rst`: the lane at 11.41 mW,
++7.1 ps setup at SS and +6.4 ps hold at FF in `func`, every scan chain
+shifting through its gates, and the four-state reset simulations passing.
+The top's trial build missed setup by 31.4 ps and hold by 412.8 ps at
+global routing, and was not routed further in this record.
+
+A commit before 1.3's fold (any commit up to 980134d) no longer matches the
+locked testbench files, so its `signoff run --only lock` fails. Rebuild an
+earlier release by checking out its commit and running the command its row
+in the releases table names. Its lock check then fails on the testbench
+files, which is expected and says nothing about the release itself; what
+the other checks do beside that failure was not tried.
+
 ## Open items
 
+- Release 1.3's top: the gated top misses timing after global routing
+  (-31.4 ps setup, -412.8 ps hold on scan paths into the configuration bus
+  stages). The worst placement-estimate path runs from the reset register
+  to the gates' enables, whose clock arrives about 200 ps before the
+  register's. The next attempt takes each gate's reset term from a register
+  beside it and keeps the reset register on an early leaf
+  (`runs/release13.rst`).
+- The top's power goal of 125.0 mW is not measured on 1.3 and is unlikely
+  to be met (Release 1.3). The sign-off command counts each SRAM at its
+  Liberty power plus the 4 mW of the configuration, where the requirements
+  give 4 mW per SRAM for the IR budget; this accounting was not changed.
+- The lane's setup at SS fell from +36.6 ps in 1.2 to +7.1 ps in the 1.3
+  record build, on a path from `u_datapath/slot` into `stage1_coeffs`; the
+  cause was not traced.
+- No release run of 1.3 was made, and no digest of a routed 1.3 database is
+  committed in `eco/base`.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
-- Top setup at SS is +7.3 ps in 1.1 against +14.8 ps in 1.0, with the same
-  RTL and constraints; the worst path moved within the read control, and
-  the placement with spares and pin buffers was not tuned to recover it.
 - The port-buffer positions given in the integration notes for the south
   strip were measured on run G and not again.
-- The rule that a loss beside a clearing write leaves `LOCK_LOST` set is
-  simulated only by the lane bench on the patched RTL, which the sign-off
-  command does not count at a release; on the netlists it rests on `equiv`.
-  The gate simulations read only the flag's reset value.
 - The `pipe_valid[6]` term of the lane's loss register survives a mutant
   made by hand: an empty slot carries track 0 and the last word's frame and
   lost bits, and track 0 left lock on that word eight cycles before, so no
-  bench can see the term (`tb/README.rst` of the patched copy).
-- The top's frozen check of 1.2 starts from the 1.1 top's DEF, not its
-  database, because the sign-off command refuses a start that is the same
-  file as the final database, which the top's is by design.
-- The ECO's router moved 81 neighbouring nets besides the 34 whose pins
-  changed (115 rerouted). The lane's setup at SS is 0.4 ps below 1.1's on
-  a path that the patch does not touch; which rerouted wire or added load
-  caused it was not traced.
-- `duplicates` lists four pairs in the ECO's files, left as they are:
-  `eco/release12.sh` repeats the step runner of
-  `flow/scripts/signoff_all.sh`, which stays as 1.1 built it; the views
-  loop of `eco/eco.mk` repeats `flow/top.mk`'s with other folders; two
-  short blocks of `scripts/check_eco_spares.py` and `eco/sims.mk` repeat a
-  shape.
+  bench can see the term.
 
 ## Build and sign-off times
 
@@ -305,8 +334,8 @@ analyses at L and no lane-pin check.
 | hierarchy timing and lane-pin slew | nothing | 2 | 12 min | 15 min |
 | whole run | | at most 15 | 1 h 47 min | 2 h 43 min |
 
-`make eco-signoff` runs the steps of release 1.2 side by side in the same
-way (`eco/release12.sh`, logs and `steps.txt` in `build/eco/signoff_steps`).
+`make eco-signoff` at 3ca6904 runs the steps of release 1.2 side by side in the same
+way (`eco/release12.sh` of 3ca6904, logs and `steps.txt` in `build/eco/signoff_steps`).
 Its release run took 2 h 0 min: 38 min for the 1.1 lane, then the top's
 37 min beside the ECO route (24 min at 4 threads) and the lane's ECO
 sign-off (23 min), the top's ECO sign-off (19 min) and the hierarchy timing
