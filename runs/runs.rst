@@ -340,3 +340,47 @@ fixes.
      - 0
      - 4,666 top, 4,750 lane (35,128 cells, 0 added, removed, moved or resized)
      - ``release12.rst``
+   * - release 1.2 function in the base, for the power breakdown
+     - 2ddba2d lane, a13ecc2 top
+     - both
+     - routed, views; sign-off power check only: lane 12.634 mW, top 139.17 mW
+     - +13.0 lane (flow's final report)
+     - 
+     - 
+     - 
+     - 
+     - 4,793 lane (flow)
+     - ``release13.rst``
+   * - release 1.3 trial lane, clock-gated
+     - 1807137
+     - ``fdts_lane``
+     - routed, views; sign-off power check only: 11.42 mW
+     - +21.2 (flow's final report)
+     - 
+     - 
+     - 0
+     - 
+     - 4,859 (flow)
+     - ``release13.rst``
+   * - release 1.3 trial top, clock-gated, three clock trees
+     - 84a2381 with 8288da6 and da8f3b4 scripts
+     - ``fdts_top``
+     - CTS-0056 on escaped net names; gates moved up the tree: gated registers 99 ps late; delay chains: 161 buffers, registers and lanes within 5 ps; global routing -191.6 ps before repair
+     - -31.4 (global routing, after repair)
+     - -31.4
+     - -412.8 (scan paths, after repair)
+     - 
+     - 
+     - 
+     - ``release13.rst``
+   * - release 1.3 record build: ``make signoff SIGNOFF_FLAGS='--record'`` in a clone
+     - da8f3b4
+     - both
+     - lane routed and signed off except gatesim (0 of 24: gate checkers before the first reset); top stopped at global placement
+     - +7.1 lane (sign-off, SS)
+     - 0
+     - +6.4 lane (FF)
+     - 0
+     - 0
+     - 4,862 lane (flow)
+     - ``release13.rst``
