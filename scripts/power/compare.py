@@ -36,15 +36,24 @@ def value(number):
     return f"{number:>8.3f}" if number is not None else f"{'-':>8}"
 
 
-def side_by_side(title, before, after, order, say):
+def side_by_side(title, before, after, order, say, floor=0.0):
     say(f"{title:<34} {'before':>8} {'after':>8} {'change':>8} {'change':>7}")
     say(f"{'':<34} {'mW':>8} {'mW':>8} {'mW':>8} {'%':>7}")
+    rest = {"units": 0, "before": 0.0, "after": 0.0}
     for name in order:
         old, new = before.get(name), after.get(name)
+        if max(old or 0.0, new or 0.0) < floor:
+            rest["units"] += 1
+            rest["before"] += old or 0.0
+            rest["after"] += new or 0.0
+            continue
         say(f"{name[:34]:<34} {value(old)} {value(new)} {change(old, new)}")
+    if rest["units"]:
+        say(f"{str(rest['units']) + ' more units':<34} {value(rest['before'])} {value(rest['after'])} "
+            f"{change(rest['before'], rest['after'])}")
 
 
-def compare(label, before, after, depths, say):
+def compare(label, before, after, depths, floor, say):
     say(f"{label}: {before['design']}, {before['run']} against {after['run']}")
     say()
 
@@ -57,8 +66,10 @@ def compare(label, before, after, depths, say):
     for row, summary in ((rows_before, before), (rows_after, after)):
         row["power_mw of the report"] = summary["power_mw"]
         row["with the block runs"] = summary.get("whole_mw", summary["power_mw"])
-    side_by_side("group", rows_before, rows_after,
-                 groups + ["clock network", "power_mw of the report", "with the block runs"], say)
+    totals = ["power_mw of the report"]
+    if before.get("left_out_mw") or after.get("left_out_mw"):
+        totals.append("with the block runs")
+    side_by_side("group", rows_before, rows_after, groups + ["clock network"] + totals, say)
     say()
 
     # Compare the units
@@ -68,7 +79,7 @@ def compare(label, before, after, depths, say):
         if old is None or new is None:
             raise SystemExit(f"FAIL {label}: no units of depth {depth} in both runs")
         names = sorted(set(old) | set(new), key=lambda name: (-round(max(old.get(name, 0.0), new.get(name, 0.0)), 6), name))
-        side_by_side(f"unit, depth {depth}", old, new, names, say)
+        side_by_side(f"unit, depth {depth}", old, new, names, say, floor)
         say()
 
 
@@ -78,6 +89,8 @@ def main():
                         help="a label and the --json files of breakdown.py for the two runs")
     parser.add_argument("--depth", action="append", default=[], metavar="LABEL=DEPTHS",
                         help="unit depths of one level, with commas between them; default 1")
+    parser.add_argument("--floor", type=float, default=0.005,
+                        help="units below this power in both runs share one row, in mW")
     parser.add_argument("--heading", action="append", default=[], help="a line at the head of the file")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -99,7 +112,7 @@ def main():
         say()
     for label, before_path, after_path in arguments.level:
         log(f"{label}: {before_path} against {after_path}")
-        compare(label, load(before_path), load(after_path), depths.get(label, [1]), say)
+        compare(label, load(before_path), load(after_path), depths.get(label, [1]), arguments.floor, say)
 
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
     with open(arguments.out, "w") as handle:
