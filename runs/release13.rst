@@ -107,7 +107,7 @@ register) of edges.
    * - sign-off power
      - 12.634 mW
      - 11.42 mW
-     - LANE_POWER
+     - 11.407 mW
    * - clock gates, flops behind them
      - 16, 2,848
      - 42, 3,950
@@ -115,11 +115,11 @@ register) of edges.
    * - cell area after routing (flow)
      - 4,793 um2 (59%)
      - 4,859 um2 (60%)
-     - LANE_AREA
+     - 4,862 um2 (60%)
    * - worst setup at the flow's final report
      - +13.0 ps
      - +21.2 ps
-     - LANE_FLOW_WNS
+     - +7.05 ps
 
 LANE_SIGNOFF_TEXT
 

@@ -10,12 +10,19 @@ module fdts_gate_check #(
   input  logic [WIDTH-1:0] state
 );
 
-  // A gate-level run starts every register at random, so the check waits for
-  // the first reset
-  logic reset_seen;
+  // A gate-level run starts every register at random, the reset stages too, so
+  // the check waits for three edges of reset in a row
+  logic [1:0] reset_cycles;
+  logic       reset_seen;
+  initial reset_cycles = 2'd0;
   initial reset_seen = 1'b0;
   always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n)
+      reset_cycles <= 2'd0;
+    else if (reset_cycles != 2'd2)
+      reset_cycles <= reset_cycles + 2'd1;
+    else
+      reset_seen <= 1'b1;
   end
 
   // Require an open gate at every edge that changes the bank
