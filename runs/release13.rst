@@ -121,7 +121,59 @@ register) of edges.
      - +21.2 ps
      - +7.05 ps
 
-LANE_SIGNOFF_TEXT
+The lane's sign-off ran three times on the record build's database
+(``signoff run signoff/fdts_lane.toml --record``). The first, inside
+``make signoff`` at da8f3b4, failed ``gatesim`` in all 24 runs: the top's
+gate checkers, which the lane's gate simulations run at RTL around the lane
+netlist, fired at the first edge, before any reset, because a gate-level run
+starts every register at random. The checkers then waited for the first
+reset (3f62c28), and the second whole run passed 26 checks and failed
+``gatesim`` in the 12 runs of seed 2 only: a random low on the reset stages
+at the first edge armed ``u_cfg_pipe.g_response[1]``'s checker, and the
+next edge found it on a random bank. The checkers now arm after three edges
+of reset in a row (the stages hold random values for two edges at most, and
+the bench holds every reset for 50 ns), and ``gatesim`` alone was run again:
+GATESIM3_TEXT
+
+.. list-table:: Lane sign-off, second whole run (3f62c28 sources, da8f3b4 layout)
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 record build
+   * - power
+     - 12.59 mW
+     - 11.407 mW (goal 12.0 mW: met)
+   * - setup at SS, ``func`` / ``shift``
+     - +36.6 / +363.3 ps
+     - +7.1 / +300.8 ps
+   * - hold at SS / FF
+     - +28.4 / +8.2 ps
+     - +28.8 / +6.4 ps
+   * - cell area (sign-off)
+     - 4,749.65 um2
+     - 4,828.74 um2
+   * - synthesized cells
+     - 34,568
+     - 35,073
+   * - wire length
+     - 137,943 um
+     - 145,918 um
+   * - mutants, coverage
+     - 30 of 30, 18 of 20; 100%, 100%
+     - 29 of 30, 19 of 20 (survivor: ``drop_count[15]`` stuck at 0); coverage passed
+
+Every other check of the run passed: design, bench, rtl, equiv, structure,
+crossings, placement, grid, routing, power, ir, drc, lvs, corners,
+parasitics, slack, clocks, electrical, sdc, constrained, exceptions and the
+goals. ``runs/signoff.csv`` holds the lane's figures of that run. The
+lane's setup at SS fell from +36.6 to +7.1 ps on a path from
+``u_datapath/slot[1]`` into ``stage1_coeffs``; the cause was not traced. On
+the same database ``make lane-limit`` passed (each corner and mode at L),
+the scan shift simulation matched all five chains (5,109 flops, through the
+gates), and the four-state reset simulations of the lane netlist and of
+both RTL levels passed with ``LOCK_LOST`` read as 0 after reset.
+
 
 The top
 -------
