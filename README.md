@@ -13,10 +13,11 @@ Release 1.2 is the released design (Releases, below). Its function now
 lives in the base: `LOCK_LOST` is in `rtl/`, and `tb/` holds release 1.2's
 testbench, which equals the locked copy. The head of `main` builds release
 1.3, a base-layer respin that clock-gates both levels to take power out
-(Release 1.3, below). It is not released: the lane is gated and signed off
-at 11.41 mW against 12.634 mW for the same function ungated (goal 12.0 mW),
-but the gated top does not close timing yet and its power is not measured,
-so `make signoff` on this commit is expected to fail at the top.
+(Release 1.3, below). It is not released. The gated lane draws 11.41 mW
+against 12.634 mW for the same function ungated (goal 12.0 mW), and every
+check of its sign-off passed, though across two runs rather than one. The
+gated top does not close timing yet and its power is not measured, so
+`make signoff` on this commit is expected to fail at the top.
 Releases 1.0 to 1.2 are rebuilt from their own commits.
 
 RTL freeze is declared. The outline is fixed at 381.888 x 136.62 um
@@ -260,7 +261,9 @@ is unlikely to be met by gating.
 What the record build of the head (da8f3b4 for the layout, 3f62c28 for
 the checkers) gave so far is in `runs/release13.rst`: the lane at 11.41 mW,
 +7.1 ps setup at SS and +6.4 ps hold at FF in `func`, every scan chain
-shifting through its gates, and the four-state reset simulations passing.
+shifting through its gates, the four-state reset simulations passing, and
+the gate simulations passing once the checkers wait for three edges of
+reset.
 The top's trial build missed setup by 31.4 ps and hold by 412.8 ps at
 global routing, and was not routed further in this record.
 
