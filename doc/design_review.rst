@@ -547,6 +547,7 @@ each finding and its result.
      - ``make bench-assert``: the twelve runs built with ``--assert``, in CI
        and in every sign-off run, every checker passing;
        ``make bench-assert-self-test`` breaks the word register's enable and
-       sees its checker fail. The checkers wait for the first reset,
-       because the sign-off gate simulations start every register at
-       random and failed all 24 lane runs at the first edge before that
+       sees its checker fail. The checkers arm after three edges of reset
+       in a row, because the sign-off gate simulations start every
+       register at random; armed at once they failed the lane's runs at
+       the first edges, and armed after three edges all 24 passed
