@@ -133,8 +133,8 @@ at the first edge armed ``u_cfg_pipe.g_response[1]``'s checker, and the
 next edge found it on a random bank. The checkers now arm after three edges
 of reset in a row (the stages hold random values for two edges at most, and
 the bench holds every reset for 50 ns), and ``gatesim`` alone was run again:
-24 of 24 runs passed (``--only gatesim``, 671 s, at the commit after
-9021f93). No whole lane run with every check passing was made after that
+24 of 24 runs passed (``--only gatesim``, 671 s, at 40eed4e).
+No whole lane run with every check passing was made after that
 fix, so the lane is not yet signed off in one run.
 
 .. list-table:: Lane sign-off, second whole run (3f62c28 sources, da8f3b4 layout)
