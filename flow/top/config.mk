@@ -134,6 +134,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export TOP_GATE_CELL = ICGx4_ASAP7_75t_L
 export TOP_GATE_FANOUT = 20
 export TOP_GATE_SPAN = 28
+# Each SRAM port gate drives a 25 fF macro pin, which ICGx1 edges at 268 ps at SS
+export TOP_SRAM_GATE_CELL = ICGx8DC_ASAP7_75t_L
 export TOP_TRUNK_BUFFER = BUFx12_ASAP7_75t_SL
 export TOP_DELAY_BUFFER = BUFx4_ASAP7_75t_SL
 export TOP_BALANCE_TOLERANCE = 8

@@ -49,23 +49,30 @@ foreach net [$block getNets] {
 }
 puts "Leaf nets split at SRAM columns: $copies buffer copies"
 
-# Clock each SRAM from a leaf buffer of its own
+# Clock each SRAM's port gates from a leaf buffer of their own
 # The buffer takes the input net of the nearest scan flop's leaf buffer, so the SRAM sees
-# the latency of the flops that write and read it. Both clock pins of an SRAM load 50 fF,
-# and hung on that leaf net they slowed its flops' edges to 115 ps at TT (limit 60 ps).
+# the latency of the flops that write and read it. Each gate stands beside its macro pin
+# and the buffer just outside the gates, so both gates see the same short wire.
 set flops {}
 foreach inst $::sram_neighbours {
   lappend flops [concat [$inst getLocation] [[$inst findITerm CLK] getNet]]
 }
 set leaf_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set srams {}
-foreach iterm $::sram_clock_pins {
-  dict lappend srams [$iterm getInst] $iterm
+foreach entry $::sram_gates {
+  dict lappend srams [lindex $entry 0] [lrange $entry 1 2]
 }
-dict for {sram pins} $srams {
-  set box [[lindex $pins 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+set gap [expr {round(0.54 * $dbu)}]
+dict for {sram ports} $srams {
+  set x 0
+  set y 0
+  foreach port $ports {
+    set box [[lindex $port 1] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $ports]}]
+  set y [expr {$y / [llength $ports]}]
   set best {}
   set nearest {}
   foreach flop $flops {
@@ -89,25 +96,31 @@ dict for {sram pins} $srams {
   }
   set parent [[$leaf_buffer findITerm A] getNet]
 
-  # Place the buffer beside the SRAM's pin edge, outside the SRAM
+  # Place the gates beside the pins and the buffer beside the gates, outside the SRAM
   set name [string map {. _} [$sram getName]]_clock
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
-  set gap [expr {round(0.54 * $dbu)}]
-  if {[$sram getOrient] eq "MY"} {
-    set buffer_x [expr {[[$sram getBBox] xMax] + $gap}]
-  } else {
-    set buffer_x [expr {[[$sram getBBox] xMin] - $gap - [$leaf_master getWidth]}]
+  foreach port $ports {
+    lassign $port gate pin
+    set pin_y [expr {([[$pin getBBox] yMin] + [[$pin getBBox] yMax]) / 2}]
+    set gate_width [[$gate getMaster] getWidth]
+    if {[$sram getOrient] eq "MY"} {
+      set gate_x [expr {[[$sram getBBox] xMax] + $gap}]
+      set buffer_x [expr {$gate_x + $gate_width + $gap}]
+    } else {
+      set gate_x [expr {[[$sram getBBox] xMin] - $gap - $gate_width}]
+      set buffer_x [expr {$gate_x - $gap - [$leaf_master getWidth]}]
+    }
+    $gate setLocation $gate_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $net
   }
   $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $parent
   [$buffer findITerm Y] connect $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  puts [format "%s clock pins on %s_buffer, beside leaf %s of the flop %.1f um away" [$sram getName] $name \
+  puts [format "%s port gates on %s_buffer, beside leaf %s of the flop %.1f um away" [$sram getName] $name \
     [$leaf_buffer getName] [expr {$best / double($dbu)}]]
 }
 
@@ -210,19 +223,11 @@ dict for {gate_name pins} $gate_registers {
     }
   }
 }
-set sram_nets {}
-foreach iterm $::sram_clock_pins {
-  dict set sram_nets [[$iterm getNet] getName] 1
-}
-foreach net [dict keys $sram_nets] {
-  foreach net_iterm [[$block findNet $net] getITerms] {
-    if {[$net_iterm isOutputSignal]} {
-      set buffer [[$net_iterm getInst] getName]
-    }
-  }
-  set input [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]
-  set sram_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"]
-  dict set groups "sram $buffer" [list $input $sram_pins]
+foreach entry $::sram_gates {
+  lassign $entry sram gate pin
+  set clock_pin [get_pins [$gate getName]/CLK]
+  set macro_pin [get_pins [$sram getName]/[[$pin getMTerm] getName]]
+  dict set groups "gate [$gate getName]" [list [list $clock_pin] [list $macro_pin]]
 }
 
 if {[llength $gated_pins]} {

@@ -6,26 +6,45 @@ set dbu [$block getDbUnitsPerMicron]
 # Estimate clock wires on M5, where the trunk runs, instead of the platform's average
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off clk_core
-# The tree builder gives macros a tree of their own, which clocks them well before the flops
-# that write and read them. The pins are hung on the register tree once it is built.
-set ::sram_clock_pins {}
+# Take the SRAM port gates off clk_core
+# The tree builder gives macros and gates a tree of their own, which clocks the SRAMs
+# well before the flops that write and read them. Each port's gate is hung on the
+# register tree beside its macro pin once the tree is built.
+set sram_gate_master [[ord::get_db] findMaster $::env(TOP_SRAM_GATE_CELL)]
+if {$sram_gate_master eq "NULL"} {
+  error "cts_pre.tcl: no master $::env(TOP_SRAM_GATE_CELL)"
+}
+set ::sram_gates {}
 set sram_clock ""
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue
   foreach name {wclk rclk} {
     set iterm [$inst findITerm $name]
-    set sram_clock [$iterm getNet]
-    if {$sram_clock eq "NULL"} {
-      error "cts_pre.tcl: [$inst getName]/$name has no clock"
+    set gate ""
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set gate [$net_iterm getInst]
+      }
     }
-    lappend ::sram_clock_pins $iterm
-    $iterm disconnect
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+      error "cts_pre.tcl: [$inst getName]/$name is not driven by a clock gate"
+    }
+    set clock_iterm [$gate findITerm CLK]
+    set sram_clock [$clock_iterm getNet]
+    if {$sram_clock eq "NULL"} {
+      error "cts_pre.tcl: [$gate getName] has no clock"
+    }
+
+    # Size the gate for the 25 fF macro pin
+    $gate swapMaster $sram_gate_master
+    [$iterm getNet] setSigType CLOCK
+    $clock_iterm disconnect
+    lappend ::sram_gates [list $inst $gate $iterm]
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"
+puts "SRAM port gates taken off the tree: [llength $::sram_gates]"
 
-# Remember the flops on the same clock, whose leaf nets will take the SRAM pins
+# Remember the flops on the same clock, whose leaf nets will take the SRAM gates
 set ::sram_neighbours {}
 foreach iterm [$sram_clock getITerms] {
   if {[string match SDF* [[[$iterm getInst] getMaster] getName]]} {
@@ -194,9 +213,10 @@ proc split_sinks {sinks limit span} {
     [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
+set sram_gate_insts [lmap entry $::sram_gates {lindex $entry 1}]
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $sram_gate_insts} {
     lappend gates $inst
   }
 }

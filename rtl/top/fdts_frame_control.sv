@@ -18,6 +18,7 @@ module fdts_frame_control (
   output logic [3:0]  write_accept,
 
   input  logic        frame_complete,
+  input  logic        frame_complete_next,
   input  logic        frame_start,
   input  logic [31:0] drop_waiting,
   input  logic        retire,
@@ -126,22 +127,54 @@ module fdts_frame_control (
   end
 
   // Retire frame A first, B takes its place
+  // The slot decisions that follow the retirement are taken one cycle ahead, from
+  // the next state of the slot registers and the read side's next frame_complete,
+  // and registered. Each register then holds exactly the value that the same
+  // decode of the present state gives, while the event paths that join, open and
+  // count start from a register instead of from head's decode (setup at SS).
+  // Every register involved runs on the free clock, so each value is renewed at
+  // every edge, and the reset values are the decode of the reset state.
+  logic [1:0]  ahead_open;
+  logic        ahead_head;
+  logic [1:0]  ahead_running;
+  logic        ahead_newest_exists;
+  logic        ahead_newest;
+
   always_comb begin
-    open_after = frame_open;
-    head_after = head;
-    if (frame_complete) begin
-      open_after[head] = 1'b0;
-      if (frame_open[~head]) begin
-        head_after = ~head;
+    ahead_open = frame_open_next;
+    ahead_head = head_next;
+    if (frame_complete_next) begin
+      ahead_open[head_next] = 1'b0;
+      if (frame_open_next[~head_next]) begin
+        ahead_head = ~head_next;
       end
     end
+    for (int s = 0; s < 2; s++) begin
+      ahead_running[s] = frame_open_next[s] & ~started_next[s] & within_window_next[s];
+    end
+    ahead_newest_exists = ahead_open[0] | ahead_open[1];
+    ahead_newest        = ahead_open[~ahead_head] ? ~ahead_head : ahead_head;
   end
 
-  assign newest_exists  = open_after[0] | open_after[1];
-  assign newest         = open_after[~head_after] ? ~head_after : head_after;
-  assign newest_running = newest_exists & window_running[newest];
-  assign free_exists    = ~(open_after[0] & open_after[1]);
-  assign fresh          = newest_exists ? ~head_after : head_after;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_after     <= '0;
+      head_after     <= 1'b0;
+      newest_exists  <= 1'b0;
+      newest         <= 1'b0;
+      newest_running <= 1'b0;
+      free_exists    <= 1'b1;
+      fresh          <= 1'b0;
+    end else begin
+      open_after     <= ahead_open;
+      head_after     <= ahead_head;
+      newest_exists  <= ahead_newest_exists;
+      newest         <= ahead_newest;
+      newest_running <= ahead_newest_exists & ahead_running[ahead_newest];
+      free_exists    <= ~(ahead_open[0] & ahead_open[1]);
+      fresh          <= ahead_newest_exists ? ~ahead_head : ahead_head;
+    end
+  end
 
   // Look up each lane's track with a one-hot select
   always_comb begin
@@ -482,18 +515,20 @@ module fdts_frame_control (
   end
 
   // Count each track's unread ring words in both frames, a partial word counts as one
-  logic [8:0] needed [2][32];
+  // A slot's word count is taken from its own state first and masked after, so
+  // that the slot flags enter late (setup at SS). The sum is the same, modulo 128.
+  logic [6:0] words [2][32];
   logic [6:0] unread_next [32];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int t = 0; t < 32; t++) begin
-        needed[s][t] = (frame_open[s] & joined[s][t] & ~absent[s][t] & track_enable[t]) ? avail[s][t] : 9'd0;
+        words[s][t] = (frame_open[s] & joined[s][t] & ~absent[s][t] & track_enable[t])
+                    ? {1'b0, avail[s][t][8:3]} + 7'(|avail[s][t][2:0]) : 7'd0;
       end
     end
     for (int t = 0; t < 32; t++) begin
-      unread_next[t] = {1'b0, needed[0][t][8:3]} + {1'b0, needed[1][t][8:3]}
-                     + 7'(|needed[0][t][2:0]) + 7'(|needed[1][t][2:0]);
+      unread_next[t] = words[0][t] + words[1][t];
     end
   end
 

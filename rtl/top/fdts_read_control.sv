@@ -20,6 +20,7 @@ module fdts_read_control (
   input  logic [3:0]  lane_changed,
 
   output logic        frame_complete,
+  output logic        frame_complete_next,
   output logic        frame_start,
   output logic [31:0] drop_waiting,
   output logic        retire,
@@ -213,6 +214,9 @@ module fdts_read_control (
 
   // Act on the status only, so a frame opened in the last cycles is not seen as complete
   assign complete_now = state == DECIDE && open && all_done;
+
+  // The frame state takes its slot decisions a cycle ahead from this
+  assign frame_complete_next = complete_now;
   assign start_now    = state == DECIDE && open && !all_done && none_waiting;
   assign drop_now     = state == DECIDE && open && !all_done && !none_waiting && ring_full;
 

@@ -101,6 +101,7 @@ module fdts_top (
 
   // Frames and read side
   logic        frame_complete;
+  logic        frame_complete_next;
   logic        frame_start;
   logic [31:0] drop_waiting;
   logic        retire;
@@ -428,6 +429,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram0 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[0]),
     .write_address (sram_write_address[0]),
     .write_data    (sram_write_data[0]),
@@ -439,6 +441,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram1 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[1]),
     .write_address (sram_write_address[0]),
     .write_data    (sram_write_data[0]),
@@ -450,6 +453,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram2 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[2]),
     .write_address (sram_write_address[1]),
     .write_data    (sram_write_data[1]),
@@ -461,6 +465,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram3 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[3]),
     .write_address (sram_write_address[1]),
     .write_data    (sram_write_data[1]),
@@ -472,6 +477,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram4 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[4]),
     .write_address (sram_write_address[2]),
     .write_data    (sram_write_data[2]),
@@ -483,6 +489,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram5 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[5]),
     .write_address (sram_write_address[2]),
     .write_data    (sram_write_data[2]),
@@ -494,6 +501,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram6 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[6]),
     .write_address (sram_write_address[3]),
     .write_data    (sram_write_data[3]),
@@ -505,6 +513,7 @@ module fdts_top (
 
   fdts_sram_128x64 u_sram7 (
     .clk           (clk_core),
+    .scan_en       (scan_en),
     .write_enable  (sram_write_enable[7]),
     .write_address (sram_write_address[3]),
     .write_data    (sram_write_data[3]),
@@ -529,6 +538,7 @@ module fdts_top (
     .event_word       (event_word),
     .write_accept     (write_accept),
     .frame_complete   (frame_complete),
+    .frame_complete_next (frame_complete_next),
     .frame_start      (frame_start),
     .drop_waiting     (drop_waiting),
     .retire           (retire),
@@ -564,6 +574,7 @@ module fdts_top (
     .unread           (unread),
     .lane_changed     (lane_changed),
     .frame_complete   (frame_complete),
+    .frame_complete_next (frame_complete_next),
     .frame_start      (frame_start),
     .drop_waiting     (drop_waiting),
     .retire           (retire),
