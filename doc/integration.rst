@@ -34,10 +34,21 @@ unchanged by it. Where its figures differ from 1.1's, the section on
 release 1.2 gives them.
 
 Release 1.3, the clock-gated respin at the head of the repository, is not
-released, and nothing in these notes describes it. Its lane is signed off;
-its top misses timing and its power goal (Release 1.3 in the README).
-Release 1.3 folds 1.2's function into the base layers, so the 15 lane
-spares that 1.2 used are free again in its layout.
+released yet, and the rest of these notes does not describe it. Take the
+views of release 1.2 until it is. Release 1.3 keeps 1.1's outline, pins,
+port buffers and grid (Releases, section Release 1.3). In its first build
+the lane ended ``SIGNOFF PASS`` at 11.407 mW with +7.1 ps of setup at SS
+and +6.4 ps of hold at FF (``runs/release13_lane_signoff.txt``). The top
+ended ``SIGNOFF FAIL`` at 127.67 mW against a goal of 125.0 mW, with
+-102.8 ps of setup at SS and -9.7 ps of hold at FF after its post-route
+ECO (``runs/release13_top_signoff.txt``). Its static IR drop was 1.10% on
+``VDD`` and 1.18% on ``VSS``, and 1.45% and 1.51% with a lane
+(``runs/release13.rst``). Release 1.3 folds 1.2's function into the base
+layers and places release 1.1's 12 lane clusters and 42 top clusters, so
+no spare is used in its layout. The 15 lane spares that 1.2 used are free
+again, which leaves all 144 spare cells of the lane
+(``runs/release12_spares_check.txt``, on the 1.1 lane) and all 504 of the
+top (``runs/release11.rst``). No spare check of a 1.3 database is recorded.
 
 Views
 -----
