@@ -33,7 +33,7 @@ LANE_ABSTRACT = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(LANE_VIEW_WORK) \
 	ABSTRACT_SOURCE=$(LANE_SOURCE)
 
-.PHONY: top-macro-clocks top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit lane-pin-slew top-check-floorplan top-record top-route-runs top-spares-picture top-port-slack top-eco top-early top-clean
+.PHONY: top-macro-clocks top-macro-clocks-self-test top-lane-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-limit lane-pin-slew top-check-floorplan top-record top-route-runs top-spares-picture top-port-slack top-eco top-early top-clean
 
 top-lane-abstract:
 	mkdir -p $(LANE_VIEW_RESULTS)
@@ -207,8 +207,11 @@ top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects $(TOP_WORK)/reports
 
 # Every macro clock pin of the routed top (SRAMs and lanes) traced back to its
-# clock port through buffers and inverters alone, never behind a clock gate.
-# MACRO_CLOCKS_BAD=1 moves one SRAM clock pin behind a gate, to see the check fail.
+# clock port. A pin is free-running through buffers and inverters, or an SRAM wclk or
+# rclk behind exactly one clock gate whose ENA reaches the same driver as the port's
+# enable (wen_in, ren_in) through non-inverting buffers. The lanes' pins take no gate.
+# MACRO_CLOCKS_BAD=other_net, swapped or inverter breaks the first SRAM to see the
+# check fail, and top-macro-clocks-self-test runs all three after the good run.
 TOP_MACRO_CLOCKS_ODB ?= $(TOP_RESULTS)/6_final.odb
 TOP_MACRO_CLOCKS_OUT ?= $(CURDIR)/build/sta_checks/macro_clocks
 MACRO_CLOCKS_BAD ?= 0
@@ -217,5 +220,27 @@ top-macro-clocks:
 	mkdir -p $(TOP_MACRO_CLOCKS_OUT)
 	MACRO_CLOCKS_ODB=$(TOP_MACRO_CLOCKS_ODB) MACRO_CLOCKS_BAD=$(MACRO_CLOCKS_BAD) \
 	  MACRO_CLOCKS_PORTS='clk_core lane_clk0 lane_clk1 lane_clk2 lane_clk3 reg_clk' \
-	  MACRO_CLOCKS_REPORT=$(TOP_MACRO_CLOCKS_OUT)/macro_clocks$(if $(filter 1,$(MACRO_CLOCKS_BAD)),_bad).txt \
-	  openroad -no_splash -exit flow/scripts/macro_clocks.tcl
+	  MACRO_CLOCKS_REPORT=$(TOP_MACRO_CLOCKS_OUT)/macro_clocks$(if $(filter-out 0,$(MACRO_CLOCKS_BAD)),_bad_$(MACRO_CLOCKS_BAD)).txt \
+	  openroad -no_splash -threads 1 -exit flow/scripts/macro_clocks.tcl
+
+# Each bad input must fail with its own line, on a database with gated SRAM pins
+MACRO_CLOCKS_EXPECT_other_net = ^FAIL u_sram0\.u_macro/wclk from [^ ]+ behind u_frame_control[^ ]*, ENA from .* different drivers$$
+MACRO_CLOCKS_EXPECT_swapped = ^FAIL u_sram0\.u_macro/wclk from [^ ]+ behind [^ ]+, ENA follows ren_in
+MACRO_CLOCKS_EXPECT_inverter = ^FAIL u_sram0\.u_macro/wclk from [^ ]+ behind [^ ]+, inverter macro_clocks_bad_inverter/Y on the ENA trace
+
+define macro_clocks_bad_run
+	rm -f $(TOP_MACRO_CLOCKS_OUT)/macro_clocks_bad_$(1).txt
+	if $(MAKE) --no-print-directory -f flow/top.mk top-macro-clocks MACRO_CLOCKS_BAD=$(1); then \
+	  echo "self-test: bad input $(1) passed the check"; exit 1; fi
+	grep -E '$(MACRO_CLOCKS_EXPECT_$(1))' $(TOP_MACRO_CLOCKS_OUT)/macro_clocks_bad_$(1).txt || \
+	  { echo "self-test: bad input $(1) failed without its expected line"; exit 1; }
+	echo "self-test: bad input $(1) failed as expected"
+
+endef
+
+top-macro-clocks-self-test:
+	rm -f $(TOP_MACRO_CLOCKS_OUT)/macro_clocks.txt
+	$(MAKE) --no-print-directory -f flow/top.mk top-macro-clocks MACRO_CLOCKS_BAD=0
+	grep -x 'verdict: PASS' $(TOP_MACRO_CLOCKS_OUT)/macro_clocks.txt
+	$(foreach bad,other_net swapped inverter,$(call macro_clocks_bad_run,$(bad)))
+	echo "self-test: good run passed, other_net, swapped and inverter failed"

@@ -379,7 +379,7 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 | `make power-checks` | utilization and SLVT share per level, and static IR drop per rail (`doc/power_and_area.rst`) |
 | `make lane-bench` | the lane bench of `LOCK_LOST` (`tb/fdts_lane_tb.sv`), built with assertions on |
 | `make bench-assert`, `make bench-assert-self-test` | the twelve testbench runs built with Verilator's `--assert`, so that every clock-gate checker and RTL assertion is judged in every run (the sign-off command's bench build leaves assertions off), and a copy with a broken gate enable that must fail |
-| `make -f flow/top.mk top-macro-clocks` | every macro clock pin of the routed top traced to its port, failing on a clock gate on the way; `MACRO_CLOCKS_BAD=1` shows it failing |
+| `make -f flow/top.mk top-macro-clocks`, `make -f flow/top.mk top-macro-clocks-self-test` | every macro clock pin of the routed top traced to its port, which passes free-running or, for an SRAM `wclk` or `rclk`, behind exactly one clock gate whose `ENA` and the port's enable pin (`wen_in`, `ren_in`) reach the same driver through non-inverting buffers (a lane's clock pins take no gate), and the self-test, in which the good run must pass and the bad inputs `other_net`, `swapped` and `inverter` (`MACRO_CLOCKS_BAD`) must each fail |
 | `make eco-base-digest`, `make eco-base-check`, `make eco-base-self-test` | a digest of each routed level (every instance's master, place and orientation and every wire) for the next metal-only ECO, the check of a rebuilt level against it, and the check failing on bad copies |
 | `make eco-spares-self-test` | the spare-cell check of a metal-only ECO (`scripts/check_eco_spares.py`) failing on bad copies; `eco/apply_changes.tcl` applies a change list to a routed level |
 
