@@ -215,7 +215,11 @@ proc judge_gate {inst pin gate} {
   set port_enable [trace_enable [$inst findITerm $enable_pin]]
   lassign [compare_traces $ena $port_enable] merge inverter side
   if {$merge ne "" && $inverter eq ""} {
-    return [list "" "ENA and $enable_pin from $merge"]
+    set driver [first_driver [lrange $port_enable [lsearch -exact -index 0 $port_enable $merge] end]]
+    if {$driver eq $merge} {
+      return [list "" "ENA and $enable_pin from $driver"]
+    }
+    return [list "" "ENA and $enable_pin from $driver, joined at $merge"]
   }
 
   # Name what went wrong
