@@ -101,6 +101,15 @@ proc first_driver {points} {
   return [lindex $points end 0]
 }
 
+# Name the driver behind the point where two traces join
+proc shared_driver {points merge} {
+  set driver [first_driver [lrange $points [lsearch -exact -index 0 $points $merge] end]]
+  if {$driver eq $merge} {
+    return $driver
+  }
+  return "$driver, joined at $merge"
+}
+
 # Compare two enable traces
 # Returns {merge inverter side}: the first point both reach, and the first inverter
 # met ahead of it with the trace it is on (0 or 1). All are "" when the traces never meet.
@@ -144,8 +153,6 @@ if {$bad ne "0"} {
     error "macro_clocks.tcl: no SRAM to break"
   }
   set sram [lindex [lsort -dictionary -index 0 $srams] 0 1]
-  set write_gate [sram_gate $sram wclk]
-  set read_gate [sram_gate $sram rclk]
   switch -- $bad {
     other_net {
       # Move wclk behind a frame-control gate, or any gate off the macros
@@ -173,6 +180,8 @@ if {$bad ne "0"} {
     }
     swapped {
       # Exchange the two gates' enables
+      set write_gate [sram_gate $sram wclk]
+      set read_gate [sram_gate $sram rclk]
       set write_iterm [$write_gate findITerm ENA]
       set read_iterm [$read_gate findITerm ENA]
       set write_net [$write_iterm getNet]
@@ -188,6 +197,7 @@ if {$bad ne "0"} {
       # Put an inverter in front of the write gate's enable
       # The cell and net are made by hand, since insert_buffer without -buffer_name and
       # -net_name crashes on this database.
+      set write_gate [sram_gate $sram wclk]
       set master [[ord::get_db] findMaster INVx1_ASAP7_75t_R]
       set enable [$write_gate findITerm ENA]
       set driver_net [$enable getNet]
@@ -215,24 +225,29 @@ proc judge_gate {inst pin gate} {
   set port_enable [trace_enable [$inst findITerm $enable_pin]]
   lassign [compare_traces $ena $port_enable] merge inverter side
   if {$merge ne "" && $inverter eq ""} {
-    set driver [first_driver [lrange $port_enable [lsearch -exact -index 0 $port_enable $merge] end]]
-    if {$driver eq $merge} {
-      return [list "" "ENA and $enable_pin from $driver"]
+    set reason "ENA and $enable_pin from [shared_driver $port_enable $merge]"
+    foreach label [list ENA $enable_pin] points [list $ena $port_enable] {
+      set buffers [lrange $points 0 [expr {[lsearch -exact -index 0 $points $merge] - 1}]]
+      if {$buffers ne {}} {
+        append reason ", $label through [join [lmap point $buffers {lindex $point 0}] { }]"
+      }
     }
-    return [list "" "ENA and $enable_pin from $driver, joined at $merge"]
+    return [list "" $reason]
   }
 
   # Name what went wrong
   foreach {other_pin other_enable} $enables {
     if {$other_enable eq $enable_pin} continue
-    lassign [compare_traces $ena [trace_enable [$inst findITerm $other_enable]]] other_merge other_inverter
+    set other_trace [trace_enable [$inst findITerm $other_enable]]
+    lassign [compare_traces $ena $other_trace] other_merge other_inverter
     if {$other_merge ne "" && $other_inverter eq ""} {
-      return [list FAIL "ENA follows $other_enable (from $other_merge), $enable_pin from [first_driver $port_enable]"]
+      return [list FAIL "ENA follows $other_enable (from [shared_driver $other_trace $other_merge]),\
+        $enable_pin from [first_driver $port_enable]"]
     }
   }
   if {$inverter ne ""} {
     set trace [lindex [list ENA $enable_pin] $side]
-    return [list FAIL "inverter $inverter on the $trace trace to $merge"]
+    return [list FAIL "inverter $inverter on the $trace trace to [shared_driver $port_enable $merge]"]
   }
   return [list FAIL "ENA from [first_driver $ena] and $enable_pin from [first_driver $port_enable], different drivers"]
 }
