@@ -55,7 +55,44 @@ port-buffers:
 	$(STA_PYTHON) scripts/port_buffers.py --top-netlist $(STA_TOP_FLOW_NETLIST) \
 	  --lane-netlist $(STA_LANE_FLOW_NETLIST) --out $(STA_CHECKS_OUT)/port_buffers
 
-sta-checks: flat-timing clock-tree gray-bus port-buffers lane-pin-slew
+# Every check, each in a make of its own
+# A failing check does not stop the ones after it. Each check's exit status is
+# kept beside its log, and the target fails at the end if any check failed or
+# left no report. The lane-pin slew check writes into this run's folder too,
+# and its report is its log, as is that of the port buffers.
+STA_CHECK_REPORTS = flat-timing:flat_timing/report.txt clock-tree:clock_tree/report.txt \
+  clock-tree-lane:clock_tree_lane/report.txt gray-bus:gray_bus/report.txt \
+  gray-bus-lane:gray_bus_lane/report.txt port-buffers:logs/port-buffers.log \
+  lane-pin-slew:logs/lane-pin-slew.log
+STA_CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+
+sta-checks:
+	@mkdir -p $(STA_CHECKS_OUT)/logs
+	@rm -f $(STA_CHECKS_OUT)/summary.txt $(STA_CHECKS_OUT)/logs/*.rc
+	@for pair in $(STA_CHECK_REPORTS); do \
+	  check=$${pair%%:*}; report=$(STA_CHECKS_OUT)/$${pair#*:}; \
+	  echo "sta-checks: $$check started at $$(date -u +%H:%M:%S)"; \
+	  rm -f $$report; \
+	  { $(MAKE) --no-print-directory -f $(STA_CHECKS_MAKEFILE) $$check \
+	      TOP_LANE_PINS_OUT=$(abspath $(STA_CHECKS_OUT))/lane_pin_slew 2>&1; \
+	    echo $$? > $(STA_CHECKS_OUT)/logs/$$check.rc; } | tee $(STA_CHECKS_OUT)/logs/$$check.log; \
+	  echo "sta-checks: $$check ended at $$(date -u +%H:%M:%S), exit $$(cat $(STA_CHECKS_OUT)/logs/$$check.rc)"; \
+	done
+	@status=0; \
+	printf '%-16s %-27s %s\n' check status report > $(STA_CHECKS_OUT)/summary.txt; \
+	for pair in $(STA_CHECK_REPORTS); do \
+	  check=$${pair%%:*}; report=$(STA_CHECKS_OUT)/$${pair#*:}; \
+	  code=$$(cat $(STA_CHECKS_OUT)/logs/$$check.rc 2>/dev/null); \
+	  if [ ! -e $$report ]; then state="FAIL (exit $${code:-none}, no report)"; status=1; \
+	  elif [ "$$code" = 0 ]; then state=PASS; \
+	  else state="FAIL (exit $${code:-none})"; status=1; fi; \
+	  printf '%-16s %-27s %s\n' $$check "$$state" $$report >> $(STA_CHECKS_OUT)/summary.txt; \
+	done; \
+	if [ $$status = 0 ]; then echo "sta-checks: PASS" >> $(STA_CHECKS_OUT)/summary.txt; \
+	else echo "sta-checks: FAIL" >> $(STA_CHECKS_OUT)/summary.txt; fi; \
+	echo "sta-checks: summary in $(STA_CHECKS_OUT)/summary.txt"; \
+	cat $(STA_CHECKS_OUT)/summary.txt; \
+	exit $$status
 
 # Each check on a bad input, which must fail
 sta-checks-self-test:
