@@ -16,9 +16,13 @@ BUDGETS = {
     "lane clk_core": (200.0, 40.0),
 }
 
+# Lane register gate whose clock the self-test blocks
+BLOCKED_GATE = "u_regs/u_config_gate/u_icg"
+
 
 def read_session(session):
     sources, sinks, entries = {}, [], []
+    gates, gated = {}, {}
     annotation = None
     for record in session.records:
         key, values = record[0], record[1:]
@@ -35,9 +39,16 @@ def read_session(session):
             sinks.append((values[0], values[1], values[2], number(values[3], where), values[4]))
         elif key == "entry" and len(values) == 4:
             entries.append((values[0], values[1], number(values[2], where), values[3]))
+        elif key == "gate" and len(values) == 2:
+            gates[values[0]] = int(number(values[1], where))
+        elif key == "gated" and len(values) == 2:
+            gated[values[0]] = values[1]
         else:
             raise CheckError(f"unparsed line in {where}")
-    return sources, sinks, entries, annotation
+    for gate, count in gates.items():
+        if sum(1 for name in gated.values() if name == gate) != count:
+            raise CheckError(f"{session.name}: gate {gate} lists {count} clock pins but not each of them")
+    return sources, sinks, (gates, gated), entries, annotation
 
 
 def spread(times):
@@ -83,6 +94,24 @@ class Judge:
             return
         low, high, width = spread(times)
         self.rows.append([label, sinks, f"{low:.1f}", f"{high:.1f}", f"{width:.1f}", "-", "-", "info"])
+
+
+def judge_gates(judge, label, sources, sinks, gating):
+    """Registers behind clock gates: each must have its clock's arrival, and each gate must reach one."""
+    gates, gated = gating
+    for gate, count in sorted(gates.items()):
+        if not count:
+            judge.failures.append(f"{label}: clock gate {gate} reaches no clock pin")
+    arrived = {pin for name, group, kind, time, pin in sinks}
+    lost = sorted(pin for pin in gated if pin not in arrived)
+    if lost:
+        judge.failures.append(f"{label}: {len(lost)} of {len(gated)} clock pins behind clock gates have no "
+                              f"clock arrival, such as {lost[0]} behind {gated[lost[0]]}")
+    for clock in sorted(sources):
+        times = [time - sources[clock] for name, group, kind, time, pin in sinks if name == clock and pin in gated]
+        if times:
+            used = {gated[pin] for name, group, kind, time, pin in sinks if name == clock and pin in gated}
+            judge.info(f"{label} {clock}, behind {len(used)} clock gates", times, len(times))
 
 
 def judge_lane(judge, corner, sources, sinks):
@@ -147,6 +176,7 @@ def clock_tree(args):
             "lane_spef": spef(args.lane_spef_dir, corner, "lane", args.no_spef),
             "lane_sdc": str(ROOT / "constraints" / "fdts_lane.sdc"),
             "top_sdc": str(ROOT / "constraints" / "fdts_top.sdc"),
+            "block_gate": args.block_gate or "",
         }
         if "flat" in levels:
             common["top_netlist"] = top_netlist
@@ -164,12 +194,13 @@ def clock_tree(args):
             continue
         level, corner = session.name.split("_", 1)
         try:
-            sources, sinks, entries, annotation = read_session(session)
+            sources, sinks, gating, entries, annotation = read_session(session)
             annotations.append((session.name, annotation))
             if level == "lane":
                 judge_lane(judge, corner, sources, sinks)
             else:
                 judge_flat(judge, corner, sources, sinks, entries)
+            judge_gates(judge, f"{level} {corner}", sources, sinks, gating)
         except (CheckError, KeyError) as error:
             judge.failures.append(f"{session.name}: {error}")
 
@@ -177,11 +208,15 @@ def clock_tree(args):
               ("lane SPEF", "none, so the tree is timed without wires" if args.no_spef else args.lane_spef_dir)]
     if top_netlist:
         inputs += [("top netlist", top_netlist), ("top SPEF", "none" if args.no_spef else args.top_spef_dir)]
+    if args.block_gate:
+        inputs.append(("self-test", f"clock through {args.block_gate} disabled"))
     lines = describe_inputs(inputs)
     lines += ["", "Insertion is the latest arrival of the rising clock edge at each register or SRAM clock pin,",
               "counted from the clock's own port. The SDC is read without its port driving cells, whose",
               "delay lies outside the block, and no derate is applied. Clocks are propagated in func mode,",
-              "one corner per session. Times in ps.", ""]
+              "one corner per session. A clock pin is behind a clock gate when the gate's GCLK reaches it",
+              "through buffers and inverters alone, and every such pin must have its clock's arrival.",
+              "Times in ps.", ""]
     lines += table(["figure", "sinks", "min", "max", "skew", "insertion budget", "skew budget", "state"], judge.rows)
     lines += annotation_lines(annotations, judge.failures)
     lines += ["", f"Every sink's arrival: {shown(out)}/sessions/*/results.tsv"]
@@ -190,15 +225,26 @@ def clock_tree(args):
 
 
 def self_test(args):
-    """Judge the lane alone against a 50 ps insertion budget, which must fail."""
+    """Judge the lane alone against a 50 ps insertion budget, then with one gate's clock blocked; each must fail."""
     test = argparse.Namespace(**vars(args))
     test.out = str(Path(args.out) / "self_test")
     test.level = "lane"
     test.corners = "slow"
     test.insertion_budget = 50.0
-    passed = expect_failure("lane alone at slow against an insertion budget of 50 ps",
-                            lambda: clock_tree(test), r"insertion [0-9.]+ ps over 50 ps")
-    progress(f"clock_tree_report self-test: {'PASS (the bad input failed)' if passed else 'FAIL'}")
+    test.block_gate = None
+    results = [expect_failure("lane alone at slow against an insertion budget of 50 ps",
+                              lambda: clock_tree(test), r"insertion [0-9.]+ ps over 50 ps")]
+
+    blocked = argparse.Namespace(**vars(args))
+    blocked.out = str(Path(args.out) / "self_test_gate")
+    blocked.level = "lane"
+    blocked.corners = "slow"
+    blocked.block_gate = BLOCKED_GATE
+    results.append(expect_failure(f"lane alone at slow with CLK to GCLK of {BLOCKED_GATE} disabled",
+                                  lambda: clock_tree(blocked),
+                                  r"clock pins behind clock gates have no clock arrival"))
+    passed = all(results)
+    progress(f"clock_tree_report self-test: {'PASS (each bad input failed)' if passed else 'FAIL'}")
     return passed
 
 
@@ -208,7 +254,9 @@ def main():
     parser.add_argument("--level", choices=("lane", "flat", "both"), default="both")
     parser.add_argument("--insertion-budget", type=float, help="replace every insertion budget (ps)")
     parser.add_argument("--skew-budget", type=float, help="replace every skew budget (ps)")
-    parser.add_argument("--self-test", action="store_true", help="lower the insertion budget and expect FAIL")
+    parser.add_argument("--block-gate", help="disable the clock through this clock gate instance")
+    parser.add_argument("--self-test", action="store_true",
+                        help="lower the insertion budget, then block one clock gate, and expect FAIL")
     args = parser.parse_args()
     if args.self_test:
         return 0 if self_test(args) else 1

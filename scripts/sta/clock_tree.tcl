@@ -37,6 +37,48 @@ foreach memory $memories {
 }
 session::progress "[dict size $sinks] clock pins, [llength $memories] SRAMs"
 
+# Follow a gated clock through buffers and inverters to its clock pins
+proc gated_pins {net sinks} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[dict exists $sinks $name]} {
+      lappend found $name
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend found {*}[gated_pins [get_nets -of_objects $output] $sinks]
+      }
+    }
+  }
+  return $found
+}
+
+# List the clock pins behind each clock gate
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+foreach gate $gates {
+  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set pins [gated_pins [get_nets -of_objects $output] $sinks]
+  session::record gate [get_full_name $gate] [llength $pins]
+  foreach name $pins {
+    session::record gated $name [get_full_name $gate]
+  }
+}
+session::progress "[llength $gates] clock gates"
+
+# Block the clock through one gate, for the self-test
+if {[info exists check(block_gate)] && $check(block_gate) ne ""} {
+  set gate [get_cells -quiet $check(block_gate)]
+  if {![llength $gate]} {
+    error "self-test: no clock gate $check(block_gate)"
+  }
+  set_disable_timing -from CLK -to GCLK $gate
+  sta::worst_slack_cmd max
+  session::progress "self-test: CLK to GCLK of $check(block_gate) disabled"
+}
+
 # Record each clock's arrival at its port
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
