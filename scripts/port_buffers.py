@@ -15,6 +15,7 @@ from sim.netlist import Connectivity, NetlistError, pin_directions, read_modules
 TAG = "port_buffers"
 BUFFER = re.compile(r"^(BUF|HB)")
 LANE = "fdts_lane"
+INVERTER_SIZES = (1, 2, 3, 4, 5, 6, 8, 11, 13)
 
 
 def load(netlist, module_name, directions):
@@ -50,6 +51,7 @@ def judge(top_module, top, lane_module, lane):
     """One line for each top port bit that meets neither a buffer of its own nor a lane port buffer."""
     counts = {"top buffer": 0, "lane buffer": 0, "constant": 0}
     failures = []
+    lane_inputs = []
     for port, direction in sorted(top_module.directions.items()):
         if direction not in ("input", "output"):
             continue
@@ -78,25 +80,29 @@ def judge(top_module, top, lane_module, lane):
                     buffered = buffered and ok
                 if buffered:
                     counts["lane buffer"] += 1
+                    if direction == "input":
+                        lane_inputs.append((port_bit, lane_port_bit(lane_module, met[0][1], met[0][2])))
                     continue
                 failures.append(f"{port_bit}: lane pin {met[0][0]}/{met[0][1]}[{met[0][2]}] meets {', '.join(inner) or 'nothing'}")
                 continue
             failures.append(f"{port_bit}: meets {', '.join(sorted(set(kinds)))}")
-    return counts, failures
+    return counts, failures, lane_inputs
 
 
-def spoil_lane(source, target):
-    """A copy of the lane netlist with the input buffer of a south port turned into an inverter."""
+def spoil_lane(source, target, bit):
+    """A copy of the lane netlist with one buffer on a lane input bit turned into an inverter."""
     text = open(source).read()
-    for match in re.finditer(r"\bBUF(x\d+)\w*?_ASAP7_75t_(R|L|SL)\s+(input\d+)\s*\((.*?)\);", text, re.S):
-        if not re.search(r"\.A\(\s*sample\b", match.group(4)):
+    pattern = r"\bBUF(x(\d+)\w*?)_ASAP7_75t_(R|L|SL)\s+(\S+)\s*\((.*?)\);"
+    for match in re.finditer(pattern, text, re.S):
+        if not re.search(rf"\.A\(\s*{re.escape(bit)}\s*\)", match.group(5)):
             continue
-        inverter = f"INV{match.group(1)}_ASAP7_75t_{match.group(2)}"
+        size = max(size for size in INVERTER_SIZES if size <= int(match.group(2)))
+        inverter = f"INVx{size}_ASAP7_75t_{match.group(3)}"
         cell_end = match.start() + len(match.group(0).split()[0])
         with open(target, "w") as handle:
             handle.write(text[:match.start()] + inverter + text[cell_end:])
-        return match.group(3), inverter
-    raise tools.CheckError(f"{source} has no input buffer on a sample bit")
+        return match.group(4), inverter
+    raise tools.CheckError(f"{source} has no buffer on lane input {bit}")
 
 
 def main():
@@ -105,7 +111,8 @@ def main():
     parser.add_argument("--lane-netlist", required=True, help="the lane's final netlist (Verilog or database)")
     parser.add_argument("--out", default=os.path.join(tools.ROOT, "build", "port_buffers"))
     parser.add_argument("--self-test", action="store_true",
-                        help="turn one lane input buffer into an inverter in a copy and expect a failure")
+                        help="turn the lane buffer behind one top input into an inverter in a copy "
+                             "and expect a failure")
     arguments = parser.parse_args()
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
@@ -117,15 +124,25 @@ def main():
         lane_netlist = tools.netlist_from(arguments.lane_netlist, out, LANE)
         tools.progress(TAG, f"top netlist {tools.identify(top_netlist)}, commit {tools.commit()}")
         tools.progress(TAG, f"lane netlist {tools.identify(lane_netlist)}")
-        if arguments.self_test:
-            spoiled = os.path.join(out, "fdts_lane_spoiled.v")
-            instance, inverter = spoil_lane(lane_netlist, spoiled)
-            tools.progress(TAG, f"self-test: {instance} made {inverter} in {spoiled}")
-            lane_netlist = spoiled
         extra = [tools.require_file(tools.SRAM_MODEL, "SRAM model")]
         lane_module, lane = load(lane_netlist, LANE, pin_directions(library + extra))
         top_module, top = load(top_netlist, "fdts_top", pin_directions(library + extra + [lane_netlist]))
-        counts, failures = judge(top_module, top, lane_module, lane)
+        counts, failures, lane_inputs = judge(top_module, top, lane_module, lane)
+
+        # Spoil the lane buffer behind a top input that runs straight to a lane pin
+        if arguments.self_test:
+            if failures or not lane_inputs:
+                raise tools.CheckError("the self-test needs a passing pair of netlists with a top input "
+                                       f"that meets a lane pin ({len(failures)} failing bits, "
+                                       f"{len(lane_inputs)} inputs at lane pins)")
+            port_bit, lane_bit = lane_inputs[0]
+            spoiled = os.path.join(out, "fdts_lane_spoiled.v")
+            instance, inverter = spoil_lane(lane_netlist, spoiled, lane_bit)
+            tools.progress(TAG, f"self-test: {port_bit} meets lane input {lane_bit}, whose buffer {instance} "
+                                f"is made {inverter} in {spoiled}")
+            lane_module, lane = load(spoiled, LANE, pin_directions(library + extra))
+            top_module, top = load(top_netlist, "fdts_top", pin_directions(library + extra + [spoiled]))
+            counts, failures, lane_inputs = judge(top_module, top, lane_module, lane)
     except (tools.CheckError, NetlistError, OSError) as error:
         print(f"FAIL: port buffers could not be judged: {error}", flush=True)
         return 1
