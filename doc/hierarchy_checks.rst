@@ -85,6 +85,16 @@ SRAMs and each lane apart, its arrival at each lane's first clock buffer,
 the lane's own insertion counted from there, and ``reg_clk``. A clock that
 reaches no register fails the check.
 
+The registers behind the clock gates are sinks like any other, because
+OpenSTA carries the clock from ``CLK`` to ``GCLK`` of an ICG in ``func``.
+To make sure that none drops out of the figures, the session follows the
+``GCLK`` net of every ICG through buffers and inverters to its clock pins,
+and the report gives their insertion per clock and the number of gates
+(in the lane, 42 gates and 3,950 clock pins). The check fails when a gate
+reaches no clock pin, or when a pin behind a gate has no clock arrival.
+Register clock pins without an arrival that are not behind a gate are left
+out silently. These are the spare flops, whose clock pins are tied off.
+
 Gray pointer crossings
 ----------------------
 
@@ -143,7 +153,8 @@ lists its options.
    * - ``port-buffers``
      - ``scripts/port_buffers.py`` on both levels' final Verilog from the flow
    * - ``sta-checks``
-     - the four checks
+     - every check above and ``lane-pin-slew``, each to its end, then a
+       summary
    * - ``sta-checks-self-test``
      - each check on a bad input that it must fail
 
@@ -171,6 +182,37 @@ You can point the variables elsewhere:
        in the top's sign-off configuration
    * - ``STA_CHECKS_OUT``
      - ``build/sta_checks``
+
+``make sta-checks`` runs ``flat-timing``, ``clock-tree``,
+``clock-tree-lane``, ``gray-bus``, ``gray-bus-lane``, ``port-buffers`` and
+``lane-pin-slew`` (``flow/top.mk``) in that order, each in a make of its
+own, so a failing check does not stop the ones after it. The output of each
+goes to ``STA_CHECKS_OUT/logs/CHECK.log`` and its exit status to
+``CHECK.rc`` beside it. At the end the target prints a table of every check
+with its status and report, writes the table to
+``STA_CHECKS_OUT/summary.txt``, and fails if any check failed or left no
+report. The port-buffer and lane-pin slew checks write no report of their
+own, so their logs stand in for one. The lane-pin slew check reads the
+routed top's database and sign-off SPEF through the variables of
+``flow/top.mk``. To run it on another build, you set these as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+   * - ``TOP_RESULTS``
+     - ``TOP_WORK/results/asap7/fdts_top/base``, the folder of ``6_final.odb``
+   * - ``TOP_SIGNOFF_SPEF``
+     - ``build/signoff/fdts_top/parasitics``
+   * - ``LANE_VIEWS``
+     - ``build/flow_lane/views``, read for the lane's Liberty views
+   * - ``TOP_WORK``
+     - ``build/flow_top``, where the flow writes the check's logs
+
+Set ``TOP_WORK`` inside your own build folder when ``TOP_RESULTS`` names a
+build that is not to be written, because the flow creates its folders under
+``TOP_WORK``. The check's own logs go to ``STA_CHECKS_OUT/lane_pin_slew``.
 
 A netlist argument can also be an OpenROAD database (``.odb``). The script
 then writes the netlist into its output folder with ``write_verilog``,
@@ -201,16 +243,25 @@ for the planted reason:
        ``clk_core`` at 500 ps
      - a missing lane SPEF, then negative setup slack
    * - clock insertion
-     - the lane alone judged against a 50 ps insertion budget
-     - insertion over the budget
+     - the lane alone judged against a 50 ps insertion budget, then the
+       lane alone with ``CLK`` to ``GCLK`` of ``u_regs/u_config_gate/u_icg``
+       disabled
+     - insertion over the budget, then clock pins behind a gate without an
+       arrival
    * - Gray crossings
      - 60 buffers inserted ahead of bit 1 of ``u_eb/write_gray`` in the lane
        alone
      - delay and spread over their limits
    * - port buffers
-     - a copy of the lane netlist with the input buffer of a ``sample`` bit
-       made an inverter
+     - a copy of the lane netlist in which a buffer on the first lane input
+       that a top input reaches directly is made an inverter (``lane_clk``
+       since the south ports have top buffers)
      - that bit of every lane meets logic
+
+The port-buffer self-test judges the netlists as they are before it spoils
+the copy. It fails unless they pass and at least one top input meets a lane
+pin, because a bad copy of a lane buffer that no top port reaches would pass
+unseen. The lane-pin slew check has no self-test in this target.
 
 Port buffers behind the south ports
 -----------------------------------
