@@ -374,7 +374,7 @@ check of the design. Only its `SIGNOFF PASS` is a sign-off.
 | `make -f flow/lane.mk lane-views` | the lane partition to GDS and its LEF and Liberty views in `build/flow_lane` |
 | `make -f flow/top.mk top-views` | the top level to GDS and its views in `build/flow_top`, from the lane's views |
 | `make gate-sims` | scan shift through every chain and the four-state reset simulation of both netlists (`doc/gate_sims.rst`) |
-| `make sta-checks` | flat timing, clock insertion and skew across the hierarchy, the Gray bus report, the port buffers behind the south ports (`doc/hierarchy_checks.rst`) and the edges at the lanes' input pins against the lane view's L (`make lane-pin-slew`) |
+| `make sta-checks` | flat timing, clock insertion and skew across the hierarchy, the Gray bus report, the port buffers behind the south ports (`doc/hierarchy_checks.rst`) and the edges at the lanes' input pins against the lane view's L (`make lane-pin-slew`); every check runs even when one before it fails, the status and report of each are written to `STA_CHECKS_OUT/summary.txt`, and the target fails at the end if any check failed |
 | `make -f flow/lane.mk lane-limit`, `make -f flow/top.mk top-limit` | each routed level timed with an edge of L at every non-clock input, SS and FF, both modes; `LIMIT_SCALE=2` shows the check failing |
 | `make power-checks` | utilization and SLVT share per level, and static IR drop per rail (`doc/power_and_area.rst`) |
 | `make lane-bench` | the lane bench of `LOCK_LOST` (`tb/fdts_lane_tb.sv`), built with assertions on |
