@@ -172,6 +172,7 @@ export TOP_ECO_HOLD_MARGIN = 0
 # The ECO recovers setup below 5 ps on the routed extraction by swapping cells
 # between threshold voltages alone, which keeps every wire.
 export TOP_ECO_SETUP_MARGIN = 5
+export TOP_ECO_SLEW_MARGIN = 10
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_post.tcl

@@ -102,7 +102,10 @@ remove_fillers
 global_route -start_incremental
 
 # Repair slew and capacitance, and hold below TOP_ECO_HOLD_MARGIN, on the extracted wires
-repair_design -verbose
+# Slew is repaired with TOP_ECO_SLEW_MARGIN in hand, because every changed net is
+# routed again afterwards: on the first 1.3 build, seven pins repaired to the limit
+# read up to 348 ps against 320 ps on their new wires at sign-off.
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"} {
   repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 }
