@@ -497,16 +497,19 @@ each finding and its result.
        gated deskew write registers misses a write whenever that gate is
        closed.
      - serious
-     - Every SRAM clock pin stays on a free-running leaf. The tree script
-       hangs the SRAM pins beside the nearest free-running register's
-       leaf, because gated registers are on their gates' nets and not on
-       the register tap.
+     - Every macro clock pin is free-running or stands behind exactly one
+       gate of its own. From the second build of 1.3 each SRAM port has
+       such a gate in the SRAM wrapper, enabled by that port's own enable
+       (``wclk`` by ``write_enable``, ``rclk`` by ``read_enable``), so an
+       edge is dropped only when the macro would ignore it. The lanes'
+       clock pins take no gate.
      - ``make -f flow/top.mk top-macro-clocks`` traces every macro clock
-       pin of the routed top to its port and fails on a clock gate on the
-       way; ``MACRO_CLOCKS_BAD=1`` moves one SRAM pin behind a gate and is
-       seen to fail. On the trial top's tree: 24 macro clock pins, none
-       behind a gate, and the moved pin reported behind its gate (release
-       1.3 record)
+       pin of the top to its port. A pin passes free-running, or behind
+       one gate whose ``ENA`` and the same port's enable pin reach one
+       driver through non-inverting buffers only; any other gate fails.
+       ``make -f flow/top.mk top-macro-clocks-self-test`` sees it fail on
+       a gate on another net, on swapped port enables and on an inverter
+       on the gate's enable (``runs/release13_macro_clocks.txt``)
    * - K2
      - Power target premise. 125 mW leaves about 45 mW for the top's logic
        once the lanes and SRAMs are counted, more than gating its flops
