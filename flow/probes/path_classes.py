@@ -14,8 +14,10 @@ def group(pin):
 
 def terms(check):
     path = check["source_path"]
+    output = next(index for index, point in enumerate(path) if point["pin"] == check["startpoint"])
+    clock_pin = check["source_clock_path"][-1]["arrival"]
     cells = wires = 0.0
-    for before, after in zip(path[1:], path[2:]):
+    for before, after in zip(path[output:], path[output + 1:]):
         step = after["arrival"] - before["arrival"]
         if before["instance"] == after["instance"]:
             cells += step
@@ -28,7 +30,7 @@ def terms(check):
         "launch": launch * 1e12,
         "capture": capture * 1e12,
         "skew": (launch - capture) * 1e12,
-        "clock_to_output": (path[1]["arrival"] - path[0]["arrival"]) * 1e12,
+        "clock_to_output": (path[output]["arrival"] - clock_pin) * 1e12,
         "logic": cells * 1e12,
         "wire": wires * 1e12,
     }
