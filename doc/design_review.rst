@@ -538,10 +538,14 @@ each finding and its result.
        gates) and then ahead of the lane branches, so the gated and
        free-running registers and the lanes meet. Moving the gates up the
        tree, and a tree of its own behind each gate, were tried first.
-     - the top's sign-off, not met: on the record build's routed top
-       ``--only slack`` read -102.1 ps setup at SS against 1.2's +7.3 ps,
-       on paths into the frame state launched from leaves whose wires
-       run round the SRAM columns; ``top-limit`` was not run
+     - the top's sign-off, not met. The first build's routed top read
+       -102.8 ps setup at SS against 1.2's +7.3 ps, on paths into the frame
+       state launched about 85 ps after their capture. The second build,
+       with the frame state's slot decode taken a cycle ahead, reads
+       +4.2 ps at sign-off and -20.8 ps at L (``top-limit``), both on
+       ``c1_ready`` into the C1 buffer's read pointer behind two hold
+       buffers and six RVT cells (``runs/release13.rst``, "The second
+       build")
    * - K4
      - Wrong enables pass equivalence and a frozen testbench. A track's
        frame-state gate that misses ``drop_waiting``, retire, ``event_lost``,
@@ -558,3 +562,82 @@ each finding and its result.
        in a row, because the sign-off gate simulations start every
        register at random; armed at once they failed the lane's runs at
        the first edges, and armed after three edges all 24 passed
+
+Release 1.3, second review
+--------------------------
+
+These findings were raised against the plan's sections on the second build
+of release 1.3 (SRAM port clock gating, top setup at its cause, and the
+checks that the first build left open).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - SRAM gate too weak for the pin. The wrapper's ``ICGx1`` drives the
+       25 fF SRAM clock pin with a 268 ps edge at SS, over the macro's
+       227 ps limit, and its delay scales unlike the tree's buffers, so a
+       match at SS leaves the pin early at FF and costs SRAM input hold.
+     - serious
+     - ``cts_pre.tcl`` sizes every SRAM port gate to ``ICGx8DC``
+       (``TOP_SRAM_GATE_CELL``), and ``cts_post.tcl`` places it beside its
+       macro pin and matches it at SS as a group of its own. SRAM input
+       hold is judged at FF by the sign-off.
+     - the second build's routed top before its post-route ECO
+       (``flow/probes/sram_clock_pins.tcl``): every SRAM clock pin behind
+       its ``ICGx8DC`` sees a 33 ps edge at SS, and the pins arrive at 421
+       to 478 ps against a mean of 437 ps for the top's flops. Hold at FF
+       passes at every endpoint at sign-off, the SRAM inputs among them
+       (+1.7 ps worst)
+   * - L2
+     - K1's check would fail a correct build. Hold repair buffers
+       ``wen_in`` and ``ren_in`` while the gate's enable stays on the
+       driver's net, so a same-net rule fails, and tracing through
+       inverters would pass an inverted enable that drops every write.
+     - serious
+     - Both pins must reach one driver through non-inverting buffers only.
+     - ``make -f flow/top.mk top-macro-clocks-self-test``: the good run
+       passes (16 gated SRAM pins, five of them behind hold buffers on the
+       enable side, 8 free-running lane pins) and a gate on another net,
+       swapped port enables and an inverter on a gate's enable each fail
+       (``runs/release13_macro_clocks.txt``). On the second build's final
+       database the check passes (16 gated, 8 free-running) and so does
+       its self-test
+   * - L3
+     - Gate checkers cannot stop the sign-off's bench. The sign-off allows
+       no system task in RTL outside assertions and simulates mutants
+       without assertions, so no legal checker form kills the inverted
+       enable mutant.
+     - medium
+     - The item is dropped. ``make bench-assert`` keeps the checkers, and
+       the survivor is listed.
+     - ``make bench-assert`` in CI and in every sign-off run; the surviving
+       lane-0 masked-count enable is a known weakness in the testbench
+       notes, with the test to add when the testbench may next change
+   * - L4
+     - The logic budget of 850 ps misses the +7.3 ps target:
+       1.05 x (73 + 850) = 969 ps against 946 ps available.
+     - medium
+     - The budget follows from the flop, OCV, uncertainty and skew: about
+       820 ps of logic and wire at zero skew, 790 ps with 30 ps of skew.
+     - ``flow/probes/path_classes.py`` on each routed top: 411 of the
+       first build's 718 failing endpoints carried more than 820 ps; the
+       second build's 9 endpoints before its ECO carried 838 ps with 72 ps
+       of skew (``runs/release13_top_paths_first.txt``,
+       ``runs/release13_top_paths_second.txt``)
+   * - L5
+     - Holding detailed routing for a clean global route leaves nothing to
+       record, since every top build so far read negative setup at global
+       route after repair.
+     - medium
+     - Trials are judged at global route, and the best build is routed,
+       signed off and recorded even when it misses.
+     - the second build, best at global route (+2.69 ps against +0.24 ps
+       for the third), was routed and signed off (``runs/release13.rst``,
+       "The second build")

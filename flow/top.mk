@@ -64,7 +64,32 @@ top-route: top-grt
 
 top-final: top-eco
 	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory -f flow/top.mk $(TOP_RESULTS)/5_6_eco_limit.odb
 	$(TOP_PYTHON) flow/scripts/check_scan_chains.py --odb $(TOP_RESULTS)/6_final.odb --chains 20 21 22
+
+# Setup at the view limit L, by threshold-voltage swaps on the routed top
+# The final database is timed at SS in func with an edge of L at every data input
+# (eco_limit.tcl), the RVT cells of each path under TOP_ECO_LIMIT_MARGIN ps are
+# swapped to LVT on the routed database with every wire kept (eco_swaps.tcl), and
+# the fill, extraction and GDS are made again. With no swap listed, the final
+# database stands. On the second 1.3 build c1_ready into the C1 buffer read
+# -20.8 ps at L and +4.2 ps at sign-off behind two hold buffers and RVT logic;
+# 12 swaps took both to +10.9 ps.
+TOP_ECO_LIMIT_MARGIN ?= 10
+
+$(TOP_RESULTS)/5_6_eco_limit.odb: $(TOP_RESULTS)/5_4_eco.odb
+	cp -p $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_limit.odb
+	rm -f $(TOP_ECO_DIR)/vt_swaps_limit.txt
+	$(TOP_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/flow/top/eco_limit.tcl RUN_LOG_NAME_STEM=5_6_eco_limit \
+	  CORNERS=slow ECO_DIR=$(TOP_ECO_DIR) ECO_SWAP_LIST=vt_swaps_limit.txt \
+	  TOP_ECO_LIMIT_PS=$(patsubst slow:%,%,$(filter slow:%,$(TOP_VIEW_LIMITS))) TOP_ECO_LIMIT_MARGIN=$(TOP_ECO_LIMIT_MARGIN)
+	if [ -s $(TOP_ECO_DIR)/vt_swaps_limit.txt ]; then \
+	  $(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swaps.tcl RUN_LOG_NAME_STEM=5_7_eco_limit_swaps \
+	    ECO_DIR=$(TOP_ECO_DIR) ECO_INPUT=5_route_before_limit.odb ECO_SWAP_LIST=vt_swaps_limit.txt && \
+	  cp $(TOP_ECO_DIR)/5_route.odb $(TOP_ECO_DIR)/5_route.sdc $(TOP_RESULTS)/ && \
+	  $(TOP_ORFS) finish; \
+	fi
+	cp -p $(TOP_RESULTS)/5_route.odb $@
 
 # Views of the top, each corner written in a session of its own
 # Every non-clock input pin of a view gets the plan's fixed transition limit L

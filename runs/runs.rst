@@ -417,3 +417,36 @@ fixes.
      - 
      - 
      - ``release13.rst``
+   * - release 1.3 second build's top: ``make -f flow/top.mk top-views``
+     - a7be478 (RTL and flow to detailed route), 65ff50c (post-route ECO)
+     - ``fdts_top``
+     - SRAM port gates and the slot decode a cycle ahead; 330 gate copies, +1.76 ps after the tree; global routing -232.8 ps before repair, +0.20 ps after the first, +2.69 ps at the stage's end; routed with 0 violations, -14.4 ps at sign-off before the ECO; the ECO swapped 4 cells to LVT
+     - +4.2 (sign-off, SS, after the ECO); -20.8 at L (``top-limit``)
+     - 0 (sign-off)
+     - +1.7 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - 
+     - ``release13.rst``
+   * - release 1.3 third build's top, to global routing: ``make -f flow/top.mk top-grt``
+     - 542ea85 (branch, not kept; ``release13_trial_b3.patch``)
+     - ``fdts_top``
+     - ``event_select`` one-hot from the deskew writers and the SRAM gates on the leaf level; +3.79 ps after the tree; global routing -199.6 ps before repair, +0.13 ps after the first, +0.24 ps at the stage's end; not routed
+     - +0.24 (global routing)
+     - 0
+     - +4.96 (global routing)
+     - 0
+     - 
+     - 
+     - ``release13.rst``
+   * - release 1.3 lane, record run: ``signoff run signoff/fdts_lane.toml -j 4 --record``
+     - e933830 sources, da8f3b4 layout
+     - ``fdts_lane``
+     - ``SIGNOFF PASS``, 27 checks, figures written to ``runs/signoff.csv`` (equal to those there)
+     - +7.1 (sign-off, SS)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 4,828.7 (sign-off)
+     - ``release13_lane_record.txt``

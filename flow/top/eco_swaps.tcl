@@ -14,7 +14,8 @@ set eco_dir $::env(ECO_DIR)
 source [file join $::env(TOP_FLOW) eco_common.tcl]
 
 set swapped 0
-set channel [open $eco_dir/vt_swaps.txt r]
+set swap_list [expr {[info exists ::env(ECO_SWAP_LIST)] ? $::env(ECO_SWAP_LIST) : "vt_swaps.txt"}]
+set channel [open $eco_dir/$swap_list r]
 foreach line [split [read $channel] "\n"] {
   if {[string trim $line] eq ""} continue
   lassign $line name master_name
@@ -31,7 +32,7 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 if {!$swapped} {
-  utl::error FLW 163 "eco_swaps.tcl: $eco_dir/vt_swaps.txt lists no swap"
+  utl::error FLW 163 "eco_swaps.tcl: $eco_dir/$swap_list lists no swap"
 }
 orfs_write_db $eco_dir/5_route.odb
 orfs_write_sdc $eco_dir/5_route.sdc
