@@ -1,4 +1,4 @@
-# Digest of the routed 1.1 base
+# Digest of the routed base that the next metal-only ECO starts from (release 1.3)
 
 PYTHON ?= python3
 BASE_DIGEST ?= $(PYTHON) scripts/base_digest.py
@@ -26,7 +26,7 @@ eco-base-check:
 	echo "eco-base-check: lane exit $$lane, top exit $$top"; \
 	test $$lane -eq 0 && test $$top -eq 0
 
-# Rewrite both digests from the 1.1 databases
+# Rewrite both digests from the routed databases
 eco-base-digest:
 	$(BASE_DIGEST) --odb $(BASE_DIGEST_LANE_ODB) --write $(BASE_DIGEST_LANE) --level fdts_lane
 	$(BASE_DIGEST) --odb $(BASE_DIGEST_TOP_ODB) --write $(BASE_DIGEST_TOP) --level fdts_top
