@@ -389,6 +389,200 @@ lane) traced to their ports, none behind a gate; with ``MACRO_CLOCKS_BAD=1``
 the moved ``u_sram0.u_macro/wclk`` was reported behind
 ``u_cfg_pipe.g_response[0].u_response_gate.u_icg`` and the check failed.
 
+The second build
+----------------
+
+The second build takes the top's setup miss at its cause and gates the SRAM
+clock pins, which the first build's power breakdown left as the largest
+line the top could still move. Its lane is the first build's signed-off
+lane, so the lane's 11.407 mW holds.
+
+Setup paths of the first build by class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/probes/path_classes.tcl`` reads every failing setup path of the first
+build's sign-off at SS in ``func`` and ``path_classes.py`` groups them by
+start and end bank (``release13_top_paths_first.txt``). Every one of the 718
+failing endpoints launches more than 30 ps after its capture clock, and 411
+carry more than the plan's 820 ps of logic and wire. The largest groups, in
+ps (means, worst slack):
+
+.. list-table::
+   :header-rows: 1
+
+   * - start to end
+     - endpoints
+     - worst slack
+     - launch
+     - capture
+     - clock to output
+     - cells
+     - wire
+   * - ``a_head`` to ``track_state``
+     - 354
+     - -102.8
+     - 475.0
+     - 390.0
+     - 77.4
+     - 705.8
+     - 149.8
+   * - ``event_valid`` to ``track_state``
+     - 239
+     - -84.8
+     - 476.9
+     - 381.0
+     - 155.8
+     - 695.8
+     - 67.1
+   * - ``frame_open`` to ``count_state``
+     - 47
+     - -79.6
+     - 475.5
+     - 394.7
+     - 78.5
+     - 735.7
+     - 107.4
+
+``a_head[0]`` takes the same next state as ``head`` and synthesis merges
+the two, so its paths are those of ``head`` into the slot decode that
+follows a retirement (``open_after``, ``head_after``, ``newest``, ``fresh``,
+``free_exists``, ``newest_running``), which the whole die's frame state
+reads. The launch is late because these registers hang on leaves fed from
+a level-one net of 26 loads and 100 fF whose wire runs round the SRAM
+columns (a 141 ps leaf stage), and the captures behind matched gate copies
+arrive early.
+
+Logic
+~~~~~
+
+The slot decode is now taken a cycle ahead. ``fdts_read_control`` gives the
+frame state its next ``frame_complete`` (``frame_complete_next``, the
+registered decision's own input), and ``fdts_frame_control`` registers the
+decode of the slot registers' next state. Every register involved is on the
+free clock, so each holds exactly the value that the same decode of the
+present state gives, and the reset values are the decode of the reset state.
+The per-track unread count is masked after each slot's word count rather
+than before it, which takes ``frame_open`` out of the adders' inputs and
+leaves the sum unchanged modulo 128. The locked bench passes 20 of 20 and
+``make bench-assert`` passes on the new RTL (a7be478). No latency changes.
+
+A third build (``release13_trial_b3.patch``) also registered each event's
+track decoded with its valid in the deskew writers (``event_select``), so
+that the frame state's event paths start from a one-hot register. Its
+placement estimate after the tree read +3.8 ps against +1.8 ps, but global
+routing after repair read +0.24 ps against the second build's +2.69 ps, and
+the worst paths moved to the new registers' own inputs and to the reset
+into the skid buffer's gates. It was not routed, and its changes were not
+kept.
+
+SRAM port clock gating
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin now has a gate of its own in ``fdts_sram_128x64``:
+``wclk`` behind ``u_write_gate`` enabled by ``write_enable`` and ``rclk``
+behind ``u_read_gate`` enabled by ``read_enable``, test enable ``scan_en``.
+The macro acts on an edge only with that port's enable, so its function is
+unchanged. The write enable is a register of the deskew writer and the read
+enable a three-input decode of the read chain's slice registers. Before the
+tree, ``cts_pre.tcl`` sizes each of the 16 gates to ``ICGx8DC`` for its
+25 fF pin and takes its clock pin off the tree; after it, ``cts_post.tcl``
+places each gate beside its macro pin and feeds both gates of an SRAM from a
+leaf buffer of their own on the input net of the nearest flop's leaf, and
+the matching treats each gate as a group. On the workload ``wen_in`` is high
+3.4% of cycles and ``ren_in`` 0.43% (the first build's activity).
+
+K1 changed with the gates. ``top-macro-clocks`` now passes a macro clock pin
+that is free-running or behind exactly one gate whose ``ENA`` and the same
+port's enable pin reach one driver through non-inverting buffers, and it was
+seen to fail on a gate on another net, on swapped port enables and on an
+inverter on a gate's enable (``release13_macro_clocks.txt``).
+
+The tree
+~~~~~~~~
+
+The second build's tree clocked ``u_sram7``'s ``rclk`` at 478.7 ps against
+about 413 ps for the flops at SS after matching, since its gates sat one
+buffer below the flops' leaf level, and the matching only adds delay. The
+third build hung the gates on the leaf's input net instead, which took the
+SRAMs off the latest end of the tree. Non-leaf clock nets already route on
+M4 to M7 (the platform's ``MIN_CLK_ROUTING_LAYER``). A standalone global
+route of the first build's tree with the 14 upper clock nets that cross the
+SRAM columns held to M5 and above did not converge in 30 rounds, but neither
+did the same script with M4 to M7, so the probe did not model the flow's
+own global route and was dropped. The layer range stays the platform's, the
+matching stays on the placement estimate, and no useful skew was added.
+
+Stage figures
+~~~~~~~~~~~~~
+
+.. list-table:: Top setup at SS by stage (ps)
+   :header-rows: 1
+
+   * - stage
+     - first build
+     - second build (a7be478)
+     - third build (542ea85)
+   * - after the tree and its repair (placement estimate)
+     - -1.4
+     - +1.76
+     - +3.79
+   * - global route, before repair
+     - -249.7
+     - -232.8
+     - -199.6
+   * - global route, after the first repair
+     - -43.8
+     - +0.20
+     - +0.13
+   * - end of the global-route stage
+     - -118.8
+     - +2.69
+     - +0.24
+   * - routed, before the post-route ECO (sign-off ``--only slack``)
+     - -102.1
+     - -14.4
+     - not routed
+   * - after the post-route ECO (ECO's own extraction)
+     - -102.8
+     - +8.75
+     - 
+   * - after the post-route ECO (sign-off ``--only slack`` and the whole
+       run)
+     - -102.8
+     - +4.2
+     - 
+   * - at L after the post-route ECO (``top-limit``)
+     - -102.8
+     - -20.8
+     - 
+   * - after the swaps at L (sign-off and ``top-limit``)
+     - 
+     - +10.9 and +10.9
+     - 
+
+Detailed routing ended with no violation. Before the post-route ECO the
+sign-off read -14.4 ps setup at SS on 9 endpoints, all ``event_track`` into
+the frame state with 838 ps of logic and wire launched 72 ps after capture
+(``release13_top_paths_second.txt``), and passed hold, clocks (port skew of
+``u_skid_buffer.credit_return`` 30.3 ps against 50 ps) and electrical (worst
+data edge 299.2 ps against 320 ps). The ECO swapped 4 RVT cells to LVT on
+that path and repaired slew with 10% in hand (``TOP_ECO_SLEW_MARGIN``,
+65ff50c), which changed 6 nets, and routed every net again.
+
+The sign-off then read +4.2 ps setup at SS and ``top-limit`` -20.8 ps at L,
+both on ``c1_ready`` into ``u_skid_buffer.read_pointer``: 450 ps of input
+budget, two hold buffers and an input buffer (127 ps at L, 98 ps with the
+driving cell), and six RVT cells with a BUFx6f of 47 loads, into a flop
+clocked 74 ps earlier than the register that the input budget counts
+from. A new stage after the final database (``eco_limit.tcl``) times the top at SS in ``func`` with an
+edge of L at every data input and swaps the RVT cells of each path under
+10 ps to LVT on the routed database with every wire kept, leaving hold
+buffers as they are. It made 12 swaps in two rounds (``c1_ready``, then a
+read-control quarter maximum at +8.7 ps), and setup came to +10.9 ps at
+sign-off and at L with hold at FF unchanged at +1.7 ps. The stage was run
+on a copy of the build and its result then took the build's place, so the
+final database is the one that ``top-final`` now makes.
+
 What failed or went unchecked
 -----------------------------
 

@@ -40,19 +40,19 @@ fdts_top,bench_deskew_min_headroom,6
 fdts_top,bench_eb_min_headroom,7
 fdts_top,bench_eb_overflows,0
 fdts_top,bench_lane_msps,965
-fdts_top,cell_area_um2,4666.11
+fdts_top,cell_area_um2,4638.73
 fdts_top,core_area_um2,51864.2
 fdts_top,die_area_um2,52173.5
 fdts_top,excepted_endpoints,540
 fdts_top,exceptions,8
-fdts_top,hold_slack_ns,0.008125
+fdts_top,hold_slack_ns,0.001658
 fdts_top,max_delays_ns,1
 fdts_top,period_ns,1
-fdts_top,power_mw,139.187
-fdts_top,setup_slack_ns,0.00735
-fdts_top,synth_cells,32595
-fdts_top,timed_endpoints,22360
-fdts_top,wire_length_um,287825
+fdts_top,power_mw,85.1151
+fdts_top,setup_slack_ns,0.010908
+fdts_top,synth_cells,31983
+fdts_top,timed_endpoints,23152
+fdts_top,wire_length_um,305823
 fdts_top_eco,bench_cycles,206460
 fdts_top_eco,bench_deskew_min_headroom,6
 fdts_top_eco,bench_eb_min_headroom,7
