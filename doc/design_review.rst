@@ -523,9 +523,12 @@ each finding and its result.
        of the release 1.2 function: the top's own cells draw 12.55 of
        its 139.17 mW and the SRAMs' Liberty power 44.08 mW, so the goal
        of 125.0 mW is unlikely to be met by gating. The gated top of the
-       1.3 record build draws 127.67 mW, its own cells 5.96 mW: the goal
-       is missed by 2.67 mW against a floor of 121.71 mW set by the lanes
-       and SRAMs
+       1.3 record build draws 127.67 mW, its own cells 5.96 mW, against a
+       floor of 121.71 mW set by the lanes and the free-running SRAM
+       clocks. The second build gates each SRAM port with its own enable
+       and draws 85.115 mW in its record run, the goal met
+       (``runs/power_breakdown_13_top_second.txt``; the SRAM lines are
+       estimates on the abstract SRAM model)
    * - K3
      - Top setup margin. Gated frame-state registers lose common clock path
        into the read control at 5% OCV, and the top had +7.3 ps.

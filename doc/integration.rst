@@ -36,14 +36,17 @@ release 1.2 gives them.
 Release 1.3, the clock-gated respin at the head of the repository, is not
 released yet, and the rest of these notes does not describe it. Take the
 views of release 1.2 until it is. Release 1.3 keeps 1.1's outline, pins,
-port buffers and grid (Releases, section Release 1.3). In its first build
-the lane ended ``SIGNOFF PASS`` at 11.407 mW with +7.1 ps of setup at SS
-and +6.4 ps of hold at FF (``runs/release13_lane_signoff.txt``). The top
-ended ``SIGNOFF FAIL`` at 127.67 mW against a goal of 125.0 mW, with
--102.8 ps of setup at SS and -9.7 ps of hold at FF after its post-route
-ECO (``runs/release13_top_signoff.txt``). Its static IR drop was 1.10% on
-``VDD`` and 1.18% on ``VSS``, and 1.45% and 1.51% with a lane
-(``runs/release13.rst``). Release 1.3 folds 1.2's function into the base
+port buffers and grid (Releases, section Release 1.3). In its second build
+both levels ended ``SIGNOFF PASS`` in their record runs. The lane draws
+11.407 mW with +7.1 ps of setup at SS and +6.4 ps of hold at FF
+(``runs/release13_lane_record.txt``), and the top 85.115 mW with +10.9 ps
+of setup at SS and +1.7 ps of hold at FF (``runs/release13_top_record.txt``).
+The top's static IR drop is 0.81% on ``VDD`` and 0.75% on ``VSS``, and 1.17%
+and 1.07% with a lane (``runs/release13_own_checks_second.txt``). Each SRAM
+clock pin of 1.3 stands behind a gate of its own, enabled by that port's
+enable, so an SRAM takes a clock edge only in a cycle that reads or writes
+it. The lane's ``clk_core`` reaches 203.5 ps from its pin at SS against the
+plan's 200 ps, which is why 1.3 is not released. Release 1.3 folds 1.2's function into the base
 layers and places release 1.1's 12 lane clusters and 42 top clusters, so
 no spare is used in its layout. The 15 lane spares that 1.2 used are free
 again, which leaves all 144 spare cells of the lane

@@ -3,7 +3,8 @@ Releases
 
 Every release of Astilbe-FDTS is a commit on ``main``. No tag marks any of
 them, so each is named by its title and hash. Release 1.2 (db16f49) is the
-released design. Release 1.3 is in progress and has not been released.
+released design. Release 1.3 is signed off at both levels in its second
+build but has not been released.
 
 Release 1.0
 -----------
@@ -422,10 +423,16 @@ unchecked, lists every check that failed or was not run on the first build.
 Second build
 ~~~~~~~~~~~~
 
-A second build is in progress on the top RTL of a7be478. It gates each
-SRAM clock pin with its port's enable and takes the frame state's slot
-decode a cycle ahead into registers, to shorten the frame-state paths of
-the first build. Its figures will replace those of the first build.
+The second build gates each SRAM clock pin with its port's own enable,
+takes the frame state's slot decode a cycle ahead into registers, repairs
+slew with a margin in the post-route ECO and swaps 12 cells from RVT to LVT
+at the view limit L. Both levels end ``SIGNOFF PASS`` in their record runs
+(``runs/release13_lane_record.txt``, ``runs/release13_top_record.txt``):
+the top draws 85.115 mW against the goal of 125.0 mW and has +10.9 ps of
+setup at SS, at sign-off and at L. Every own check passes except the lane's
+``clk_core`` insertion, 203.5 ps against the plan's 200 ps, so release 1.3
+is not released. The run record is ``runs/release13.rst``, "The second
+build".
 
 Build and sign-off times
 ------------------------

@@ -1,14 +1,17 @@
-Release 1.3 (in progress)
-=========================
+Release 1.3 (not released)
+==========================
 
 Release 1.3 is a base-layer respin that takes power out of both levels by
 clock gating, with release 1.2's function (``LOCK_LOST`` now in ``rtl/``)
 and release 1.1's outline, pins, grid, port buffers and spare clusters
-(Astilbe-FDTS plan, "Clock gating"). This record covers the runs made so
-far. The lane is gated, built and signed off in one whole run of a record
-build. The top is gated, built and routed in the same record clone, but
-misses timing by about 100 ps and its power goal by 2.7 mW, so release 1.3
-is not released and release 1.2 stays the released design.
+(Astilbe-FDTS plan, "Clock gating"). The lane is gated, built and signed
+off in one whole run of a record build. The first build of the top missed
+timing by about 100 ps and its power goal by 2.7 mW. The second build gates
+the SRAM clock pins, takes the frame state's slot decode a cycle ahead and
+swaps 12 cells at the view limit, and its record run ends ``SIGNOFF PASS``
+at 85.115 mW with +10.9 ps setup at SS. The lane's ``clk_core`` misses the
+plan's 200 ps insertion budget by 3.5 ps, so release 1.3 is not released
+and release 1.2 stays the released design.
 
 Every run used the ``chip`` machine kind (15 cores, 48 GiB) with OpenROAD
 26Q2, Yosys 0.69, Verilator 5.046 and the sign-off command 1.6d. Several
@@ -583,40 +586,140 @@ sign-off and at L with hold at FF unchanged at +1.7 ps. The stage was run
 on a copy of the build and its result then took the build's place, so the
 final database is the one that ``top-final`` now makes.
 
+Sign-off of the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The record run of the top (``signoff run signoff/fdts_top.toml -j 8
+--record`` at 6b96013, with ``tb/pending`` empty) ended ``SIGNOFF PASS
+fdts_top``, 29 checks, and wrote its 18 figures to ``runs/signoff.csv``
+(``release13_top_record.txt``). The lane's record run had ended ``SIGNOFF
+PASS fdts_lane`` with 27 checks and figures equal to those already there
+(``release13_lane_record.txt``). The own checks on the same databases are
+in ``release13_own_checks_second.txt``.
+
+.. list-table:: Top of release 1.3, first and second build, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - first build
+     - second build
+   * - power (``power_mw``, goal 125.0 mW)
+     - 139.14 mW
+     - 127.67 mW
+     - 85.115 mW
+   * - the eight SRAMs with their port gates, Liberty and
+       ``power.macro_mw`` (estimates on the abstract SRAM model)
+     - 76.08 mW
+     - 76.08 mW
+     - 33.89 mW
+   * - the top's own cells, the SRAM port gates among them
+     - 12.55 mW
+     - 5.96 mW
+     - 5.61 mW
+   * - clock network with its gates
+     - 6.13 mW
+     - 4.89 mW
+     - 4.50 mW
+   * - setup at SS, ``func``
+     - +7.3 ps
+     - -102.8 ps
+     - +10.9 ps
+   * - setup at L, SS, ``func`` (``top-limit``)
+     - 
+     - -102.8 ps
+     - +10.9 ps
+   * - hold at FF
+     - +8.1 ps
+     - -9.7 ps
+     - +1.7 ps
+   * - port skew of ``u_skid_buffer.credit_return`` at SS (at most 50 ps)
+     - 
+     - 50.6 ps
+     - 30.4 ps
+   * - worst data edge at SS (at most 320 ps)
+     - 
+     - 348.4 ps
+     - passes, 0 pins over
+   * - ``clk_core`` across the hierarchy at SS (``make sta-checks``)
+     - 
+     - 373.0 to 478.8 ps, skew 105.9 ps
+     - 374.8 to 448.8 ps, skew 74.0 ps
+   * - cell area
+     - 4,666.11 um2
+     - 4,810.4 um2
+     - 4,638.7 um2
+
+The SRAM lines rest on the abstract SRAM model. Each SRAM is counted at its
+Liberty power plus the 4 mW of ``power.macro_mw``; the gates take the
+Liberty part from 5.51 to 0.24 mW an SRAM (4.236 mW in all against 9.510),
+because the clock-pin energy of 1.345 pJ an edge is now charged only on the
+3.4% of cycles with a write and the 0.43% with a read. This is the second
+power attempt. The goal is met with it, so no third attempt was made.
+``power_breakdown_13_top_second.txt`` is the breakdown of the record run.
+
+Beside the sign-off, on the same databases, every own check passed but one.
+``top-limit`` and ``lane-limit`` pass (top +10.9 ps at SS in ``func`` at L,
++151.9 ps in ``shift``, +1.7 ps hold at FF). K1's check passes on the routed
+top, 16 SRAM pins gated and 8 lane pins free-running, and its self-test
+passes. The scan shift passes through all 23 chains (25,129 flops) and 5
+lane chains (5,109 flops), and the four-state reset simulations of both
+netlists pass. The SLVT share is 1.18% at the top and 1.83% in all. Static IR
+drop is 0.81% on VDD and 0.75% on VSS at the top, and 1.17% and 1.07% with a
+lane. ``make sta-checks`` ran every check: flat timing, the Gray buses (16
+flat and 4 lane buses, longest bit 115.4 ps, largest spread 16.8 ps at SS),
+the port buffers and the lane-pin slew pass, and ``clk_core`` across the
+hierarchy meets its 600 ps and 100 ps. The lane's own ``clk_core`` fails its
+200 ps budget: 172.8 to 203.5 ps from the lane pin at SS, 44 sinks over,
+the latest behind ``u_regs.u_sync_pattern_gate`` (30.7 ps skew, within 40
+ps). The lane is the first build's, so the miss was there before
+(``release13_sta_checks_first.txt``), and the lane's sign-off clocks check
+does not judge this budget.
+
+.. image:: release13_top_route_second.png
+   :alt: Routed top of the second release 1.3 build
+
+``release13_top_route_second.png`` (legend in
+``release13_top_route_second_picture.txt``) shows the final database of the
+second build by unit, over M6 and M7 with the clock wires.
+
 What failed or went unchecked
 -----------------------------
 
-- The top of release 1.3 misses setup by 102.1 ps and hold by 39.1 ps at
-  sign-off before its ECO, and by 102.8 and 9.7 ps on the ECO's
-  extraction; five pins stay over the slew limit. The worst paths run from
-  the deskew writers' event registers and the frame state's window heads
-  into the per-track frame state, about 900 ps of logic launched late and
-  captured early: on the trial top a leaf copy in a far SRAM column, whose
-  input wire the global router takes round the SRAMs, made 63 ps of the
-  difference, and the matching on the placement estimate cannot see it.
-  Not tried: a tree whose upper nets cross the SRAM columns on M5 and
-  above only, and useful skew on the frame-state gates.
-- The top's whole sign-off also fails clocks (one port register's skew,
-  50.6 ps against 50 ps) and electrical (seven pins over the 320 ps slew
-  limit), and ``top-limit`` fails. ``make sta-checks`` stopped at flat
-  timing, which failed as the top does (func at SS -102.8 ps setup over
-  718 endpoints, func and shift at FF -9.8 ps hold), so the clocks across
-  the hierarchy and the Gray buses were not measured on 1.3.
-- The top's power goal of 125.0 mW is missed by 2.67 mW after one attempt
-  (clock gating), against a floor of 121.71 mW that the lanes and SRAMs
-  set under K1 and the configuration's ``power.macro_mw``.
-- No release run of 1.3 was made, and no digest of a routed 1.3 database
-  is committed.
+- The lane's ``clk_core`` reaches 203.5 ps from the lane pin at SS against
+  the plan's 200 ps inside a lane (``make sta-checks``, clock-tree-lane), on
+  the lane of the first build, which the second build kept. It was not
+  rebuilt, since a lane change would change the views that the top's tree
+  is balanced to. Release 1.3 is therefore not released, and no release
+  run was made.
+- The record run was made as one sign-off run of each level with
+  ``--record`` and the own checks beside them, not as ``make signoff
+  SIGNOFF_FLAGS='--record'`` from a fresh clone, because both levels were
+  already built.
+- The first build's top missed setup by 102.8 ps, hold by 9.7 ps, its port
+  skew and its slew limit, and its power goal (127.67 mW). Those figures
+  stand in this record. The second build meets them.
+- The third build (``event_select``, SRAM gates at the leaf level) was
+  judged at global routing only and not kept.
+- Not tried: upper clock nets held to M5 and above in the flow itself
+  (the standalone probe did not model the flow's global route), the
+  matching judged on global-route wires, and useful skew.
+- The sign-off's power of the SRAMs is an estimate on the abstract SRAM
+  model (Liberty clock-pin energy and ``power.macro_mw``), and the 4 mW of
+  ``power.macro_mw`` was not changed.
 - The sign-off command builds the bench without Verilator's ``--assert``,
   so it never evaluates the gate checkers; ``make bench-assert`` runs them
-  in every run instead (all twelve pass; the self-test's broken word-register
-  enable fails at ``fdts_tb.dut.u_lane0.u_datapath.u_word_check``).
-- Mutant survivors of the gated RTL: in the lane, ``drop_count[15]`` stuck
-  at 0 (no run drops 32,768 words) and an existing ``dsk_sync`` term; at the
-  top, the lane-0 masked-count gate's enable inverted and a ``frame_open``
-  term of ``slots_changed`` (``tb/README.rst``, "Known weaknesses").
+  instead. Mutant survivors of the top: the lane-0 masked-count gate's
+  enable inverted, the ``frame_open`` term of ``slots_changed`` and a
+  read-chain slice bit stuck at 1 in ``sram_read_enable`` (mutants 7, 105
+  and 97; all three in ``tb/README.rst``, "Known weaknesses"). In
+  the lane, ``drop_count[15]`` stuck at 0 and an existing ``dsk_sync`` term.
 - ``duplicates`` lists the centre of a gate copy's registers in
   ``flow/top/cts_pre.tcl`` beside ``columns::centre`` in
   ``flow/top/columns.tcl``: the same sum in integer database units rather
-  than microns. It stays as written, since the record build's tree was made
-  with it.
+  than microns. It stays as written, since both builds' trees were made
+  with it. It also lists the swap loop of ``flow/top/eco_limit.tcl`` beside
+  that of ``flow/top/eco.tcl``, and its reading of the SDC at L beside
+  ``flow/scripts/level_at_limit.tcl``. Both stay as written for now, since
+  the second build's final database was made with them and a shared
+  procedure was not run again in this release.

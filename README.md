@@ -9,51 +9,54 @@ aligned 64-bit words to the C1 decoder. The outline is frozen, and RTL
 freeze is declared, so an RTL change needs a reason from a report, a review
 or a failing test.
 
-![Routed top of release 1.3, first build, before its post-route ECO: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7 (runs/release13_top_route_picture.txt)](runs/release13_top_route.png)
+![Routed top of release 1.3, second build: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7 (runs/release13_top_route_second_picture.txt)](runs/release13_top_route_second.png)
 
 Release 1.2 is the released design. Its function now lives in the base
 (`LOCK_LOST` is in `rtl/`, and `tb/` holds release 1.2's testbench, which
 equals the locked copy). The head of `main` builds release 1.3, a
-base-layer respin that clock-gates both levels to take power out. Release
-1.3 is not released. The figures below are those of its first build, in
-which the lane ended `SIGNOFF PASS` and the top ended `SIGNOFF FAIL`. A
-second build is in progress, and its figures will replace them. Every
-release is described in [Releases](doc/releases.rst).
+base-layer respin that clock-gates both levels, the SRAM clock pins among
+them, to take power out. Both levels of its second build end `SIGNOFF PASS`
+in their record runs, but the lane's `clk_core` misses the plan's 200 ps
+insertion budget by 3.5 ps, so release 1.3 is not released. Every release
+is described in [Releases](doc/releases.rst).
 
 ## Targets against release 1.3
 
-| target | limit | release 1.3, first build | run |
+The figures are those of the second build's record runs (`runs/release13_lane_record.txt`, `runs/release13_top_record.txt`) and of the own checks on the same databases (`runs/release13_own_checks_second.txt`), unless the row names another run.
+
+| target | limit | release 1.3, second build | run |
 |---|---|---|---|
-| lane power (`power_mw`) | at most 12.0 mW | 11.407 mW | whole lane run, `runs/release13_lane_signoff.txt` |
-| top power (`power_mw`) | at most 125.0 mW | 127.67 mW, missed by 2.67 mW | top `--only power` before the post-route ECO and whole top run after it, `runs/release13_top_signoff.txt` |
-| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | whole lane and top runs, `runs/release13_lane_signoff.txt`, `runs/release13_top_signoff.txt` |
-| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | same runs |
-| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | same runs |
-| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | same runs |
-| lane coverage | 90% of lines and branches | check passes, 4 of 4 items (no percentage recorded) | whole lane run, `runs/release13_lane_signoff.txt` |
-| top coverage | 90% of lines and branches | 98.8% and 98.4% | gated top RTL, `runs/release13.rst` (The top) |
+| lane power (`power_mw`) | at most 12.0 mW | 11.407 mW | lane record run |
+| top power (`power_mw`) | at most 125.0 mW | 85.115 mW (SRAMs 33.89 mW of it, an estimate on the abstract SRAM model) | top record run, `runs/power_breakdown_13_top_second.txt` |
+| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | both record runs |
+| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | both record runs |
+| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | both record runs |
+| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | both record runs |
+| lane coverage | 90% of lines and branches | coverage check passes, 4 of 4 items | lane record run |
+| top coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | top record run |
 | mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | lane sign-off runs, `runs/release13.rst` (The lane) |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | whole top run after the ECO, `runs/release13.rst` (The record build's top) |
-| lane setup and hold, `func` (sign-off, SS and FF, 5% OCV) | no violation | +7.1 ps setup SS, +28.8 ps hold SS, +6.4 ps hold FF | lane sign-off runs, `runs/release13.rst` (The lane) |
-| lane setup, `shift` | no violation | +300.8 ps setup SS | lane sign-off runs, `runs/release13.rst` (The lane) |
-| top setup and hold, `func` (sign-off) | no violation | -102.1 ps setup SS, -39.1 ps hold FF before the post-route ECO; -102.8 ps and -9.7 ps after it | `--only slack` before the ECO and whole top run after it, `runs/release13_top_signoff.txt` |
-| top hold, `shift` (sign-off) | no violation | -39.1 ps hold FF before the post-route ECO | `--only slack`, `runs/release13_top_signoff.txt` |
-| flat timing over both levels | no violation | `func` -102.8 ps setup SS over 718 endpoints, `func` and `shift` -9.8 ps hold FF | `make sta-checks` on the final top, `runs/release13.rst` |
-| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | not measured, because `make sta-checks` stopped at flat timing | `runs/release13.rst` |
-| lane `clk_core` and lane clocks, insertion and skew | 200 ps and 40 ps; 350 ps and 80 ps | sign-off clocks check passes, 16 of 16 items | whole lane run, `runs/release13_lane_signoff.txt` |
-| top clocks, clock-pin slew at TT | 60 ps (ASAP7) | sign-off clocks check fails, 15 of 16 items; the failing item is the port skew of `u_skid_buffer.credit_return`, 50.6 ps against 50 ps | whole top run, `runs/release13.rst` |
-| data slew | 320 ps, and the lane view's L at the lane pins | lane electrical passes, 13 of 13 items; top electrical fails, 11 of 13, seven pins over 320 ps, the worst 348.4 ps; lane-pin edges not recorded | whole lane and top runs, `runs/release13.rst` |
-| each level at its view limit L | no violation | `lane-limit` passes; `top-limit` fails at SS in `func` (-102.8 ps, seven slew misses) and `shift` (the same seven), and at FF in `func` (-9.7 ps hold) | `runs/release13.rst` |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top record run |
+| lane setup and hold, `func` (SS and FF, 5% OCV) | no violation | +7.1 ps setup SS, +28.8 ps hold SS, +6.4 ps hold FF | lane record run |
+| top setup at SS, `func` | at least +7.3 ps (1.2: +7.3 ps) | +10.9 ps at sign-off and at L | top record run, `top-limit` |
+| top hold | no violation | +1.7 ps at FF | top record run |
+| flat timing over both levels | no violation | `func` +7.0 ps setup SS, +0.4 ps hold FF; `shift` +249.8 and +0.4 ps | `make sta-checks` |
+| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 374.8 to 448.8 ps, 74.0 ps at SS | `make sta-checks` |
+| lane `clk_core`, insertion and skew | 200 ps, 40 ps | **203.5 ps**, 30.7 ps at SS (missed by 3.5 ps) | `make sta-checks` |
+| lane clocks, insertion and skew | 350 ps, 80 ps | 127.1 ps, 13.9 ps at SS | `make sta-checks` |
+| clock-pin slew at TT | 60 ps (ASAP7) | top 40.1 ps; lane clocks check passes | both record runs |
+| port skew at SS | 50 ps | 30.4 ps (`u_skid_buffer.credit_return`) | top record run |
+| data slew | 320 ps, and the lane view's L at the lane pins | both electrical checks pass; lane-pin edges pass | both record runs, `make sta-checks` |
+| each level at its view limit L | no violation | `lane-limit` and `top-limit` pass | own checks |
 | spare cells | every point of a level's own rows within about 20 um of a cluster | release 1.1's clusters kept, none used; reach not recorded for 1.3 | `runs/release13.rst` |
-| Gray bus spread and bit delay | 150 ps, 1.0 ns | not measured, because `make sta-checks` stopped at flat timing | `runs/release13.rst` |
-| static IR drop | 1% lane, 2% top, 3% per rail | lane check passes, 2 of 2 items; top 1.10% VDD and 1.18% VSS, 1.45% and 1.51% with a lane | whole lane run; own check on the final top, `runs/release13.rst` |
-| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | whole lane and top runs, `runs/release13_lane_signoff.txt`, `runs/release13_top_signoff.txt` |
-| SLVT share | at most 35% of cells, per level and in all | lane 1.98%, top 1.20%, all 1.83% | own check on the final databases, `runs/release13.rst` |
-| cells and utilization | 58% lane and 53% top as starting figures | lane 35,073 synthesized cells, 4,828.74 um2 at sign-off, 60% after routing (flow); top 32,946 synthesized cells, utilization not recorded | `runs/release13.rst` (The lane); whole top run, `runs/release13_top_signoff.txt` |
+| Gray bus spread and bit delay | 150 ps, 1.0 ns | 16.8 ps, 115.4 ps at SS | `make sta-checks` |
+| static IR drop | 1% lane, 2% top, 3% per rail | top 0.81% VDD and 0.75% VSS, 1.17% and 1.07% with a lane; lane check passes | `make power-checks`, lane record run |
+| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | both record runs |
+| SLVT share | at most 35% of cells, per level and in all | lane 1.98%, top 1.18%, all 1.83% | `make power-checks` |
+| cells and utilization | 58% lane and 53% top as starting figures | lane 35,073 synthesized cells, 59.9%; top 31,983 synthesized cells, 46.4% | both record runs, `make power-checks` |
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | the plan, section Sizes and floorplan |
 
-The figures of release 1.2 against the same targets are in Releases,
-section Release 1.2. `runs/runs.rst` lists every run.
+The first build's figures and those of release 1.2 against the same
+targets are in Releases. `runs/runs.rst` lists every run.
 
 ## Releases
 
@@ -62,7 +65,7 @@ section Release 1.2. `runs/runs.rst` lists every run.
 | 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4) | "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` at 0b305f9 | released |
 | 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8) | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` at 2b37f13 | released, the base of 1.2 |
 | 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49) | "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` at 3ca6904 | released, the released design |
-| 1.3 | head of `main` | head of `main` | `make signoff` | not released, in progress |
+| 1.3 | not released | head of `main` | `make signoff` | second build signed off at both levels; not released (lane `clk_core` insertion) |
 
 To rebuild an earlier release, check out its design inputs and run the
 command of its row. A commit before 1.3's fold (any commit up to 980134d)
@@ -122,22 +125,20 @@ of `LOCK_LOST` counts for coverage and mutants but not at a release.
 
 ## Open items
 
-- The top of release 1.3 misses setup and hold at sign-off (Targets), on
-  paths from the deskew writers' event registers and the window heads into
-  the per-track frame state. Its whole sign-off also fails clocks and
-  electrical. The second build addresses these paths (Releases, section
-  Release 1.3).
-- The top's power goal of 125.0 mW is missed after one attempt, against a
-  floor of 121.71 mW set by the lanes and the SRAMs (Releases, section
-  Release 1.3). The sign-off command counts each SRAM at its Liberty power
-  plus the 4 mW of the configuration, where the requirements give 4 mW per
-  SRAM for the IR budget. This accounting was not changed.
-- On the top the incremental global router stops the second timing repair
-  of the global-route stage (GRT-0228/0229, edge usage underflow). The
-  stage then keeps the repair's moves, legalizes and routes every net
-  afresh.
-- No release run of 1.3 was made, and no digest of a routed 1.3 database is
-  committed in `eco/base`.
+- The lane's `clk_core` reaches 203.5 ps from its pin at SS against the
+  plan's 200 ps inside a lane, behind `u_regs.u_sync_pattern_gate`. The lane
+  was not rebuilt, since the top's tree is balanced to its views. Release
+  1.3 is not released until it is, and no release run was made.
+- The record runs were one sign-off run of each level with `--record` and
+  the own checks beside them, not `make signoff` from a fresh clone.
+- The SRAM power is an estimate on the abstract SRAM model. The sign-off
+  command counts each SRAM at its Liberty power plus the 4 mW of the
+  configuration, where the requirements give 4 mW per SRAM for the IR
+  budget. This accounting was not changed.
+- On the top the incremental global router can stop the second timing
+  repair of the global-route stage (GRT-0228/0229, edge usage underflow, on
+  the first build). The stage then keeps the repair's moves, legalizes and
+  routes every net afresh. The second build did not meet it.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
@@ -147,6 +148,8 @@ of `LOCK_LOST` counts for coverage and mutants but not at a release.
   made by hand. An empty slot carries track 0 and the last word's frame and
   lost bits, and track 0 left lock on that word eight cycles before, so no
   bench can see the term.
-- The inverted enable of lane 0's masked-count gate survives the sign-off's
-  mutant run, because only `make bench-assert` evaluates the gate checker
-  (top-level testbench notes, Known weaknesses).
+- Three mutants of the top survive the sign-off's mutant run: the inverted
+  enable of lane 0's masked-count gate, whose gate checker only `make
+  bench-assert` evaluates, the `frame_open` term of `slots_changed` and the
+  extra read of the other SRAM of a pair (top-level testbench notes, Known
+  weaknesses).
