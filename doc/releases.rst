@@ -450,6 +450,10 @@ one failed, and the target fails at the end if any did. A release run takes
 ``SIGNOFF_FLAGS='--release'`` alone. The sign-off command refuses
 ``--record`` beside it, and the script stops on that pair before it builds.
 
+At release 1.3, ``.ci/run`` took 33 min 36 s in a clean clone with an
+empty ``HOME`` on a quiet ``chip`` machine (137a946), and 54 to 58 min
+beside a build or a sign-off run (395b4e8, 6b96013).
+
 The times below are those of the release run of 1.1 at 2b37f13, from its
 ``steps.txt`` (``runs/release11_run.txt``), on the ``chip`` machine. A CI
 run of the project ran beside its lane build at a lower priority, and

@@ -108,6 +108,10 @@ of `LOCK_LOST` counts for coverage and mutants but not at a release.
 | `make eco-base-digest`, `make eco-base-check`, `make eco-base-self-test` | a digest of each routed level (every instance's master, place and orientation and every wire) for the next metal-only ECO, the check of a rebuilt level against it, and the check failing on bad copies |
 | `make eco-spares-self-test` | the spare-cell check of a metal-only ECO (`scripts/check_eco_spares.py`) failing on bad copies; `eco/apply_changes.tcl` applies a change list to a routed level |
 
+CI runs `.ci/run`, which installs pytest and calls `make ci`. In a clean
+clone with an empty `HOME` on a quiet `chip` machine it took 33 min 36 s at
+137a946.
+
 ## Repository layout
 
 | folder | contents |
