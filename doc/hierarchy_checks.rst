@@ -72,17 +72,24 @@ budgets"):
      - 350 ps
      - 80 ps
    * - ``clk_core``
+     - flat, from the top's port to the cell pins that each lane's
+       ``clk_core`` pin drives; skew is the spread across all four lanes
+     - 270 ps
+     - 30 ps
+   * - ``clk_core``
      - lane alone, from the lane's pin
-     - 200 ps
+     - 230 ps
      - 40 ps
    * - ``lane_clk``
      - lane alone, from the lane's pin
      - 350 ps
      - 80 ps
 
-For information the report also gives ``clk_core`` for the top registers, the
-SRAMs and each lane apart, its arrival at each lane's first clock buffer,
-the lane's own insertion counted from there, and ``reg_clk``. A clock that
+The trunk and lane shares come from the plan's clock-tree budget table,
+where their derivation stands. Each lane pin is judged as a row of its own
+and the four together as one more row. For information the report also
+gives ``clk_core`` for the top registers, the SRAMs and each lane apart, the
+lane's own insertion counted from its pin, and ``reg_clk``. A clock that
 reaches no register fails the check.
 
 The registers behind the clock gates are sinks like any other, because
@@ -245,9 +252,11 @@ for the planted reason:
    * - clock insertion
      - the lane alone judged against a 50 ps insertion budget, then the
        lane alone with ``CLK`` to ``GCLK`` of ``u_regs/u_config_gate/u_icg``
-       disabled
+       disabled, then the flat design at SS judged against a trunk share of
+       100 ps and a lane-pin spread of 1 ps (one session for both)
      - insertion over the budget, then clock pins behind a gate without an
-       arrival
+       arrival, then the four lane pins' insertion over 100 ps and their
+       spread over 1 ps
    * - Gray crossings
      - 60 buffers inserted ahead of bit 1 of ``u_eb/write_gray`` in the lane
        alone

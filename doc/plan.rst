@@ -596,8 +596,9 @@ Clock trees and budgets
    * - item
      - budget
    * - ``clk_core`` insertion
-     - 300 ps trunk from the northwest corner, 200 ps inside a lane, 100 ps
-       margin (600 ps in all)
+     - 270 ps for the trunk from the northwest corner to a lane's
+       ``clk_core`` pin, 230 ps inside a lane, 100 ps margin (600 ps in
+       all); see the derivation below the table
    * - ``clk_core`` skew
      - 40 ps inside a lane, 30 ps between lane pins, 30 ps between top and
        lane registers (100 ps in all)
@@ -614,6 +615,26 @@ Clock trees and budgets
      - at most 35% of cells, per level and in all
    * - static IR drop
      - 1% inside a lane, 2% at the top (3% per rail in all, TT, 4 mW per SRAM)
+
+Until release 1.3 the insertion was shared as 300 ps of trunk and 200 ps
+inside a lane. From 1.3 every gated lane register has one clock-gate stage
+in its clock path, and the second build of 1.3 measured the lane's own
+``clk_core`` tree at 172.8 to 203.5 ps from its pin at SS (skew 30.7 ps),
+while the trunk used less than its share: the arrival at the cell pins that
+the four lane pins drive was 213.7 to 225.7 ps at SS (spread 12.0 ps) and
+155.3 to 165.8 ps at FF, and the latest sink across the hierarchy was 448.8
+ps (an SRAM clock pin), which bounds the trunk's use from above at
+448.8 - 203.5 = 245.3 ps. The share therefore moves 30 ps from the trunk to
+the lane: 270 ps for the trunk, 230 ps inside a lane, and the 100 ps of
+margin against the 600 ps requirement stays. The skew shares do not change.
+The trunk arrival is set by the top's balancing, which delays the lane
+branches to meet the top registers, and not by the trunk wire alone. The
+figures are those of ``make sta-checks`` on the second build (Release 1.3
+run record, "The second build"). The clock check holds the lane's insertion
+and skew from its pin, the trunk arrival at each lane pin and the spread
+across the four, and every sink across the hierarchy, at SS and FF. The
+shares bound insertion only: paths across the lane boundary are judged by
+flat timing at SS and FF, which any change to either tree reruns.
 
 ``clk_core`` runs east from the northwest corner as a balanced binary trunk
 to each lane's ``clk_core`` pin at the middle of its north edge: a root

@@ -98,7 +98,7 @@ sta-checks:
 sta-checks-self-test:
 	$(STA_PYTHON) scripts/flat_timing.py --self-test $(STA_LANE_INPUTS) $(STA_TOP_INPUTS) \
 	  --lane-views $(STA_LANE_VIEWS) --out $(STA_CHECKS_OUT)/flat_timing
-	$(STA_PYTHON) scripts/clock_tree_report.py --self-test $(STA_LANE_INPUTS) --out $(STA_CHECKS_OUT)/clock_tree
+	$(STA_PYTHON) scripts/clock_tree_report.py --self-test $(STA_LANE_INPUTS) $(STA_TOP_INPUTS) --out $(STA_CHECKS_OUT)/clock_tree
 	$(STA_PYTHON) scripts/gray_bus_report.py --self-test $(STA_LANE_INPUTS) --out $(STA_CHECKS_OUT)/gray_bus
 	$(STA_PYTHON) scripts/port_buffers.py --self-test --top-netlist $(STA_TOP_FLOW_NETLIST) \
 	  --lane-netlist $(STA_LANE_FLOW_NETLIST) --out $(STA_CHECKS_OUT)/port_buffers_self_test

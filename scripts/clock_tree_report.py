@@ -9,11 +9,15 @@ from flat_timing import (LANES, ROOT, CheckError, Session, add_input_arguments, 
                          describe_inputs, expect_failure, finish, liberty_files, netlist, number, progress,
                          read_annotation, run_sessions, shown, spef, table)
 
-# Budgets in ps: insertion, skew
+# Budgets in ps: insertion, skew. The specification's clock-tree budget table
+# derives the two clk_core shares: the trunk from the corner to a lane's
+# clk_core pin (its skew share is the spread between the lane pins) and the
+# lane's own tree from that pin.
 BUDGETS = {
     "clk_core": (600.0, 100.0),
     "lane_clk": (350.0, 80.0),
-    "lane clk_core": (200.0, 40.0),
+    "lane clk_core": (230.0, 40.0),
+    "trunk": (270.0, 30.0),
 }
 
 # Lane register gate whose clock the self-test blocks
@@ -56,14 +60,17 @@ def spread(times):
 
 
 class Judge:
-    def __init__(self, insertion_override, skew_override):
+    def __init__(self, insertion_override, skew_override, trunk_override=None):
         self.insertion_override = insertion_override
         self.skew_override = skew_override
+        self.trunk_override = trunk_override
         self.failures = []
         self.rows = []
 
     def budget(self, name):
         insertion, skew = BUDGETS[name]
+        if name == "trunk" and self.trunk_override is not None:
+            insertion, skew = self.trunk_override
         if self.insertion_override is not None:
             insertion = self.insertion_override
         if self.skew_override is not None:
@@ -130,6 +137,7 @@ def judge_flat(judge, corner, sources, sinks, entries):
     judge.info(f"flat {corner} clk_core, top registers", top, len(top))
     memories = [time for group, kind, time in core if kind == "sram"]
     judge.info(f"flat {corner} clk_core, SRAM clock pins", memories, len(memories))
+    pins = []
     for lane in LANES:
         times = [time for group, kind, time in core if group == lane]
         judge.info(f"flat {corner} clk_core, {lane} registers", times, len(times))
@@ -137,10 +145,13 @@ def judge_flat(judge, corner, sources, sinks, entries):
                  if name == "clk_core" and group == lane]
         if entry:
             inside = [time - min(entry) for time in times]
-            judge.info(f"flat {corner} clk_core, {lane} pin", entry, len(entry))
+            judge.check(f"flat {corner} clk_core, {lane} pin", "trunk", entry, len(entry))
             judge.info(f"flat {corner} clk_core, {lane} inside from its pin", inside, len(inside))
+            pins += entry
         else:
             judge.failures.append(f"flat {corner}: no clk_core arrival at the pins inside {lane}")
+    # The trunk's skew share is the spread across all four lane pins
+    judge.check(f"flat {corner} clk_core, trunk to the four lane pins", "trunk", pins, len(pins))
     for index, lane in enumerate(LANES):
         clock = f"lane_clk{index}"
         if clock not in sources:
@@ -186,7 +197,11 @@ def clock_tree(args):
 
     run_sessions(sessions, args.jobs, args.timeout)
 
-    judge = Judge(args.insertion_budget, args.skew_budget)
+    trunk = None
+    if args.trunk_budget is not None or args.trunk_skew_budget is not None:
+        trunk = (args.trunk_budget if args.trunk_budget is not None else BUDGETS["trunk"][0],
+                 args.trunk_skew_budget if args.trunk_skew_budget is not None else BUDGETS["trunk"][1])
+    judge = Judge(args.insertion_budget, args.skew_budget, trunk)
     annotations = []
     for session in sessions:
         if session.error:
@@ -216,6 +231,10 @@ def clock_tree(args):
               "delay lies outside the block, and no derate is applied. Clocks are propagated in func mode,",
               "one corner per session. A clock pin is behind a clock gate when the gate's GCLK reaches it",
               "through buffers and inverters alone, and every such pin must have its clock's arrival.",
+              "A lane pin row is the clk_core arrival at the cell pins that the lane's clk_core port",
+              "drives; the trunk share bounds each of them, and its skew share their spread across",
+              "the four lanes. The shares bound insertion only: paths across the lane boundary are",
+              "judged by flat timing.",
               "Times in ps.", ""]
     lines += table(["figure", "sinks", "min", "max", "skew", "insertion budget", "skew budget", "state"], judge.rows)
     lines += annotation_lines(annotations, judge.failures)
@@ -225,7 +244,8 @@ def clock_tree(args):
 
 
 def self_test(args):
-    """Judge the lane alone against a 50 ps insertion budget, then with one gate's clock blocked; each must fail."""
+    """Judge the lane alone against a 50 ps insertion budget, then with one gate's clock blocked, then the
+    flat top against a 100 ps trunk share and a 1 ps lane-pin spread; each must fail."""
     test = argparse.Namespace(**vars(args))
     test.out = str(Path(args.out) / "self_test")
     test.level = "lane"
@@ -243,6 +263,28 @@ def self_test(args):
     results.append(expect_failure(f"lane alone at slow with CLK to GCLK of {BLOCKED_GATE} disabled",
                                   lambda: clock_tree(blocked),
                                   r"clock pins behind clock gates have no clock arrival"))
+    trunk = argparse.Namespace(**vars(args))
+    trunk.out = str(Path(args.out) / "self_test_trunk")
+    trunk.level = "flat"
+    trunk.corners = "slow"
+    trunk.block_gate = None
+    trunk.trunk_budget = 100.0
+    trunk.trunk_skew_budget = 1.0
+    judged = []
+
+    def trunk_failures():
+        # One flat session serves both bad shares
+        if not judged:
+            try:
+                judged.append(clock_tree(trunk))
+            except CheckError as error:
+                judged.append([str(error)])
+        return judged[0]
+
+    results.append(expect_failure("flat at slow against a trunk share of 100 ps", trunk_failures,
+                                  r"trunk to the four lane pins: insertion [0-9.]+ ps over 100 ps"))
+    results.append(expect_failure("flat at slow against a lane-pin spread of 1 ps", trunk_failures,
+                                  r"trunk to the four lane pins: skew [0-9.]+ ps over 1 ps"))
     passed = all(results)
     progress(f"clock_tree_report self-test: {'PASS (each bad input failed)' if passed else 'FAIL'}")
     return passed
@@ -254,9 +296,13 @@ def main():
     parser.add_argument("--level", choices=("lane", "flat", "both"), default="both")
     parser.add_argument("--insertion-budget", type=float, help="replace every insertion budget (ps)")
     parser.add_argument("--skew-budget", type=float, help="replace every skew budget (ps)")
+    parser.add_argument("--trunk-budget", type=float,
+                        help="replace the trunk's insertion share at the lane pins (ps)")
+    parser.add_argument("--trunk-skew-budget", type=float,
+                        help="replace the spread share between the lane pins (ps)")
     parser.add_argument("--block-gate", help="disable the clock through this clock gate instance")
     parser.add_argument("--self-test", action="store_true",
-                        help="lower the insertion budget, then block one clock gate, and expect FAIL")
+                        help="lower the insertion budget, block one clock gate, lower the trunk shares, and expect FAIL")
     args = parser.parse_args()
     if args.self_test:
         return 0 if self_test(args) else 1
