@@ -644,3 +644,104 @@ checks that the first build left open).
      - the second build, best at global route (+2.69 ps against +0.24 ps
        for the third), was routed and signed off (``runs/release13.rst``,
        "The second build")
+
+Release 1.3, release step
+-------------------------
+
+These findings were raised against the plan's subsection on the release of
+1.3 (Astilbe-FDTS plan, "Release 1.3: power recovery", "Release"), which
+shares the ``clk_core`` insertion budget again from the second build's
+measured tree before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The record runs do not pass every own check: their ``make
+       sta-checks`` ends FAIL on the lane's 203.5 ps against the old
+       200 ps share, so no run had both levels signed off and every own
+       check passing, and a comparison of every figure meets one verdict
+       that changes.
+     - serious
+     - The release run from a fresh clone is that first run, and the
+       clock check's verdict is named as the one expected change.
+     - the release run at 1e49389 (Release 1.3 run record, "The release
+       run"): both levels ``SIGNOFF PASS``, every own check passed, and
+       the clock check's verdict the one change against the record runs
+   * - M2
+     - The trunk and lane-pin shares were not checked. The clock check
+       held 600/100, 350/80 and the lane's share only, so a 360 ps trunk
+       with a 203.5 ps lane, or a 60 ps spread between lane pins, would
+       have passed.
+     - serious
+     - ``scripts/clock_tree_report.py`` judges each lane pin's trunk
+       arrival against 270 ps and the spread across the four against
+       30 ps, at SS and FF. The 30 ps between top and lane registers is an
+       allocation inside the 100 ps requirement, which is judged across
+       every sink.
+     - ``scripts/clock_tree_report.py`` at 1e49389, whose self-test fails on
+       a 100 ps trunk share and a 1 ps spread; in the release run the
+       lane pins read 213.7 to 225.7 ps (spread 12.0 ps) at SS and 155.3
+       to 165.8 ps (10.5 ps) at FF
+   * - M3
+     - 245.3 ps is a bound, not a measurement: the latest sink across the
+       hierarchy is an SRAM clock pin, and the lane's delay in context need
+       not equal its own.
+     - medium
+     - The plan's clock-tree budget table calls 245.3 ps an upper bound
+       and quotes the trunk from the lane pin rows.
+     - the plan's clock-tree budget table (1e49389), with the lane pin
+       rows of the release run
+   * - M4
+     - The shares do not protect hold at the lane boundary: a lane tree
+       grown inside 230 ps by about 17 ps at FF makes top-to-lane captures
+       late while every share still passes.
+     - medium
+     - The plan and the hierarchy checks guide say that the shares bound
+       insertion only and that paths across the lane boundary are judged
+       by flat timing at SS and FF, which any change to either tree
+       reruns.
+     - the plan's clock-tree budget table and the hierarchy checks guide;
+       flat timing in the release run, +0.4 ps hold at FF in ``func``
+   * - M5
+     - The clock table seemed to miss eight macro clock pins: K1 counts 24
+       macro clock pins against 16 SRAM pins in the table.
+     - none
+     - No change. The other eight are the four lanes' ``clk_core`` and
+       ``lane_clk`` pins, which K1 keeps free-running and whose registers
+       the clock check counts through the lanes (4 x 4,438 ``clk_core``
+       sinks).
+     - ``make -f flow/top.mk top-macro-clocks`` in the release run: 16
+       SRAM pins gated, 8 lane pins free-running
+   * - M6
+     - The integration notes gave release 1.1's clock figures (373.3 to
+       422.7 ps, 49.4 ps, a top register at both ends), and the 200 ps
+       share stood in the plan, the hierarchy checks guide, the README and
+       the releases document.
+     - medium
+     - Every document that carries the share or the clock figures is
+       written again from the release run's clock report, and the notes'
+       figures join the release record's comparison.
+     - the plan and the hierarchy checks guide (1e49389); the README,
+       Releases and the integration notes' section Clocks from the
+       release run's clock report, in the release commit
+   * - M7
+     - The record databases may not be what a fresh clone builds: the
+       record top was assembled across three commits, the lane's RTL
+       changed after its layout commit in checker modules that synthesis
+       removes, and ``--release`` lets slacks differ by 2% of the period,
+       more than the top's +1.7 ps of hold at FF.
+     - medium
+     - The ``eco/base`` digest check on the release run's databases decides
+       whether the record was rebuilt; a difference is traced before the
+       release commit, and the release run's own figures are the released
+       ones.
+     - the release run: both routed databases match the digests in
+       ``eco/base`` in all five sections, so the record was rebuilt
+       exactly and ``eco/base`` stays as it is

@@ -286,6 +286,82 @@ only buffers (``BUF`` or ``HB`` cells), and fails every other bit.
 Latest results
 --------------
 
+Release 1.3
+~~~~~~~~~~~
+
+``make sta-checks`` ran as the last step of the release run of 1.3 at
+1e49389 (Releases, "Release 1.3", and the Release 1.3 run record, "The
+release run"), on the netlists and SPEF of its two sign-off runs, and took
+11 min 46 s. Every check passed, and every figure equals that of the
+second build's sign-off extraction, which the release run rebuilt. Flat
+timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - flat setup
+     - flat hold
+   * - ``func``
+     - SS
+     - 7.0
+     - 28.8
+   * - ``func``
+     - FF
+     - 240.7
+     - 0.4
+   * - ``shift``
+     - SS
+     - 249.8
+     - 28.8
+   * - ``shift``
+     - FF
+     - 522.1
+     - 0.4
+
+There is no failing endpoint in any mode or corner. The 0.4 ps of hold at
+FF is the flat figure; the lane alone reads 6.4 ps and the top alone
+1.7 ps. Clock insertion, in ps, counted from each clock's port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - budget or share
+   * - ``clk_core``, every sink (22,377)
+     - 374.8 to 448.8, skew 74.0
+     - 249.7 to 316.8, skew 67.1
+     - 600, 100
+   * - ``clk_core``, trunk to the four lane pins
+     - 213.7 to 225.7, spread 12.0
+     - 155.3 to 165.8, spread 10.5
+     - 270, 30
+   * - ``clk_core``, lane alone from its pin
+     - 172.8 to 203.5, skew 30.7
+     - 113.4 to 134.4, skew 21.0
+     - 230, 40
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 113.2 to 127.1, skew 13.9
+     - 74.7 to 82.4, skew 7.7
+     - 350, 80
+   * - ``reg_clk``
+     - 49.4 to 51.4
+     - 32.8 to 34.9
+     - for information
+
+The latest ``clk_core`` sink is an SRAM clock pin (393.9 to 448.8 ps at
+SS), the earliest a top register. Each lane in place reads 175.9 to
+206.5 ps from its pin at SS, up to 3.0 ps above the lane alone. The 16
+flat and 4 lane Gray buses show at most 16.8 ps of spread and 115.4 ps of
+bit delay at SS. All 601 port bits meet a buffer. The slowest lane-pin
+edge is 110.1 ps at SS and 66.8 ps at FF, against the lane view's L of 160
+and 80 ps, with no pin over it. ``make -f flow/sta_checks.mk
+sta-checks-self-test`` passed on the same outputs after the run, each bad
+input failing.
+
 Release 1.1
 ~~~~~~~~~~~
 

@@ -9,18 +9,17 @@ M1 to M7 and takes its supplies on M7 straps across the whole die. These
 notes give what you need to place it in the chip: the views, the pins, the
 clocks, the port rules, the resets, the power feed and the test modes.
 
-These notes describe release 1.1, a respin of the base layers of release
-1.0 with the same RTL, outline, constraints and targets. Both levels are
-signed off. The release run of 1.1 was
+Release 1.1 is a respin of the base layers of release 1.0 with the same
+RTL, outline, constraints and targets. Both levels are signed off. The
+release run of 1.1 was
 ``make signoff SIGNOFF_FLAGS='--release'`` at 2b37f13, from a fresh clone
 with an empty build folder (Release 1.1, "Release run"). In it the full
 sign-off run of ``fdts_lane`` passed 28 checks and that of ``fdts_top``
 30, each with the release bars, the lock and the record judged, and both
 ended ``SIGNOFF PASS``. Every check of the project's own passed as well,
 flat timing across both levels and each level's analysis at its view limit
-included. The views below are the ones that run wrote (``build/flow_lane``
-and ``build/flow_top``), and every figure below is that run's unless it
-names another. Release 1.0's figures, from its own release run at 0b305f9
+included. Outside the sections on release 1.3 named below, every figure in
+these notes is that run's unless it names another. Release 1.0's figures, from its own release run at 0b305f9
 (Release run), appear only where they are labelled as such.
 
 Release 1.2 adds the lock-loss flag in the lane's metal layers alone (see
@@ -33,25 +32,20 @@ outline, clocks, port rules, resets, power feed and test modes below are
 unchanged by it. Where its figures differ from 1.1's, the section on
 release 1.2 gives them.
 
-Release 1.3, the clock-gated respin at the head of the repository, is not
-released yet, and the rest of these notes does not describe it. Take the
-views of release 1.2 until it is. Release 1.3 keeps 1.1's outline, pins,
-port buffers and grid (Releases, section Release 1.3). In its second build
-both levels ended ``SIGNOFF PASS`` in their record runs. The lane draws
-11.407 mW with +7.1 ps of setup at SS and +6.4 ps of hold at FF
-(``runs/release13_lane_record.txt``), and the top 85.115 mW with +10.9 ps
-of setup at SS and +1.7 ps of hold at FF (``runs/release13_top_record.txt``).
-The top's static IR drop is 0.81% on ``VDD`` and 0.75% on ``VSS``, and 1.17%
-and 1.07% with a lane (``runs/release13_own_checks_second.txt``). Each SRAM
-clock pin of 1.3 stands behind a gate of its own, enabled by that port's
-enable, so an SRAM takes a clock edge only in a cycle that reads or writes
-it. The lane's ``clk_core`` reaches 203.5 ps from its pin at SS against the
-plan's 200 ps, which is why 1.3 is not released. Release 1.3 folds 1.2's function into the base
-layers and places release 1.1's 12 lane clusters and 42 top clusters, so
-no spare is used in its layout. The 15 lane spares that 1.2 used are free
-again, which leaves all 144 spare cells of the lane
-(``runs/release12_spares_check.txt``, on the 1.1 lane) and all 504 of the
-top (``runs/release11.rst``). No spare check of a 1.3 database is recorded.
+Release 1.3 is the released design. It is a respin of the base layers that
+clock-gates both levels, the SRAM clock pins among them, and folds 1.2's
+lock-loss flag into the RTL; its outline, pins, port buffers, grid, modes,
+clocks and port rules are those of 1.1. Its release run was
+``make signoff SIGNOFF_FLAGS='--release'`` at 1e49389, from a fresh
+clone with an empty build folder (Releases, section Release 1.3). Both
+levels ended ``SIGNOFF PASS`` with the release bars, and every own check
+passed. Take the views of 1.3 from that run's ``build/handoff``. The
+sections Clocks, "Release 1.3: clock gating in the base layers" and "What
+was checked" give 1.3's figures. The other sections describe what 1.3
+keeps from 1.1, and where they quote a figure of the release run of 1.1
+or 1.2 they say so. Each SRAM clock pin of 1.3 stands behind a gate of its
+own, enabled by that port's enable, so an SRAM takes a clock edge only in a
+cycle that reads or writes it.
 
 Views
 -----
@@ -340,10 +334,11 @@ front-end cluster at up to 120.6 MHz, and ``reg_clk`` runs at 100 MHz. In
 
 Balance the chip's clocks against the insertion delay below, counted from
 each clock pin to the register and SRAM clock pins that it reaches, without
-the port driver and without derates. The figures are the release run's,
-measured flat across both levels by ``scripts/clock_tree_report.py`` on
-its sign-off extraction (``make sta-checks``, reported in the hierarchy
-timing checks document, "Release 1.1").
+the port driver and without derates. The figures are release 1.3's,
+measured flat across both levels by ``scripts/clock_tree_report.py`` on the
+sign-off extraction of its release run (``make sta-checks``, Releases,
+section Release 1.3, and the hierarchy timing checks document, "Release
+1.3").
 
 .. list-table::
    :header-rows: 1
@@ -355,27 +350,36 @@ timing checks document, "Release 1.1").
      - insertion at FF (ps)
    * - ``clk_core``
      - north edge, M5, x = 2.028 um
-     - 22,344 (top, SRAMs, four lanes)
-     - 373.3 to 422.7, skew 49.4
-     - 251.7 to 295.6, skew 44.0
+     - 22,377 (top, SRAMs, four lanes)
+     - 374.8 to 448.8, skew 74.0
+     - 249.7 to 316.8, skew 67.1
    * - ``lane_clk0`` to ``lane_clk3``
      - south edge, M3, at the middle of each lane
      - 673 per lane
-     - 82.0 to 89.2, skew 7.1
-     - 53.0 to 59.7, skew 6.8
+     - 113.2 to 127.1, skew 13.9
+     - 74.7 to 82.4, skew 7.7
    * - ``reg_clk``
      - west edge, M4, y = 135.132 um
      - 88
-     - 48.4 to 50.1, skew 1.7
-     - 32.2 to 33.8, skew 1.7
+     - 49.4 to 51.4, skew 2.0
+     - 32.8 to 34.9, skew 2.2
 
-Both ends of the ``clk_core`` range are top registers. The SRAM clock pins
-lie inside it at 398.1 to 421.3 ps at SS and 268.1 to 287.4 ps at FF, which
-are estimates because they rest on the typical-only SRAM model. The lanes'
-registers span 380.5 to 410.1 ps at SS and 260.1 to 284.9 ps at FF. The
-block's budget is 600 ps of ``clk_core`` insertion and 100 ps of skew
-across the hierarchy, and 350 ps and 80 ps for each lane clock
-(Astilbe-FDTS plan, "Clock trees and budgets").
+The earliest ``clk_core`` sink is a top register and the latest an SRAM
+clock pin. The 16 SRAM clock pins, each behind a clock gate of its own,
+lie at 393.9 to 448.8 ps at SS and 256.0 to 316.8 ps at FF; these are estimates,
+because they rest on the typical-only SRAM model. The top's registers span
+374.8 to 445.6 ps at SS and 249.7 to 315.5 ps at FF, and the lanes' registers
+389.6 to 429.9 ps at SS and 269.1 to 298.3 ps at FF. The trunk reaches the
+cell pins that the four lanes' ``clk_core`` pins drive at 213.7 to 225.7 ps at
+SS and 155.3 to 165.8 ps at FF, and a lane's own tree adds 172.8 to 203.5 ps at SS
+and 113.4 to 134.4 ps at FF from its pin. The block's budget is 600 ps of
+``clk_core`` insertion and 100 ps of skew across the hierarchy, shared as
+270 ps of trunk to a lane pin with 30 ps of spread between the four, 230 ps
+and 40 ps inside a lane and 100 ps of margin, and 350 ps and 80 ps for each
+lane clock (Astilbe-FDTS plan, "Clock trees and budgets"). These shares
+bound insertion only; the paths across the lane boundary are judged by
+flat timing. Release 1.1's figures (373.3 to 422.7 ps with 49.4 ps of skew
+at SS, a top register at both ends) are in Releases.
 
 C1 port
 -------
@@ -764,8 +768,108 @@ is unchanged.
 the change list says and every other spare is still tied, and prints this
 table.
 
+Release 1.3: clock gating in the base layers
+--------------------------------------------
+
+Release 1.3 takes power out of both levels by clock gating: the lane gates
+its registers per unit and track, the top its frame, deskew and read state
+per slot and track, and each SRAM port's clock pin has a gate enabled by
+that port's enable, with ``scan_en`` as the test enable. Its function is
+1.2's, ``LOCK_LOST`` included, and it keeps 1.1's outline, pins, port
+buffers, grid and view limits L. For you the views change (every file of
+both levels), and the figures below, all from the release run at
+1e49389.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fdts_lane``
+     - ``fdts_top``
+   * - power on the bench's workload at 1.0 GHz
+     - 11.407 mW
+     - 85.115 mW, the four lanes and the SRAMs included (the SRAMs
+       33.89 mW, an estimate on the abstract SRAM model)
+   * - setup at SS and hold at FF, ``func``
+     - +7.1 ps, +6.4 ps
+     - +10.9 ps, +1.7 ps
+   * - at the view limit L, setup at SS and hold at FF, ``func``
+     - +7.1 ps, +6.4 ps
+     - +10.9 ps, +1.7 ps
+   * - static IR drop, ``VDD`` and ``VSS``
+     - within the lane's 1%, in its sign-off run
+     - 0.81% and 0.75% at the top, 1.17% and 1.07% with a lane
+   * - SLVT share
+     - 1.98%
+     - 1.18% (1.83% in all)
+   * - spare clusters and their reach
+     - 12 clusters of 12 cells, every row point within 19.15 um of
+       a cluster centre
+     - 42 clusters of 12 cells, every row point within 19.78 um
+
+No spare cell is used in 1.3, so all 144 spares of the lane and all 504 of
+the top are free for the next metal-only ECO, and ``eco/base`` holds the
+digests of the release run's routed databases, against which
+``make eco-base-check`` checks a rebuilt base. The input edges at the
+lane pins (``make lane-pin-slew``) were at most 110.1 ps at SS and
+66.8 ps at FF, against the lane view's L of 160 and 80 ps.
+
 What was checked
 ----------------
+
+Every row below is the release run of 1.3 at 1e49389 (Releases,
+section Release 1.3). Release 1.1's table follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - full sign-off, ``fdts_lane``, with the release bars
+     - ``SIGNOFF PASS``, 28 checks passed, lock and record
+       included
+     - release run
+   * - full sign-off, ``fdts_top``, with the release bars
+     - ``SIGNOFF PASS``, 30 checks passed, lock and record
+       included
+     - release run
+   * - flat timing over both levels
+     - no violation in ``func`` and ``shift`` at SS and FF: +7.0 ps
+       setup at SS and +0.4 ps hold at FF in ``func``
+     - release run, hierarchy timing checks document
+   * - each level at its view limit L, both modes at SS and FF
+     - no violation (see the table above)
+     - release run
+   * - edges at the lanes' input pins against the lane view's L
+     - no pin over it
+     - release run
+   * - clock insertion and skew, across the hierarchy, at the lane pins
+       and inside a lane
+     - within every budget and share (see Clocks)
+     - release run
+   * - macro clock pins
+     - 16 SRAM clock pins behind one gate each, enabled by their port's
+       enable; 8 lane clock pins free-running
+     - release run
+   * - Gray pointer crossings, every bus flat at SS and FF
+     - within the 150 ps spread and 1.0 ns bit delay, at most 16.8
+       ps and 115.4 ps (SS)
+     - release run, hierarchy timing checks document
+   * - port buffers
+     - every port bit meets a buffer
+     - release run
+   * - scan shift and four-state reset simulation
+     - passed on both final netlists: 5 lane chains of 5,109 flops, 23
+       top chains of 25,129 flops
+     - release run
+   * - hand-off manifest
+     - ``make handoff`` wrote the files of both levels, and
+       ``scripts/check_handoff.py`` passed on them
+     - release run, ``build/handoff``
+
+Checked in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
 Every row below is the release run of 1.1 at 2b37f13 (Release 1.1,
 "Release run") unless it names another run.
@@ -826,7 +930,7 @@ Every row below is the release run of 1.1 at 2b37f13 (Release 1.1,
        ``scripts/check_handoff.py`` passed on them
      - release run, ``build/handoff``
 
-The following were not checked. The hand-off SDC files were read back on
+The following were not checked in either release. The hand-off SDC files were read back on
 the netlists but not timed against the sign-off results path by path, and
 the sign-off command reads ``constraints/`` itself. The flow's SPEF was
 compared with the sign-off command's extraction in the release run of 1.0

@@ -629,8 +629,11 @@ the lane: 270 ps for the trunk, 230 ps inside a lane, and the 100 ps of
 margin against the 600 ps requirement stays. The skew shares do not change.
 The trunk arrival is set by the top's balancing, which delays the lane
 branches to meet the top registers, and not by the trunk wire alone. The
-figures are those of ``make sta-checks`` on the second build (Release 1.3
-run record, "The second build"). The clock check holds the lane's insertion
+figures are those of ``make sta-checks`` on the second build, and the
+release run of 1.3, which rebuilt the same databases, measured every one
+of them again to the tenth of a picosecond; in it the lane's own tree in
+place reads 175.9 to 206.5 ps from its pin at SS (Release 1.3 run record,
+"The second build" and "The release run"). The clock check holds the lane's insertion
 and skew from its pin, the trunk arrival at each lane pin and the spread
 across the four, and every sink across the hierarchy, at SS and FF. The
 shares bound insertion only: paths across the lane boundary are judged by

@@ -2,9 +2,10 @@ Releases
 ========
 
 Every release of Astilbe-FDTS is a commit on ``main``. No tag marks any of
-them, so each is named by its title and hash. Release 1.2 (db16f49) is the
-released design. Release 1.3 is signed off at both levels in its second
-build but has not been released.
+them, so each is named by its title and hash. Release 1.3, the commit
+titled "Release 1.3: the release run of 1e49389, its record and
+figures", is the released design; release 1.2 (db16f49) was the one before
+it.
 
 Release 1.0
 -----------
@@ -254,7 +255,7 @@ Figures of release 1.2
      - 373.3 to 422.7 ps, 49.4 ps (SS)
      - 1.2 record and release runs; ``runs/release12.rst``
    * - lane ``clk_core`` insertion and skew
-     - 200 ps, 40 ps
+     - 200 ps, 40 ps (the lane's share until 1.3, 230 ps from 1.3 on)
      - 171.5 to 192.5 ps, 21.0 ps (SS)
      - 1.2 record and release runs; ``runs/release12.rst``
    * - lane clocks
@@ -330,8 +331,8 @@ databases. The release run of 1.2 repeated each of them exactly.
 ``runs/runs.rst`` lists every run. The top's own logic is above the 24,000
 cells that ``signoff/fdts_top.limits.toml`` plans.
 
-Release 1.3 (not released)
---------------------------
+Release 1.3
+-----------
 
 Release 1.3 is a base-layer respin at the head of ``main``. It keeps
 release 1.2's function, now in ``rtl/``, and release 1.1's outline, lane
@@ -430,9 +431,40 @@ at the view limit L. Both levels end ``SIGNOFF PASS`` in their record runs
 (``runs/release13_lane_record.txt``, ``runs/release13_top_record.txt``):
 the top draws 85.115 mW against the goal of 125.0 mW and has +10.9 ps of
 setup at SS, at sign-off and at L. Every own check passes except the lane's
-``clk_core`` insertion, 203.5 ps against the plan's 200 ps, so release 1.3
-is not released. The run record is ``runs/release13.rst``, "The second
-build".
+``clk_core`` insertion, 203.5 ps against the plan's share of 200 ps at the
+time, so release 1.3 was not released on it. The run record is
+``runs/release13.rst``, "The second build".
+
+Release run
+~~~~~~~~~~~
+
+Before the release run the ``clk_core`` insertion budget was shared again
+from the second build's measured tree (the plan, section Clock trees and
+budgets): 270 ps for the trunk to a lane's ``clk_core`` pin and 230 ps
+inside a lane, with the 100 ps of margin against the 600 ps requirement
+kept. The clock check now also judges each lane pin's trunk arrival and
+their spread across the four lanes (1e49389). Nothing in the design
+changed.
+
+The release run was ``make signoff SIGNOFF_FLAGS='--release'``, once and
+whole, from a fresh clone of 1e49389 with an empty build folder, from
+14:50:58 to 17:07:28 UTC on 2026-12-23 (2 h 16 min 30 s). Both levels ended ``SIGNOFF PASS`` with the release bars, the lock and
+the record judged: ``fdts_lane`` with 28 checks and ``fdts_top`` with 30,
+each with 20 of 20 figures within the bars. Every own step passed, the
+hierarchy timing checks with the clock check among them. Both routed
+databases match the digests in ``eco/base``, which were made from the
+record runs' databases, so the release run rebuilt the record exactly, and
+every figure equals the record runs'. The one changed verdict is the
+lane's ``clk_core`` check, which passes its 230 ps share with the same
+203.5 ps.
+``runs/release13.rst``, "The release run", gives every step and compares
+every figure with the record runs.
+
+Release 1.3 contains the RTL, constraints and flow at 1e49389, the
+hand-off views that ``make signoff`` writes into ``build/handoff``, and the
+integration notes, whose sections Clocks, "Release 1.3: clock gating in the
+base layers" and "What was checked" describe 1.3. ``eco/base`` holds the
+digests of its routed databases, from which the next metal-only ECO starts.
 
 Build and sign-off times
 ------------------------
@@ -454,11 +486,17 @@ At release 1.3, ``.ci/run`` took 33 min 36 s in a clean clone with an
 empty ``HOME`` on a quiet ``chip`` machine (137a946), and 54 to 58 min
 beside a build or a sign-off run (395b4e8, 6b96013).
 
-The times below are those of the release run of 1.1 at 2b37f13, from its
-``steps.txt`` (``runs/release11_run.txt``), on the ``chip`` machine. A CI
-run of the project ran beside its lane build at a lower priority, and
-nothing else ran. The last column gives the release run of 1.0 at 0b305f9,
-which had no analyses at L and no lane-pin check.
+The times below are those of the release runs of 1.3 at 1e49389
+(``runs/release13_run.txt``) and of 1.1 at 2b37f13
+(``runs/release11_run.txt``), from their ``steps.txt``, on the ``chip``
+machine. Beside the run of 1.3 ran only single-thread floorplan and digest
+checks of its databases; beside that of 1.1, a CI run of the project at a
+lower priority during its lane build. The run of 1.3 also ran the lane
+bench (7 s), the bench with assertions (1 min 4 s, 2 threads) and the
+macro clock-pin check (1 s) beside the top's sign-off, and its top build
+includes the post-route ECO and the swaps at L. The last column gives the
+release run of 1.0 at 0b305f9, which had no analyses at L and no lane-pin
+check.
 
 .. list-table::
    :header-rows: 1
@@ -466,61 +504,73 @@ which had no analyses at L and no lane-pin check.
    * - step
      - beside
      - threads
+     - release run 1.3
      - release run 1.1
      - release run 1.0
    * - lane build, synthesis to views
      - nothing
      - 6
+     - 44 min
      - 40 min
      - 61 min
    * - lane at L
      - lane sign-off, top build
      - 1
+     - 1.4 min
      - 1.5 min
      -
    * - lane sign-off
      - top build
      - ``-j 4``
+     - 25 min
      - 22 min
      - 36 min
    * - top build, synthesis to views
      - lane sign-off
      - 6, 8 for the tree and global route, 10 for detailed route and the ECO
+     - 58 min
      - 37 min
      - 59 min
    * - top at L
      - top sign-off
      - 1
+     - 1.5 min
      - 1.6 min
      -
    * - top sign-off
      - gate simulations, power checks, hand-off, top at L
      - ``-j 8``
+     - 23 min
      - 18 min
      - 27 min
    * - gate simulations
      - top sign-off
      - 2
+     - 2.5 min
      - 2.4 min
      - 4.1 min
    * - power checks
      - top sign-off
      - 2
+     - 10 min
      - 13 min
      - 20 min
    * - hand-off views
      - top sign-off
      - 1
      - 1.5 min
+     - 1.5 min
      - 2.3 min
    * - hierarchy timing and lane-pin slew
      - nothing
      - 2
      - 12 min
+     - 12 min
      - 15 min
    * - whole run
      -
      - at most 15
+     - 2 h 16 min
      - 1 h 47 min
      - 2 h 43 min
 

@@ -450,3 +450,14 @@ fixes.
      - 0
      - 4,828.7 (sign-off)
      - ``release13_lane_record.txt``
+   * - release 1.3 release run: ``make signoff SIGNOFF_FLAGS='--release'`` from a fresh clone
+     - 1e49389
+     - both
+     - both levels to GDS and views, lane ``SIGNOFF PASS`` (28 checks) and top ``SIGNOFF PASS`` (30) with ``--release``, every own step passed, 2 h 16 min 30 s; both routed databases match the record digests in ``eco/base``; every figure equal to the record runs', the lane ``clk_core`` check now passing against 230 ps
+     - +10.9 top, +7.1 lane (sign-off, extracted)
+     - 0
+     - +1.7 top, +6.4 lane (FF)
+     - 0
+     - 0
+     - 4,638.7 (31,983 cells) top, 4,828.7 (35,073 cells) lane
+     - ``release13.rst``

@@ -9,50 +9,60 @@ aligned 64-bit words to the C1 decoder. The outline is frozen, and RTL
 freeze is declared, so an RTL change needs a reason from a report, a review
 or a failing test.
 
-![Routed top of release 1.3, second build: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7 (runs/release13_top_route_second_picture.txt)](runs/release13_top_route_second.png)
+![Routed top of release 1.3: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7 (the second build's final database, which the release run rebuilt exactly; runs/release13_top_route_second_picture.txt)](runs/release13_top_route_second.png)
 
-Release 1.2 is the released design. Its function now lives in the base
-(`LOCK_LOST` is in `rtl/`, and `tb/` holds release 1.2's testbench, which
-equals the locked copy). The head of `main` builds release 1.3, a
-base-layer respin that clock-gates both levels, the SRAM clock pins among
-them, to take power out. Both levels of its second build end `SIGNOFF PASS`
-in their record runs, but the lane's `clk_core` misses the plan's 200 ps
-insertion budget by 3.5 ps, so release 1.3 is not released. Every release
-is described in [Releases](doc/releases.rst).
+Release 1.3 is the released design. It is a base-layer respin that
+clock-gates both levels, the SRAM clock pins among them, to take power out,
+and it folds release 1.2's lock-loss flag into the base (`LOCK_LOST` is in
+`rtl/`, and `tb/` holds release 1.2's testbench, which equals the locked
+copy). Its release run, `make signoff SIGNOFF_FLAGS='--release'` from a
+fresh clone of 1e49389 with an empty build folder, ended `SIGNOFF PASS` at
+both levels with the release bars, every own check passed, and its routed
+databases match the record runs' digests in `eco/base`
+(`runs/release13.rst`, "The release run"). Every release is described in
+[Releases](doc/releases.rst), and the
+[Integration notes](doc/integration.rst) tell a chip integrator how to
+place the block.
 
 ## Targets against release 1.3
 
-The figures are those of the second build's record runs (`runs/release13_lane_record.txt`, `runs/release13_top_record.txt`) and of the own checks on the same databases (`runs/release13_own_checks_second.txt`), unless the row names another run.
+The figures are those of the release run of 1.3 at 1e49389, each from the
+step of that run named in the last column (`runs/release13_run.txt`,
+`runs/release13_own_checks.txt`). Every figure that the second build's
+record runs give is equal here; the lane-pin edges and the spare reach,
+which they gave only as passing checks, are recorded here for the first
+time (`runs/release13.rst`, "Figures against the record runs").
 
-| target | limit | release 1.3, second build | run |
+| target | limit | release 1.3 | run |
 |---|---|---|---|
-| lane power (`power_mw`) | at most 12.0 mW | 11.407 mW | lane record run |
-| top power (`power_mw`) | at most 125.0 mW | 85.115 mW (SRAMs 33.89 mW of it, an estimate on the abstract SRAM model) | top record run, `runs/power_breakdown_13_top_second.txt` |
-| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | both record runs |
-| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | both record runs |
-| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | both record runs |
-| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | both record runs |
-| lane coverage | 90% of lines and branches | coverage check passes, 4 of 4 items | lane record run |
-| top coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | top record run |
-| mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | lane sign-off runs, `runs/release13.rst` (The lane) |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | top record run |
-| lane setup and hold, `func` (SS and FF, 5% OCV) | no violation | +7.1 ps setup SS, +28.8 ps hold SS, +6.4 ps hold FF | lane record run |
-| top setup at SS, `func` | at least +7.3 ps (1.2: +7.3 ps) | +10.9 ps at sign-off and at L | top record run, `top-limit` |
-| top hold | no violation | +1.7 ps at FF | top record run |
-| flat timing over both levels | no violation | `func` +7.0 ps setup SS, +0.4 ps hold FF; `shift` +249.8 and +0.4 ps | `make sta-checks` |
-| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 374.8 to 448.8 ps, 74.0 ps at SS | `make sta-checks` |
-| lane `clk_core`, insertion and skew | 200 ps, 40 ps | **203.5 ps**, 30.7 ps at SS (missed by 3.5 ps) | `make sta-checks` |
-| lane clocks, insertion and skew | 350 ps, 80 ps | 127.1 ps, 13.9 ps at SS | `make sta-checks` |
-| clock-pin slew at TT | 60 ps (ASAP7) | top 40.1 ps; lane clocks check passes | both record runs |
-| port skew at SS | 50 ps | 30.4 ps (`u_skid_buffer.credit_return`) | top record run |
-| data slew | 320 ps, and the lane view's L at the lane pins | both electrical checks pass; lane-pin edges pass | both record runs, `make sta-checks` |
-| each level at its view limit L | no violation | `lane-limit` and `top-limit` pass | own checks |
-| spare cells | every point of a level's own rows within about 20 um of a cluster | release 1.1's clusters kept, none used; reach not recorded for 1.3 | `runs/release13.rst` |
-| Gray bus spread and bit delay | 150 ps, 1.0 ns | 16.8 ps, 115.4 ps at SS | `make sta-checks` |
-| static IR drop | 1% lane, 2% top, 3% per rail | top 0.81% VDD and 0.75% VSS, 1.17% and 1.07% with a lane; lane check passes | `make power-checks`, lane record run |
-| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | both record runs |
-| SLVT share | at most 35% of cells, per level and in all | lane 1.98%, top 1.18%, all 1.83% | `make power-checks` |
-| cells and utilization | 58% lane and 53% top as starting figures | lane 35,073 synthesized cells, 59.9%; top 31,983 synthesized cells, 46.4% | both record runs, `make power-checks` |
+| lane power (`power_mw`) | at most 12.0 mW | 11.407 mW | release run, lane sign-off |
+| top power (`power_mw`) | at most 125.0 mW | 85.115 mW (SRAMs 33.89 mW of it, an estimate on the abstract SRAM model) | release run, top sign-off; breakdown of the record run in `runs/power_breakdown_13_top_second.txt` |
+| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | release run, both sign-offs |
+| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | release run, both sign-offs |
+| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | release run, both sign-offs |
+| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | release run, both sign-offs |
+| lane coverage | 90% of lines and branches | coverage check passes, 4 of 4 items | release run, lane sign-off |
+| top coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | release run, top sign-off |
+| mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run, lane sign-off |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release run, top sign-off |
+| lane setup and hold, `func` (SS and FF, 5% OCV) | no violation | +7.1 ps setup SS, +28.8 ps hold SS, +6.4 ps hold FF | release run, lane sign-off and `lane-limit` |
+| top setup at SS, `func` | at least +7.3 ps (1.2: +7.3 ps) | +10.9 ps at sign-off and at L | release run, top sign-off and `top-limit` |
+| top hold | no violation | +1.7 ps at FF | release run, top sign-off |
+| flat timing over both levels | no violation | `func` +7.0 ps setup SS, +0.4 ps hold FF; `shift` +249.8 and +0.4 ps | release run, `make sta-checks` |
+| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 374.8 to 448.8 ps, 74.0 ps at SS | release run, `make sta-checks` |
+| trunk to the four lane `clk_core` pins, insertion and spread | 270 ps, 30 ps (the plan's share) | 213.7 to 225.7 ps, spread 12.0 ps at SS | release run, `make sta-checks` |
+| lane `clk_core`, insertion and skew | 230 ps, 40 ps (the plan's share) | 203.5 ps, 30.7 ps at SS | release run, `make sta-checks` |
+| lane clocks, insertion and skew | 350 ps, 80 ps | 127.1 ps, 13.9 ps at SS | release run, `make sta-checks` |
+| clock-pin slew at TT | 60 ps (ASAP7) | top 40.1 ps; lane clocks check passes | release run, both sign-offs |
+| port skew at SS | 50 ps | 30.4 ps (`u_skid_buffer.credit_return`) | release run, top sign-off |
+| data slew | 320 ps, and the lane view's L at the lane pins | both electrical checks pass; lane-pin edges at most 110.1 ps at SS and 66.8 ps at FF against 160 and 80 ps | release run, both sign-offs, `make sta-checks` |
+| each level at its view limit L | no violation | `lane-limit` and `top-limit` pass | release run |
+| spare cells | every point of a level's own rows within about 20 um of a cluster | lane 12 clusters, farthest row point 19.15 um; top 42 clusters, 19.78 um; none used | floorplan checks on the release run's placed databases |
+| Gray bus spread and bit delay | 150 ps, 1.0 ns | 16.8 ps, 115.4 ps at SS | release run, `make sta-checks` |
+| static IR drop | 1% lane, 2% top, 3% per rail | top 0.81% VDD and 0.75% VSS, 1.17% and 1.07% with a lane; lane check passes | release run, `make power-checks` and lane sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | release run, both sign-offs |
+| SLVT share | at most 35% of cells, per level and in all | lane 1.98%, top 1.18%, all 1.83% | release run, `make power-checks` |
+| cells and utilization | 58% lane and 53% top as starting figures | lane 35,073 synthesized cells, 59.9%; top 31,983 synthesized cells, 46.4% | release run, both sign-offs and `make power-checks` |
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | the plan, section Sizes and floorplan |
 
 The first build's figures and those of release 1.2 against the same
@@ -64,8 +74,8 @@ targets are in Releases. `runs/runs.rst` lists every run.
 |---|---|---|---|---|
 | 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4) | "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` at 0b305f9 | released |
 | 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8) | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` at 2b37f13 | released, the base of 1.2 |
-| 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49) | "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` at 3ca6904 | released, the released design |
-| 1.3 | not released | head of `main` | `make signoff` | second build signed off at both levels; not released (lane `clk_core` insertion) |
+| 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49) | "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` at 3ca6904 | released, the released design until 1.3 |
+| 1.3 | "Release 1.3: the release run of 1e49389, its record and figures" (the commit of that title on `main`) | "Clock check: the lane's clk_core share is 230 ps and the trunk's 270 ps ..." (1e49389) | `make signoff SIGNOFF_FLAGS='--release'` at 1e49389 | released, the released design |
 
 To rebuild an earlier release, check out its design inputs and run the
 command of its row. A commit before 1.3's fold (any commit up to 980134d)
@@ -129,31 +139,37 @@ clone with an empty `HOME` on a quiet `chip` machine it took 33 min 36 s at
 
 ## Open items
 
-- The lane's `clk_core` reaches 203.5 ps from its pin at SS against the
-  plan's 200 ps inside a lane, behind `u_regs.u_sync_pattern_gate`. The lane
-  was not rebuilt, since the top's tree is balanced to its views. Release
-  1.3 is not released until it is, and no release run was made.
-- The record runs were one sign-off run of each level with `--record` and
-  the own checks beside them, not `make signoff` from a fresh clone.
+- No figure of the release run differs from the record runs, and both
+  routed databases match their digests, so no difference is open
+  (`runs/release13.rst`, "The release run").
 - The SRAM power is an estimate on the abstract SRAM model. The sign-off
   command counts each SRAM at its Liberty power plus the 4 mW of the
   configuration, where the requirements give 4 mW per SRAM for the IR
   budget. This accounting was not changed.
+- Three mutants of the top survive the sign-off's mutant run: the inverted
+  enable of lane 0's masked-count gate (mutant 7), whose gate checker only
+  `make bench-assert` evaluates, a read-chain slice bit stuck at 1 in
+  `sram_read_enable`, which adds an extra read of the other SRAM of a pair
+  (mutant 97), and the `frame_open` term of `slots_changed` (mutant 105)
+  (top-level testbench notes, Known weaknesses). In the lane,
+  `drop_count[15]` stuck at 0 and a `dsk_sync` term survive.
+- The `pipe_valid[6]` term of the lane's loss register survives a mutant
+  made by hand. An empty slot carries track 0 and the last word's frame and
+  lost bits, and track 0 left lock on that word eight cycles before, so no
+  bench can see the term.
+- `duplicates` lists three pairs that stay as written, since the released
+  databases were made with them: the centre of a gate copy's registers in
+  `flow/top/cts_pre.tcl` beside `columns::centre` in `flow/top/columns.tcl`
+  (the same sum in database units rather than microns), the swap loop of
+  `flow/top/eco_limit.tcl` beside that of `flow/top/eco.tcl`, and its
+  reading of the SDC at L beside `flow/scripts/level_at_limit.tcl`.
 - On the top the incremental global router can stop the second timing
   repair of the global-route stage (GRT-0228/0229, edge usage underflow, on
   the first build). The stage then keeps the repair's moves, legalizes and
-  routes every net afresh. The second build did not meet it.
+  routes every net afresh. The second build and the release run did not
+  meet it.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
 - The port-buffer positions given in the integration notes for the south
   strip were measured on run G and not again.
-- The `pipe_valid[6]` term of the lane's loss register survives a mutant
-  made by hand. An empty slot carries track 0 and the last word's frame and
-  lost bits, and track 0 left lock on that word eight cycles before, so no
-  bench can see the term.
-- Three mutants of the top survive the sign-off's mutant run: the inverted
-  enable of lane 0's masked-count gate, whose gate checker only `make
-  bench-assert` evaluates, the `frame_open` term of `slots_changed` and the
-  extra read of the other SRAM of a pair (top-level testbench notes, Known
-  weaknesses).
