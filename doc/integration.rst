@@ -32,7 +32,8 @@ outline, clocks, port rules, resets, power feed and test modes below are
 unchanged by it. Where its figures differ from 1.1's, the section on
 release 1.2 gives them.
 
-Release 1.3 is the released design. It is a respin of the base layers that
+Release 1.3, "Release 1.3: the release run of 1e49389, its record and
+figures" (7333b61), is the released design. It is a respin of the base layers that
 clock-gates both levels, the SRAM clock pins among them, and folds 1.2's
 lock-loss flag into the RTL; its outline, pins, port buffers, grid, modes,
 clocks and port rules are those of 1.1. Its release run was

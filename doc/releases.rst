@@ -2,9 +2,9 @@ Releases
 ========
 
 Every release of Astilbe-FDTS is a commit on ``main``. No tag marks any of
-them, so each is named by its title and hash. Release 1.3, the commit
-titled "Release 1.3: the release run of 1e49389, its record and
-figures", is the released design; release 1.2 (db16f49) was the one before
+them, so each is named by its title and hash. Release 1.3, "Release 1.3:
+the release run of 1e49389, its record and figures" (7333b61), is the
+released design; release 1.2 (db16f49) was the one before
 it.
 
 Release 1.0
