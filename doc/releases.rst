@@ -482,9 +482,11 @@ one failed, and the target fails at the end if any did. A release run takes
 ``SIGNOFF_FLAGS='--release'`` alone. The sign-off command refuses
 ``--record`` beside it, and the script stops on that pair before it builds.
 
-At release 1.3, ``.ci/run`` took 33 min 36 s in a clean clone with an
-empty ``HOME`` on a quiet ``chip`` machine (137a946), and 54 to 58 min
-beside a build or a sign-off run (395b4e8, 6b96013).
+At release 1.3, ``.ci/run`` took 18 min 37 s in a clean clone with an
+empty ``HOME`` on a quiet ``chip`` machine after the release run
+(cb049eb), 33 min 36 s on an earlier machine of the same kind (137a946),
+and 54 to 58 min there beside a build or a sign-off run (395b4e8,
+6b96013).
 
 The times below are those of the release runs of 1.3 at 1e49389
 (``runs/release13_run.txt``) and of 1.1 at 2b37f13

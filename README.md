@@ -119,8 +119,9 @@ of `LOCK_LOST` counts for coverage and mutants but not at a release.
 | `make eco-spares-self-test` | the spare-cell check of a metal-only ECO (`scripts/check_eco_spares.py`) failing on bad copies; `eco/apply_changes.tcl` applies a change list to a routed level |
 
 CI runs `.ci/run`, which installs pytest and calls `make ci`. In a clean
-clone with an empty `HOME` on a quiet `chip` machine it took 33 min 36 s at
-137a946.
+clone with an empty `HOME` on a quiet `chip` machine it took 18 min 37 s at
+cb049eb, after the release run, and 33 min 36 s at 137a946 on an earlier
+machine of the same kind.
 
 ## Repository layout
 
