@@ -424,9 +424,13 @@ reset passes through two register stages to every ``clk_core`` register, so
 the whole core leaves reset in one cycle. Each lane's two asynchronous
 FIFOs leave reset through a round trip between their two sides, which
 takes about three cycles of each clock and needs both clocks running. A
-side whose clock is stopped holds the other side in reset, and
-``LANE_STATUS`` bit 0 shows the elastic buffer's core side in reset. A
-register request that is high when the core leaves reset is performed then.
+side whose clock stops after at least six edges in its reset holds the
+other side in reset, and ``LANE_STATUS`` bit 0 then shows the elastic
+buffer's core side in reset. A lane whose clock has not run in its reset
+since power-up may take words that were never sent, which ``FRAME_COUNT``
+and ``DROP_COUNT`` count and the datapath adapts on, so give every lane
+clock six edges within the power-up reset. A register request that is high
+when the core leaves reset is performed then.
 
 A reset of one domain alone does the following:
 
@@ -443,7 +447,10 @@ A reset of one domain alone does the following:
        clock sides follow. The ``reg_clk`` holding registers keep their
        values.
      - ``c1_valid`` is low from the second rising edge of ``clk_core``
-       after the pin falls. ``reg_ack`` stays low and no request is taken.
+       after the pin falls. No request is taken. An acknowledge that the
+       core gave before the pin fell can still show on ``reg_ack`` up to the
+       fourth ``reg_clk`` edge after the fall, and every register is at its
+       reset value after the reset.
        Every ``laneN_error`` word is 0.
    * - ``rst_laneN_n``
      - resets lane N's capture registers and the lane clock sides of its

@@ -226,10 +226,13 @@ Resets and the register port
        never shown. An access that the core had already started completes in
        the core.
    * - ``rst_core_n`` asserted, request pending
-     - no request is taken while the core is in reset. A request that is
-       still high when the core leaves reset is performed then, once, even if
-       it had been performed before the reset. Every register is at its reset
-       value by then, so a repeated write leaves the same state.
+     - no request is taken while the core is in reset. An acknowledge that
+       the core gave before the pin fell can still show on ``reg_ack`` up to
+       the fourth ``reg_clk`` edge after the fall. That access was performed,
+       and every register is at its reset value after the reset. A request
+       that is still high when the core leaves reset is performed then, once,
+       even if it had been performed before the reset, so a repeated write
+       leaves the same state.
    * - first ``reg_clk`` cycle after ``rst_reg_n`` rises
      - a request raised in that cycle is acknowledged normally.
    * - first ``clk_core`` cycle after the core reset ends
@@ -276,12 +279,13 @@ Top registers (block 0)
      - RW
      - 28
      - bits 5:0: ring occupancy in words at which the read side stops
-       waiting for late tracks (1 to 32)
+       waiting for late tracks (3 to 32)
    * - 0x0005
      - ``ABSENT``
      - W1C
      - 0
-     - bit t set when track t is sent as a zero word or dropped out of a frame
+     - bit t set when track t is absent in a frame. The zero words after a
+       short track's end do not set it.
    * - 0x0006
      - ``OVERFLOW``
      - W1C
@@ -336,7 +340,8 @@ and 8 to 15 write to all eight tracks, reading 0) and bits 4:0 the field.
      - RW
      - 0x0000_3020
      - bits 7:0: target postcursor T1 (unsigned), bits 15:8: discriminant
-       weight W (unsigned, in 1/32)
+       weight W (unsigned, in 1/32). A write switches W two samples ahead of
+       T1, so those two samples use the new W with the old T1.
    * - 0x003
      - ``FRAME_COUNT``
      - RO
@@ -445,11 +450,11 @@ is applied in the first core cycle in which either of these holds:
 
 The write is acknowledged once it is applied, so a read that follows returns
 the written value until the adaptation changes it. A write to all tracks
-applies the rule to tracks 0 to 7 in turn. At the lane's datapath a write to
-one track is applied within 20 core cycles and a write to all tracks within
-32, with samples flowing, stopped, or with the lane in reset. A read
-of a track field returns the value stored at the cycle of the read. Frames
-never wait for a register access.
+applies the rule to tracks 0 to 7 in turn. From ``cfg_req`` to ``cfg_ack`` at
+the lane's pins, a write to one track takes at most 20 core cycles and a
+write to all tracks at most 32, with samples flowing, stopped, or with the
+lane in reset. A read of a track field returns the value stored at the cycle
+of the read. Frames never wait for a register access.
 
 Lane partition ports
 --------------------
@@ -486,19 +491,19 @@ Lane partition ports
      - 1
      - ``clk_core``
      - north
-     - write with ``cfg_req``
+     - 1 for a write, taken with ``cfg_req`` only
    * - ``cfg_addr``
      - in
      - 10
      - ``clk_core``
      - north
-     - lane-local word address
+     - lane-local word address, taken with ``cfg_req`` only
    * - ``cfg_wdata``
      - in
      - 32
      - ``clk_core``
      - north
-     - write data
+     - write data, taken with ``cfg_req`` only
    * - ``cfg_ack``
      - out
      - 1
@@ -657,9 +662,11 @@ buffer behind the output register holds them.
 
 That buffer has 8 entries. The read side issues the SRAM reads of a beat only
 against a free entry, and the entry's credit returns when its beat leaves the
-buffer for the output register. The credit loop takes about 10 cycles, so the
-port carries 8 beats in 10 cycles (800 M beats/s), twenty times the
-40.2 M beats/s that 32 tracks need at 120.6 Msamples/s.
+buffer for the output register. After the 32 beats of a word the read side
+waits for their SRAM reads and settles before it starts the next word. With
+words waiting and ``c1_ready`` high, a word of 32 beats therefore takes
+44 cycles (727 M beats/s), eighteen times the 40.2 M beats/s that 32 tracks
+need at 120.6 Msamples/s.
 
 ``c1_valid`` is low while no frame is open and while the core is in reset. It
 falls without a transfer only when the core enters reset. The beat on the port

@@ -93,10 +93,14 @@ has a request flag ``hold_X``, set while its own reset is asserted and
 cleared once its reset has ended and it sees the other side's
 acknowledge. The other side's acknowledge is its synchronized copy of
 ``hold_X``. A side's pointers are held at zero while its own request or its
-acknowledge of the other side's request is high. A side whose clock is
-stopped therefore holds the other side in reset, and the pointers never
-restart on one side alone. The round trip takes about three cycles of each
-clock.
+acknowledge of the other side's request is high. A side whose clock stops
+after at least six edges in its reset therefore holds the other side in
+reset, and the pointers never restart on one side alone. The flag's reset is
+synchronous too, so a lane clock that has not run in its reset since
+power-up leaves the flag at its power-up value, and the elastic buffer's
+core side may then take words that were never sent. Every lane clock must
+therefore have six edges within the power-up reset. The round trip takes
+about three cycles of each clock.
 
 Lane partition
 --------------
@@ -349,7 +353,11 @@ A frame on tape is a preamble of alternating code bits (1010...), the 24-bit
 sync mark, the coded data and the postamble 010 000 000 000. The sync mark
 0x802004 holds two runs of nine zeros, which no data sequence holds. After
 the last data word, the postamble decodes to two pairs and its zero run then
-ends the frame, so the partial byte is dropped.
+ends the frame, so the partial byte is dropped. Between frames the tape
+carries coded data, and a preamble or an erased stretch is at most 2,000
+code bits long. The adaptation runs through such a stretch as well, and with
+the reset ``TRACK_CONFIG`` a longer one lets the sign-error LMS drift until
+frames decode with wrong bytes or their sync mark is missed.
 
 Lock status
 ~~~~~~~~~~~
@@ -414,8 +422,9 @@ address 32 (t mod 4) + (w mod 32) for ring word w. No SRAM is written by two
 lanes, and each takes at most one byte write per cycle with its byte mask.
 
 Each track has a free-running byte write pointer. At a sync byte the pointer
-first moves to the next word boundary. Each byte of a frame is written at the
-pointer, which then advances. Track t is numbered 8 x lane + ``dsk_track``.
+first moves to the next word boundary, and stays where it is if it already
+sits on one. Each byte of a frame is written at the pointer, which then
+advances. Track t is numbered 8 x lane + ``dsk_track``.
 
 Frames
 ~~~~~~
@@ -440,11 +449,11 @@ flag, an absent flag, an ended flag, its start word and its byte count.
   default of 25.6 us suits 200 bytes of skew (19.9 us at 120.6 MS/s) and
   frames of 264 bytes or more.
 
-A track is absent in a frame when it is disabled, did not join the frame,
-overflowed its ring, was in a lane that raised ``dsk_lost`` after it had
-joined the frame, or was dropped by the read side for lateness (below). An
-absent track is sent as zero words, sets its ``ABSENT`` bit, is not waited
-for, and comes back at its next sync mark.
+A track is absent in a frame when it is disabled, did not join the frame
+before its window expired, overflowed its ring, was in a lane that raised
+``dsk_lost`` after it had joined the frame, or was dropped by the read side
+for lateness (below). An absent track is sent as zero words, sets its
+``ABSENT`` bit, is not waited for, and comes back at its next sync mark.
 
 Read side
 ~~~~~~~~~
@@ -455,9 +464,9 @@ expired. Then it sends the frame word by word. For word g, a track is:
 
 * ready, if it joined A, is not absent, and holds bytes 8g to 8g+7 of A, or
   its frame has ended after byte 8g;
-* done, if it did not join A, is absent in A, or its frame ended at or before
-  byte 8g;
-* waiting, otherwise.
+* done, if it is absent in A or its frame ended at or before byte 8g;
+* waiting, otherwise, and an enabled track that has not joined A is waiting
+  while A's window runs.
 
 When every track is done, frame A is complete: ``FRAME_COUNT`` increments and
 B, if open, becomes A. When no track is waiting, word g of tracks 0 to 31 is
@@ -468,7 +477,8 @@ waiting track becomes absent in A. Then one stopped lane, or one short track,
 delays the others by at most the time to fill ``RING_HIGH`` words.
 
 A track's unread words run from the oldest word that the read side still
-needs from it to its write pointer. A word of group g counts as unread until
+needs from it to its write pointer. The word at a track's write pointer
+counts once it holds a byte. A word of group g counts as unread until
 the whole group has been read from the SRAMs. A byte that would land on an
 unread word is dropped, and the track overflows: it is absent for the rest of
 that frame and sets its ``OVERFLOW`` bit. With the rule above this happens
@@ -483,9 +493,11 @@ its pair, and every beat reaches the 8-entry C1 buffer at the east edge with
 the same latency. Reads are issued only against free buffer credit, and a
 credit returns when its beat leaves the buffer for the output register. That
 register loads when ``c1_ready`` is high or ``c1_valid`` is low, so a beat
-and ``c1_valid`` hold until the C1 decoder takes it. The credit loop of about
-10 cycles against 8 entries carries 8 beats in 10 cycles, twenty times the
-40.2 M beats/s needed. ``c1_valid`` falls without a transfer only when the
+and ``c1_valid`` hold until the C1 decoder takes it. After the 32 reads of a
+group the read side waits for them to complete and settles before the next
+group, so with words waiting a word of 32 beats takes 44 cycles
+(727 M beats/s), eighteen times the 40.2 M beats/s that 32 tracks need at
+120.6 Msamples/s. ``c1_valid`` falls without a transfer only when the
 core enters reset, so the C1 decoder must be reset with ``rst_core_n``. By
 the ready rule a read never targets a word in the cycle in which that word
 is written.
