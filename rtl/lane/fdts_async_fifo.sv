@@ -31,6 +31,7 @@ module fdts_async_fifo #(
   logic       write_accept;
   logic       write_request;
   logic       write_acknowledge;
+  logic       write_clear;
 
   logic [3:0] read_pointer;
   logic [3:0] read_pointer_next;
@@ -39,6 +40,7 @@ module fdts_async_fifo #(
   logic       read_accept;
   logic       read_request;
   logic       read_acknowledge;
+  logic       read_clear;
 
   // Reset round trip
   fdts_fifo_reset u_write_reset (
@@ -48,7 +50,8 @@ module fdts_async_fifo #(
     .remote_acknowledge (read_acknowledge),
     .request            (write_request),
     .acknowledge        (write_acknowledge),
-    .in_reset           (write_in_reset)
+    .in_reset           (write_in_reset),
+    .clear              (write_clear)
   );
 
   fdts_fifo_reset u_read_reset (
@@ -58,7 +61,8 @@ module fdts_async_fifo #(
     .remote_acknowledge (write_acknowledge),
     .request            (read_request),
     .acknowledge        (read_acknowledge),
-    .in_reset           (read_in_reset)
+    .in_reset           (read_in_reset),
+    .clear              (read_clear)
   );
 
   // Pointer crossings
@@ -80,7 +84,7 @@ module fdts_async_fifo #(
   assign write_pointer_next = write_pointer + 4'd1;
 
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n || write_in_reset) begin
+    if (write_clear) begin
       write_pointer <= 4'd0;
       write_gray <= 4'd0;
     end else if (write_accept) begin
@@ -131,7 +135,7 @@ module fdts_async_fifo #(
   assign read_data = memory[read_pointer[2:0]];
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n || read_in_reset) begin
+    if (read_clear) begin
       read_pointer <= 4'd0;
       read_gray <= 4'd0;
     end else if (read_accept) begin
@@ -161,11 +165,11 @@ module fdts_async_fifo #(
     if (read_in_reset) read_reset_seen <= 1'b1;
   end
 
-  // Check single-bit Gray steps into each synchronizer
-  assert property (@(posedge write_clk) disable iff (write_in_reset || !write_reset_seen)
-                   $countones(write_gray ^ $past(write_gray)) <= 1);
-  assert property (@(posedge read_clk) disable iff (read_in_reset || !read_reset_seen)
-                   $countones(read_gray ^ $past(read_gray)) <= 1);
+  // Check single-bit Gray steps into each synchronizer, except where the pointer was cleared with the other side held
+  assert property (@(posedge write_clk) disable iff (!write_reset_seen)
+                   $countones(write_gray ^ $past(write_gray)) <= 1 || $past(write_clear));
+  assert property (@(posedge read_clk) disable iff (!read_reset_seen)
+                   $countones(read_gray ^ $past(read_gray)) <= 1 || $past(read_clear));
 `endif
 
 endmodule

@@ -7,12 +7,14 @@ module fdts_fifo_reset (
   input  logic remote_acknowledge,
   output logic request,
   output logic acknowledge,
-  output logic in_reset
+  output logic in_reset,
+  output logic clear
 );
 
   logic remote_request_sync;
   logic remote_acknowledge_sync;
   logic request_seen;
+  logic cleared;
 
   fdts_sync2 #(.WIDTH(1)) u_sync_request (
     .clk      (clk),
@@ -26,14 +28,30 @@ module fdts_fifo_reset (
     .data_out (remote_acknowledge_sync)
   );
 
-  // Raise the request in reset, drop it on the remote acknowledge
+  // Note that the pointers were cleared under the present request
+  // The pointers stay put until the remote acknowledge shows that the other side
+  // is held in reset, because a Gray bus may change by one bit per edge only.
+  always_ff @(posedge clk) begin
+    if (!request) begin
+      cleared <= 1'b0;
+    end else if (remote_acknowledge_sync) begin
+      cleared <= 1'b1;
+    end
+  end
+
+  // Raise the request in reset, drop it after the pointers were cleared
+  // The request never falls in the edge that clears the pointers, so the other
+  // side sees the Gray change ahead of the request's fall.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request <= 1'b1;
-    end else if (remote_acknowledge_sync) begin
+    end else if (cleared && remote_acknowledge_sync) begin
       request <= 1'b0;
     end
   end
+
+  // Clear the pointers while the other side is known to be held in reset
+  assign clear = (request && remote_acknowledge_sync) || remote_request_sync;
 
   // Acknowledge one cycle after the pointers were cleared, so the remote
   // side can never see the acknowledge ahead of the zeroed Gray pointer.

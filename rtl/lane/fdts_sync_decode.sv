@@ -75,7 +75,10 @@ module fdts_sync_decode (
     event_end = 1'b0;
     event_byte = '0;
 
+    // Drop the code bits taken before the gap, since the delay line still holds
+    // old samples and could complete a cut mark at a wrong bit position
     if (lost) begin
+      sync_shift_next = '0;
       mode_next = frame ? HUNTING : IDLE;
     end else if (!frame) begin
       event_valid = mode == LOCKED;

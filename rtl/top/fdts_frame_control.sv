@@ -43,7 +43,6 @@ module fdts_frame_control (
   // Frame slots, head is the one being read (A)
   logic [1:0]  frame_open;
   logic        head;
-  logic [1:0]  started;
   logic [21:0] elapsed [2];
   logic [1:0]  within_window;
   logic [31:0] joined [2];
@@ -59,7 +58,6 @@ module fdts_frame_control (
 
   logic [1:0]  frame_open_next;
   logic        head_next;
-  logic [1:0]  started_next;
   logic [21:0] elapsed_next [2];
   logic [1:0]  within_window_aged;
   logic [1:0]  within_window_next;
@@ -122,7 +120,7 @@ module fdts_frame_control (
         elapsed_next[s] = elapsed[s] + 22'd1;
       end
       within_window_aged[s] = elapsed_next[s] < window_cycles;
-      window_running[s]     = frame_open[s] & ~started[s] & within_window[s];
+      window_running[s]     = frame_open[s] & within_window[s];
     end
   end
 
@@ -150,7 +148,7 @@ module fdts_frame_control (
       end
     end
     for (int s = 0; s < 2; s++) begin
-      ahead_running[s] = frame_open_next[s] & ~started_next[s] & within_window_next[s];
+      ahead_running[s] = frame_open_next[s] & within_window_next[s];
     end
     ahead_newest_exists = ahead_open[0] | ahead_open[1];
     ahead_newest        = ahead_open[~ahead_head] ? ~ahead_head : ahead_head;
@@ -252,7 +250,6 @@ module fdts_frame_control (
   always_comb begin
     frame_open_next   = open_after;
     head_next         = head_after;
-    started_next      = started;
     in_frame_next     = in_frame_kept;
     current_slot_next = current_slot;
     absent_set_next   = '0;
@@ -263,7 +260,6 @@ module fdts_frame_control (
     if (opened) begin
       frame_open_next[fresh] = 1'b1;
       head_next              = newest_exists ? head_after : fresh;
-      started_next[fresh]    = 1'b0;
     end
     // Keep every closed slot clear. A fresh frame then starts empty without waiting on the open decision.
     cleared = ~open_after;
@@ -364,11 +360,6 @@ module fdts_frame_control (
         end
       end
     end
-
-    // Close A's window once its first word goes out
-    if (frame_start) begin
-      started_next[head] = 1'b1;
-    end
   end
 
   // Reload a closed slot's window flag
@@ -382,12 +373,10 @@ module fdts_frame_control (
     if (!rst_n) begin
       frame_open    <= '0;
       head          <= 1'b0;
-      started       <= '0;
       within_window <= '0;
     end else begin
       frame_open    <= frame_open_next;
       head          <= head_next;
-      started       <= started_next;
       within_window <= within_window_next;
     end
   end
@@ -517,13 +506,18 @@ module fdts_frame_control (
   // Count each track's unread ring words in both frames, a partial word counts as one
   // A slot's word count is taken from its own state first and masked after, so
   // that the slot flags enter late (setup at SS). The sum is the same, modulo 128.
+  // A track that leaves frame A while the SRAM reads of its group are still to
+  // come keeps its words of A counted until the group retires, so that the next
+  // frame's bytes cannot land on the word being read. retire_ready holds the
+  // group's tracks from its start to its retirement.
   logic [6:0] words [2][32];
   logic [6:0] unread_next [32];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int t = 0; t < 32; t++) begin
-        words[s][t] = (frame_open[s] & joined[s][t] & ~absent[s][t] & track_enable[t])
+        words[s][t] = (frame_open[s] & joined[s][t]
+                       & ((~absent[s][t] & track_enable[t]) | (retire_ready[t] & (head == 1'(s)))))
                     ? {1'b0, avail[s][t][8:3]} + 7'(|avail[s][t][2:0]) : 7'd0;
       end
     end
@@ -547,15 +541,17 @@ module fdts_frame_control (
         lane_loaded[lane] <= |track_load[lane*8 +: 8];
       end
       slots_changed <= frame_open_next != frame_open || head_next != head
-                    || started_next != started || within_window_next != within_window;
+                    || within_window_next != within_window;
     end
   end
 
   // Flag each lane whose frame state may have changed at the last edge
   // A disabled track keeps its lane flagged, which covers the edge at which it is disabled.
+  // frame_start follows the edge at which a group's tracks were taken.
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      lane_changed[lane] = !rst_n || lane_loaded[lane] || slots_changed || !(&track_enable[lane*8 +: 8]);
+      lane_changed[lane] = !rst_n || lane_loaded[lane] || slots_changed || frame_start
+                        || !(&track_enable[lane*8 +: 8]);
     end
   end
 

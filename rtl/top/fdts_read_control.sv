@@ -267,13 +267,15 @@ module fdts_read_control (
     end
   end
 
-  // Take the group's tracks and byte counts as it starts
+  // Take the group's tracks and byte counts as it starts, and clear the tracks once it retires
+  // The frame state counts a track's words of frame A as unread while the track
+  // is in the group, so the mask must not outlive the group's SRAM reads.
   logic        group_clk;
   logic        group_load;
   logic [31:0] group_ready_next;
   logic [3:0]  group_bytes_next [32];
 
-  assign group_load = !rst_n || start_now;
+  assign group_load = !rst_n || start_now || retire;
 
   always_comb begin
     group_ready_next = group_ready;
@@ -283,6 +285,8 @@ module fdts_read_control (
       for (int t = 0; t < 32; t++) begin
         group_bytes_next[t] = a_avail[t] >= 9'd8 ? 4'd8 : a_avail[t][3:0];
       end
+    end else if (retire) begin
+      group_ready_next = '0;
     end
   end
 
