@@ -40,9 +40,10 @@ so that the sustained run, 0.5% above 120 MHz, is also the timed frequency.
 Every reset pin is active low and asynchronous. Each one reaches only a
 reset synchronizer, whose two flops are the only ones with an asynchronous
 reset; every other register has a synchronous reset, except the FIFO
-storage words. Those are written before they are read and need none, and a
-reset on them would let a core side that has not yet seen a write-side reset
-pop a cleared word that was never written. In ``shift`` mode
+storage words and pointers. The storage words are written before they are
+read and need none, and a reset on them would let a core side that has not
+yet seen a write-side reset pop a cleared word that was never written. The
+pointers are cleared through the round trip below. In ``shift`` mode
 (``scan_mode`` = 1) each reset pin bypasses its synchronizer; the register
 stages after it are scan flops, which the chains control. The
 synchronized core reset passes through two register stages on its way to
@@ -61,7 +62,9 @@ A reset of one domain alone does the following.
      - Resets all ``clk_core`` logic: track state, lane and top registers,
        deskew state, the core sides of both FIFOs of every lane and the core
        side of the register handshake. The FIFO round trip then resets the
-       lane-clock sides as well. ``c1_valid`` and ``reg_ack`` stay low. The
+       lane-clock sides as well. ``c1_valid`` stays low, and ``reg_ack``
+       shows only an acknowledge that the core gave before the pin fell
+       (see "Resets and the register port" in the interfaces document). The
        ``reg_clk`` holding registers keep their values.
    * - ``rst_laneN_n``
      - Resets lane N's capture registers and the lane-clock sides of its
@@ -92,8 +95,19 @@ pointers. Each FIFO therefore leaves reset through a round trip. Each side X
 has a request flag ``hold_X``, set while its own reset is asserted and
 cleared once its reset has ended and it sees the other side's
 acknowledge. The other side's acknowledge is its synchronized copy of
-``hold_X``. A side's pointers are held at zero while its own request or its
-acknowledge of the other side's request is high. A side whose clock stops
+``hold_X``. A side is held in reset, with ``full`` or ``empty`` forced,
+while its own request, its synchronized copy of the other side's request
+or its acknowledge is high.
+
+A Gray pointer may change by one bit per edge only, so a side whose own
+reset has begun keeps its pointers until it sees the other side's
+acknowledge, which shows that side already held. It clears them in that
+edge and lowers its request at a later edge, never in the same one. The
+other side stays held for two of its own edges after it sees the request
+fall, by which time the cleared Gray pointer has crossed. A side that sees
+the other side's request clears its pointers at once, since that side is
+held by its own request until the acknowledge returns. The pointers have
+no other reset. A side whose clock stops
 after at least six edges in its reset therefore holds the other side in
 reset, and the pointers never restart on one side alone. The flag's reset is
 synchronous too, so a lane clock that has not run in its reset since
@@ -479,7 +493,9 @@ delays the others by at most the time to fill ``RING_HIGH`` words.
 A track's unread words run from the oldest word that the read side still
 needs from it to its write pointer. The word at a track's write pointer
 counts once it holds a byte. A word of group g counts as unread until
-the whole group has been read from the SRAMs. A byte that would land on an
+the whole group has been read from the SRAMs, and a track that becomes
+absent in A while its group is being read keeps its words of A counted
+until then. A byte that would land on an
 unread word is dropped, and the track overflows: it is absent for the rest of
 that frame and sets its ``OVERFLOW`` bit. With the rule above this happens
 only when C1 back-pressure holds the read side.
