@@ -8,6 +8,7 @@ include flow/lane.mk
 include flow/sim.mk
 include flow/sta_checks.mk
 include flow/power_checks.mk
+include flow/fifo_bench.mk
 include eco/base.mk
 include eco/spares.mk
 
@@ -24,21 +25,30 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/fdts_top.toml --only lock,design,bench --out build/signoff_bench
 
-# Lane bench of LOCK_LOST, which places a clearing write in the cycle of a loss.
-# The sign-off command counts it for coverage and mutants but not at a release,
-# so it runs here in CI and in every sign-off run.
+# Lane bench: LOCK_LOST with a clearing write in the cycle of a loss, and lane
+# resets that cut the end of a sync mark. The sign-off command counts both runs
+# for coverage and mutants but not at a release, so they run here in CI and in
+# every sign-off run.
 VERILATOR ?= verilator
 LANE_BENCH_WORK ?= build/lane_bench
+LANE_BENCH_JOBS ?= 4
 LANE_BENCH_FILES = $(shell $(PYTHON) flow/scripts/design_files.py $(CURDIR) designs/fdts_lane.json files)
 
 lane-bench:
 	mkdir -p $(LANE_BENCH_WORK)
-	$(VERILATOR) --binary --timing -Wno-fatal --assert --timescale 1ns/1ps -j 4 --top-module fdts_lane_tb \
+	$(VERILATOR) --binary --timing -Wno-fatal --assert --timescale 1ns/1ps -j $(LANE_BENCH_JOBS) --top-module fdts_lane_tb \
 	  -Mdir $(LANE_BENCH_WORK)/obj tb/icg_model.sv $(LANE_BENCH_FILES) tb/fdts_lane_tb.sv \
 	  > $(LANE_BENCH_WORK)/build.log 2>&1 || { tail -n 20 $(LANE_BENCH_WORK)/build.log; exit 1; }
-	$(LANE_BENCH_WORK)/obj/Vfdts_lane_tb +test=lock_lost > $(LANE_BENCH_WORK)/run.log 2>&1 || true
-	grep "^lane: \|^BENCH" $(LANE_BENCH_WORK)/run.log
-	grep -qx "BENCH PASS" $(LANE_BENCH_WORK)/run.log && ! grep -q "^BENCH FAIL" $(LANE_BENCH_WORK)/run.log
+	@failed=""; \
+	for test in lock_lost cut_sync; do \
+	  log=$(LANE_BENCH_WORK)/$$test.log; \
+	  echo "lane-bench: running $$test"; \
+	  $(LANE_BENCH_WORK)/obj/Vfdts_lane_tb +test=$$test > $$log 2>&1; \
+	  grep "^BENCH FAIL at" $$log | head -n 5; \
+	  grep "^lane: \|^BENCH PASS\|^BENCH FAIL:" $$log; \
+	  grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log || failed="$$failed $$test"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "lane-bench: failed:$$failed"; exit 1; fi
 
 # Testbench with assertions on
 # The sign-off command builds the bench without Verilator's --assert, so the
@@ -114,6 +124,7 @@ ci-function: model
 	$(SIGNOFF) run signoff/fdts_top.toml --only lock,design,bench,mutants,coverage --out build/ci_top_function
 	$(SIGNOFF) run signoff/fdts_lane.toml --only lock,design,coverage --out build/ci_lane_function
 	$(MAKE) --no-print-directory lane-bench
+	$(MAKE) --no-print-directory fifo-bench
 	$(MAKE) --no-print-directory bench-assert
 	$(MAKE) --no-print-directory bench-assert-self-test
 

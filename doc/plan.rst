@@ -324,7 +324,10 @@ b = â(k-1) xor â(k-2). Each sample of a track performs these steps in order,
 with f the frame bit and lost the lost bit of the word:
 
 1. Shift b into ``sync_shift``.
-2. If lost is set, set ``mode`` to hunting if f = 1, else idle, and stop.
+2. If lost is set, clear ``sync_shift``, set ``mode`` to hunting if f = 1,
+   else idle, and stop. The equalizer's delay line still holds samples from
+   before the gap, and their decisions could otherwise complete a sync mark
+   cut by the gap at a wrong bit position.
 3. If f = 0, send an end event if ``mode`` is locked, set ``mode`` to idle,
    and stop.
 4. If ``mode`` is not locked, compare ``sync_shift`` with ``SYNC_PATTERN``.

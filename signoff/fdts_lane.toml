@@ -131,10 +131,10 @@ reason = "An accumulator takes at most eight terms between two clears, one per w
 figure = "power_mw"
 max = 12.0
 
-# The lane alone, which aligns a loss with a clearing write. It counts for
-# coverage and mutants but not at a release, so make's lane-bench also runs it
-# in every sign-off run.
+# The lane alone, which aligns a loss with a clearing write and cuts sync marks
+# by lane resets. It counts for coverage and mutants but not at a release, so
+# make's lane-bench also runs it in every sign-off run.
 [[extra_bench]]
 top = "fdts_lane_tb"
 files = ["tb/fdts_lane_tb.sv"]
-plusargs = ["+test=lock_lost"]
+plusargs = ["+test=lock_lost", "+test=cut_sync"]

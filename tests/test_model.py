@@ -90,6 +90,25 @@ def test_gate_low_ends_frame():
     assert decoder.step(0, 0) is None
 
 
+@pytest.mark.parametrize('cut', range(1, 24))
+def test_lost_word_cuts_sync_mark(cut):
+    decoder = code17.SyncDecoder()
+    data = [0x3C, 0xA5, 0x0F]
+    cut_frame = code17.frame_bits(random_data(cut, 12), 16)
+
+    # take bit number cut of the mark in the lost word
+    events = [decoder.step(b, 1) for b in cut_frame[:16 + cut]]
+    events.append(decoder.step(cut_frame[16 + cut], 1, lost=True))
+    events += [decoder.step(b, 1) for b in cut_frame[16 + cut + 1:]]
+    assert [e for e in events if e] == []
+    assert decoder.mode == code17.HUNTING
+
+    # the next whole mark locks
+    events = [decoder.step(b, 1) for b in [0] * 12 + code17.frame_bits(data, 16)]
+    assert [e for e in events if e] == [('byte', 0x3C, 1), ('byte', 0xA5, 0),
+                                        ('byte', 0x0F, 0), ('end',)]
+
+
 # lane datapath
 
 def test_datapath_step_by_hand():
@@ -169,6 +188,46 @@ def test_error_word_rotation():
         assert error >> 31 == 1
         tracks.append((error >> 28) & 7)
     assert tracks == [i % 8 for i in range(20)]
+
+
+def ideal_samples(bits, rng):
+    # 64 a(k) + 32 a(k-1) with 2 LSB of noise
+    level = previous = -1
+    samples = []
+    for bit in bits:
+        level = -level if bit else level
+        samples.append(lane_model.sat(64 * level + 32 * previous + round(rng.gauss(0, 2)), 8))
+        previous = level
+    return samples
+
+
+@pytest.mark.parametrize('offset', range(5))
+@pytest.mark.parametrize('dropped', [6, 7, 8])
+def test_lane_reset_after_sync_mark(offset, dropped):
+    rng = random.Random(50 + 10 * offset + dropped)
+    lead, preamble = 40, 16
+    frames = [[random_data(rng.randrange(1000), 30) for _ in range(2)] for _ in range(8)]
+    columns = []
+    for track in range(8):
+        bits = [0] * lead + code17.frame_bits(frames[track][0], preamble) + [0] * 40
+        bits += code17.frame_bits(frames[track][1], preamble) + [0] * 40
+        columns.append(ideal_samples(bits, rng))
+    mark_end = lead + preamble + len(code17.SYNC_BITS) - 1
+
+    # drop samples from just after the first mark, and flag the next word lost
+    lane = lane_model.Lane()
+    events = []
+    for index in range(len(columns[0])):
+        if mark_end + offset <= index < mark_end + offset + dropped:
+            continue
+        lost = index == mark_end + offset + dropped
+        made, _, _ = lane.word([column[index] for column in columns], 1, lost)
+        events += made
+
+    # frame B alone on every track
+    for track in range(8):
+        expected = [('byte', value, int(i == 0)) for i, value in enumerate(frames[track][1])]
+        assert [event[1:] for event in events if event[0] == track] == expected + [('end', 0, 0)]
 
 
 # deskew

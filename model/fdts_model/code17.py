@@ -62,7 +62,10 @@ class SyncDecoder:
         """Take one code bit. Returns None, ('end',) or ('byte', value, sync)."""
         self.sync_shift = ((self.sync_shift << 1) | bit) & 0xFFFFFF
 
+        # Drop the bits before a gap, because the equalizer's delay line still holds the
+        # samples before it and could complete a cut sync mark at a wrong bit position
         if lost:
+            self.sync_shift = 0
             self.mode = HUNTING if frame else IDLE
             return None
 
