@@ -20,6 +20,8 @@ model:
 
 cases:
 	$(PYTHON) tests/gen/make_cases.py
+	$(PYTHON) tests/gen/make_limits.py
+	$(PYTHON) tests/gen/make_frames.py
 
 # Testbench on the RTL through the sign-off command
 bench:
