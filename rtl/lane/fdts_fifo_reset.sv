@@ -28,15 +28,13 @@ module fdts_fifo_reset (
     .data_out (remote_acknowledge_sync)
   );
 
-  // Note that the pointers were cleared under the present request
+  // Note that the pointers were cleared at the last edge
   // The pointers stay put until the remote acknowledge shows that the other side
   // is held in reset, because a Gray bus may change by one bit per edge only.
+  // The flag follows its inputs at every edge, so no power-up value survives
+  // into the edge that lowers the request.
   always_ff @(posedge clk) begin
-    if (!request) begin
-      cleared <= 1'b0;
-    end else if (remote_acknowledge_sync) begin
-      cleared <= 1'b1;
-    end
+    cleared <= request && remote_acknowledge_sync;
   end
 
   // Raise the request in reset, drop it after the pointers were cleared
