@@ -18,7 +18,7 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LANE_CHECK = $(or $(PYTHON_EXE),python3) scripts/check_floorplan.py \
 	--config flow/lane/config.mk
 
-.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-final lane-views lane-limit lane-runs lane-route-runs lane-spares-picture lane-clean
+.PHONY: lane-synth lane-floorplan lane-gpl lane-place lane-cts lane-route lane-eco lane-final lane-views lane-limit lane-runs lane-route-runs lane-spares-picture lane-clean
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -40,9 +40,38 @@ lane-cts:
 lane-route:
 	$(LANE_ORFS) route
 
+# Post-route ECO on the routed lane
+# The top's eco.tcl runs here with the lane's margins: no threshold-voltage
+# swap (setup margin 0), slew and capacitance repaired with 10% in hand and
+# hold where violated, on the extracted wires, and only the changed nets
+# routed again. The router's database is kept as 5_route_before_eco.odb, and
+# the result takes the place of 5_route.odb, so that lane-final redoes the
+# fill, extraction and GDS from it. On the lane of dd1a913 one net of the
+# datapath with 96 loads read up to 369.7 ps against the 320 ps data slew
+# limit after detailed route, where placement had left it within the limit.
+LANE_ECO_DIR ?= $(LANE_WORK)/eco
+LANE_ECO_ITERATIONS ?= 64
+LANE_ECO_MARGINS = TOP_FLOW=$(CURDIR)/flow/top TOP_ECO_SETUP_MARGIN=0 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_HOLD_MARGIN=0
+
+$(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_2_route.odb
+	cp -p $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_before_eco.odb
+	rm -f $(LANE_ECO_DIR)/vt_swaps.txt $(LANE_ECO_DIR)/eco_result.txt
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_DIR=$(LANE_ECO_DIR) ECO_INPUT=5_route_before_eco.odb ECO_REROUTE=changed ECO_HOLD=1 \
+	  ECO_ROUTE_ITERATIONS=$(LANE_ECO_ITERATIONS) $(LANE_ECO_MARGINS)
+	if [ -f $(LANE_ECO_DIR)/vt_swaps.txt ]; then \
+	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps \
+	    ECO_DIR=$(LANE_ECO_DIR) ECO_INPUT=5_route_before_eco.odb $(LANE_ECO_MARGINS); \
+	fi
+	cp $(LANE_ECO_DIR)/5_route.odb $(LANE_RESULTS)/5_4_eco.odb
+	cp $(LANE_ECO_DIR)/5_route.odb $(LANE_ECO_DIR)/5_route.sdc $(LANE_RESULTS)/
+
+lane-eco: lane-route
+	$(MAKE) --no-print-directory -f flow/lane.mk $(LANE_RESULTS)/5_4_eco.odb
+
 # check_floorplan.py follows a chain through one buffer only, which repair
 # breaks, so the routed chains are traced through whole repeater trees
-lane-final:
+lane-final: lane-eco
 	$(LANE_ORFS) finish
 	$(or $(PYTHON_EXE),python3) flow/scripts/check_scan_chains.py --odb $(LANE_RESULTS)/6_final.odb
 
