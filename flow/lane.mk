@@ -43,8 +43,11 @@ lane-route:
 # Post-route ECO on the routed lane
 # The top's eco.tcl runs here with the lane's margins: no threshold-voltage
 # swap (setup margin 0), slew and capacitance repaired with 10% in hand and
-# hold where violated, on the extracted wires, and only the changed nets
-# routed again. The router's database is kept as 5_route_before_eco.odb, and
+# hold where violated, on the extracted wires, and every signal net routed
+# again from its global route. With only the 30 changed nets routed again,
+# the router left 912,743 violations after its first round and stopped on
+# DRT-0206, as it did on the top. The router's database is kept as
+# 5_route_before_eco.odb, and
 # the result takes the place of 5_route.odb, so that lane-final redoes the
 # fill, extraction and GDS from it. On the lane of dd1a913 one net of the
 # datapath with 96 loads read up to 369.7 ps against the 320 ps data slew
@@ -57,7 +60,7 @@ $(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_2_route.odb
 	cp -p $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_before_eco.odb
 	rm -f $(LANE_ECO_DIR)/vt_swaps.txt $(LANE_ECO_DIR)/eco_result.txt
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_DIR=$(LANE_ECO_DIR) ECO_INPUT=5_route_before_eco.odb ECO_REROUTE=changed ECO_HOLD=1 \
+	  ECO_DIR=$(LANE_ECO_DIR) ECO_INPUT=5_route_before_eco.odb ECO_REROUTE=all ECO_HOLD=1 \
 	  ECO_ROUTE_ITERATIONS=$(LANE_ECO_ITERATIONS) $(LANE_ECO_MARGINS)
 	if [ -f $(LANE_ECO_DIR)/vt_swaps.txt ]; then \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps \
