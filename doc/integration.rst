@@ -32,6 +32,18 @@ outline, clocks, port rules, resets, power feed and test modes below are
 unchanged by it. Where its figures differ from 1.1's, the section on
 release 1.2 gives them.
 
+Release 1.4 mends four faults of release 1.3 in the RTL (Releases, section
+Release 1.4). For you its function differs from 1.3's only in these cases.
+A track that the read side dropped for lateness and whose sync byte then
+comes inside the join window joins the open frame as absent, instead of
+opening a frame of its own. A track that leaves a frame while the SRAM
+reads of its word group are pending keeps that group's words unread until
+the group has been read, so the next frame's bytes are dropped rather than
+sent in their place. A lane reset that cuts a sync mark leaves the lane's
+tracks hunting until a whole mark. A FIFO side in reset keeps its pointers
+until the other side is held in reset. The layout of 1.4 is not signed off
+yet, so take release 1.3's views, which the rest of these notes describe.
+
 Release 1.3, "Release 1.3: the release run of 1e49389, its record and
 figures" (7333b61), is the released design. It is a respin of the base layers that
 clock-gates both levels, the SRAM clock pins among them, and folds 1.2's

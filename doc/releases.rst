@@ -5,7 +5,8 @@ Every release of Astilbe-FDTS is a commit on ``main``. No tag marks any of
 them, so each is named by its title and hash. Release 1.3, "Release 1.3:
 the release run of 1e49389, its record and figures" (7333b61), is the
 released design; release 1.2 (db16f49) was the one before
-it.
+it. Release 1.4 mends four faults of 1.3 in the RTL, and its layout is not
+signed off yet.
 
 Release 1.0
 -----------
@@ -465,6 +466,51 @@ hand-off views that ``make signoff`` writes into ``build/handoff``, and the
 integration notes, whose sections Clocks, "Release 1.3: clock gating in the
 base layers" and "What was checked" describe 1.3. ``eco/base`` holds the
 digests of its routed databases, from which the next metal-only ECO starts.
+
+Release 1.4
+-----------
+
+Release 1.4 is a base-layer respin of release 1.3 that mends four design
+faults (``runs/release14.rst``, "The faults and their mends"):
+
+* a track dropped at ``RING_HIGH`` before it joined opened a frame of its
+  own, because the join window ended when the frame's first word went out;
+* after an overflow in a C1 stall the next frame's bytes landed on the word
+  whose SRAM reads were still to come;
+* a lane reset that cut the end of a sync mark let a track lock on the cut
+  mark;
+* a FIFO side that entered reset restarted its Gray pointer in the edge that
+  raised its reset request.
+
+Each mend has a test that fails on release 1.3's RTL and passes now:
+``late_track`` and ``stall_overflow`` in the top-level bench (run at the end
+of ``restart`` and ``backpressure``), ``cut_sync`` in the lane bench, and
+the FIFO reset bench (``make fifo-bench``). The model and the plan's sync
+search were mended with the RTL, and no generated case changed. Outline,
+pins, ports, modes, clocks, floorplan, grid, port buffers, spare clusters
+and view limits are 1.3's.
+
+The first layout of the mends showed in its power checks that the FIFO
+reset's new ``cleared`` flag kept its power-up value through the power-up
+reset, which left the FIFOs' outputs unknown in the four-state
+simulations. The flag now follows its inputs at every edge (dd1a913), and
+both levels were laid out again from that commit in a fresh clone. That
+second layout's lane left detailed route with 63 pins of one datapath net
+over the 320 ps data slew limit, so its sign-off failed electrical and its
+analysis at L failed. The lane's flow now ends its route with the top's
+post-route ECO (c488c17), and the second layout was stopped during the
+top's placement.
+
+A run at c488c17 in the clone of the second layout began with that ECO,
+since the lane's stages through detailed route were up to date there. Its
+repair inserted two buffers on the one net, but a route of the changed nets
+alone stopped on a router error (DRT-0206), so the lane's ECO now routes
+every net again, as the top's does (bb22222). At bb22222 the lane was
+built again from its ECO on and signed off (``SIGNOFF PASS``, 27 checks,
+with ``--record``), and its analysis at L passed, but the top has not been
+built on it yet. Release 1.4 is not signed off, and release 1.3 stays the
+released design.
+``runs/release14.rst`` gives every run.
 
 Build and sign-off times
 ------------------------

@@ -461,3 +461,47 @@ fixes.
      - 0
      - 4,638.7 (31,983 cells) top, 4,828.7 (35,073 cells) lane
      - ``release13.rst``
+   * - release 1.4 first layout: ``make signoff`` in a clone of 2f672ac, the sign-offs with ``--record`` after the clone was brought to e3d663d (tests and documents only)
+     - 2f672ac, e3d663d
+     - both
+     - lane ``SIGNOFF PASS`` (26 checks, the lock not compared in that clone), top built and at L, then the power checks' four-state workload simulation stopped with ``c1_valid`` unknown at 350 ns (the FIFO reset's ``cleared`` flag kept its power-up value); run stopped
+     - +17.4 lane (sign-off); top -19.75 routed before the post-route ECO's 48 swaps, +0.12 after, +13.6 at L
+     - 0
+     - +8.6 lane, +4.7 top at L (FF)
+     - 0
+     - 0
+     - 4,830.6 lane (sign-off)
+     - ``release14.rst``
+   * - release 1.4 second layout: ``make signoff SIGNOFF_FLAGS='--record'`` from a fresh clone
+     - dd1a913
+     - both
+     - lane built (64 min), ``lane-limit`` failed and the lane sign-off failed electrical (63 pins of one 96-load datapath net over 320 ps, up to 369.7 ps); stopped during the top's placement
+     - +23.9 lane at L
+     - 0
+     - +8.6 lane (FF, at the routed stage)
+     - 0
+     - 0
+     - 
+     - ``release14.rst``
+   * - release 1.4 third layout: ``make signoff SIGNOFF_FLAGS='--record'`` in the clone of the second layout, from the lane's post-route ECO on
+     - c488c17
+     - ``fdts_lane``
+     - the ECO inserted two buffers on the 96-load net; the route of the 30 changed nets alone left 912,743 violations after its first round and stopped on DRT-0206; lane build failed, run stopped
+     - +23.9 (before the ECO, extracted)
+     - 0
+     - +8.6 (FF, before the ECO)
+     - 
+     - 912,743
+     - 
+     - ``release14.rst``
+   * - release 1.4 lane of bb22222: ``make -f flow/lane.mk lane-views`` from the lane's post-route ECO on, then ``lane-limit`` and ``signoff run signoff/fdts_lane.toml -j 8 --record``, in the clone of the second layout
+     - bb22222
+     - ``fdts_lane``
+     - ECO: two buffers, every net routed again in 39 min, 0 violations; ``lane-limit`` passed; lane ``SIGNOFF PASS`` (27 checks, 11.431 mW); top not built
+     - +14.5 (sign-off, SS)
+     - 0
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 4,827.0 (sign-off; 34,982 cells)
+     - ``release14.rst``

@@ -1,0 +1,208 @@
+Release 1.4
+===========
+
+Release 1.4 is a base-layer respin of release 1.3 that mends four design
+faults: a late track that opened a frame of its own, a stalled word that the
+next frame overwrote after an overflow, a sync mark completed across a lane
+reset, and a FIFO pointer that restarted ahead of its reset request. The
+outline, pins, ports, modes, clocks, floorplan, grid, port buffers, spare
+clusters and view limits are release 1.3's. The layout of the mends is not
+signed off yet. The first three layouts failed own checks or the lane
+build, whose causes are mended. At bb22222 the lane is signed off
+(``SIGNOFF PASS``, 27 checks), and the top has not been built on it yet.
+
+Every run used the ``chip`` machine kind (15 cores, 48 GiB) with OpenROAD
+26Q2, Yosys 0.69, Verilator 5.046, Icarus Verilog 13 and the sign-off
+command 1.6d.
+
+The faults and their mends
+--------------------------
+
+Each fault has a test that fails on release 1.3's RTL (0d03b3a) and passes
+on the mended RTL. The two top-level tests were also built on 1.3 with only
+their own mend, and each passes only where its own mend is present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause and mend
+     - test
+     - release 1.3
+     - mended
+   * - a track dropped at ``RING_HIGH`` before it joined opened a frame of
+       its own
+     - ``fdts_frame_control`` ended the join window when the frame's first
+       word went out. The window now runs ``SYNC_WINDOW`` x 64 cycles from
+       the frame's opening, and the late track joins the open frame as
+       absent
+     - ``late_track`` (top bench, also at the end of ``restart``)
+     - ``BENCH FAIL``, 3,638 failures: ``FRAME_COUNT`` 2, ``ABSENT``
+       0xFFFFFFFF, and with ``RING_HIGH`` 11 every track cut at word 26 of 45
+     - ``BENCH PASS``
+   * - after an overflow in a C1 stall, the next frame's bytes landed on the
+       stalled word
+     - a track that left frame A stopped counting its words of A while the
+       SRAM reads of its group were still to come. ``group_ready`` now lasts
+       from the group's start to its retirement, and a track of the group
+       keeps its words of A counted until then
+     - ``stall_overflow`` (top bench, also at the end of ``backpressure``)
+     - ``BENCH FAIL``, 215 failures: word 3 of tracks 9 to 31 carried the
+       next frame's word 0
+     - ``BENCH PASS``
+   * - a lane reset that cut the end of a sync mark let a track lock on the
+       cut mark
+     - the code bits shifted in before the gap were kept. A word with the
+       lost bit now clears ``sync_shift``, in the RTL, the model and step 2
+       of the plan's procedure
+     - ``cut_sync`` (lane bench), and two model tests
+     - ``BENCH FAIL``, a track locked on the cut mark in 24 of 30 resets
+       (133 tracks); old model: 31 of 72 model tests fail
+     - ``BENCH PASS``, 0; 72 of 72
+   * - a FIFO side that entered reset restarted its Gray pointer in the edge
+       that raised its request
+     - a side in reset now keeps its pointers until the remote acknowledge
+       shows the other side held, clears them then and lowers its request at
+       a later edge
+     - FIFO reset bench, 112 cases with the request or the Gray bus one edge
+       late (``make fifo-bench``)
+     - ``FIFO BENCH FAIL``, 40 of 112 cases: stale words taken, occupancy 3
+       for an empty buffer, unread words overwritten
+     - ``FIFO BENCH PASS``, 0 of 112
+
+Regenerating every case with the mended model changed no file, since no
+case holds a lost word inside a sync mark. The sign-off command takes at
+most twelve bench runs and both lists hold twelve, so ``restart`` and
+``backpressure`` end with the frames of the two new top-level tests, each
+after a core reset.
+
+The first layout
+----------------
+
+The first layout of the mends was ``make signoff`` in a clone of 2f672ac,
+whose lane build ran from 01:40 to 02:35 UTC. Before the lane's sign-off
+the clone was brought to e3d663d, which adds only tests, cases and
+documents, and ``make signoff SIGNOFF_FLAGS='--record'`` was started again
+on the built lane. The lane ended ``SIGNOFF PASS`` with 26 checks (the lock
+had nothing to compare in that clone), +17.4 ps of setup at SS and +8.6 ps of
+hold at FF at the view limit, and 11.468 mW. The top was built in 85 min:
+its post-route ECO swapped 48 cells from RVT to LVT for a routed setup slack
+of -19.75 ps, which left +0.12 ps, and the top's analysis at L read +13.6 ps
+of setup at SS and +4.7 ps of hold at FF.
+
+The power checks then failed. Their workload simulation, four-state under
+Icarus Verilog, stopped at 350 ns::
+
+    workload_vcd: error: the bench failed before the window closed: BENCH FAIL at 350.000 ns: c1_valid is unknown
+
+``make sim-reset-rtl`` on the same RTL fails the same way in the lane alone::
+
+    reset_x_sim: error: unknown control output dsk_valid = x at 142.500 ns
+    FAIL: reset X check of fdts_lane rtl (2 s)
+
+The FIFO reset's ``cleared`` flag held its value until the request fell, so
+through the power-up reset it kept its power-up value. In the four-state
+simulations it stayed unknown and made the request unknown once the
+acknowledge came. In silicon a power-up value of 1 would have let the
+request fall in the very edge that clears the pointers, the order that the
+mend is there to avoid. The flag is now the registered AND of the request
+and the synchronized acknowledge (dd1a913), ``make sim-reset-rtl`` passes
+and ``make fifo-bench`` still passes 112 of 112. The first layout was
+stopped there, since the lane had to be built again; its top sign-off had
+passed 14 checks, slack and coverage (99.2% of lines, 98.8% of branches)
+among them, when it was stopped at 04:16 UTC.
+
+The second layout
+-----------------
+
+The second layout was ``make signoff SIGNOFF_FLAGS='--record'`` from a fresh
+clone of dd1a913 with an empty build folder, from 04:04:44 UTC. Its lane
+build took 64 min beside a CI run and the end of the first layout. The
+lane's analysis at L failed, and so did the electrical check of its
+sign-off::
+
+    lane-limit: slow func: limit_ps 160.0 setup_ps 23.9 hold_ps 31.0 slew_cap_violations 63 verdict FAIL (63 slew or capacitance violations)
+    FAIL  electrical   9 of 13 items passed, 199 s
+            fail slew/func/SS: 63 pins over; worst u_datapath/_09606_/A 0.3697 ns (at most 0.32), u_datapath/_09607_/A1 0.3697 ns (at most 0.32)
+
+Every pin over the limit is a load of one net, ``u_datapath/net3688``,
+whose 96 loads hang on a BUFx5 that placement inserted. The flow's own
+reports count no slew violation through clock tree synthesis, 38 after
+global route and 63 after detailed route, whose wires were longer than the
+placement estimate. The first layout's lane, from RTL that differs only in
+the FIFO reset flag, had none. The lane flow had no post-route repair, so
+it now runs the top's post-route ECO (``flow/top/eco.tcl``) on the routed
+lane, with slew repaired with 10% in hand, hold where violated, no
+threshold-voltage swap and only the changed nets routed again (c488c17). On
+a copy of the routed lane the repair found the one net and inserted two
+buffers. The second layout was stopped at 05:18 UTC, during the top's
+placement.
+
+The third layout
+----------------
+
+``make signoff SIGNOFF_FLAGS='--record'`` at c488c17 ran in the clone of the
+second layout from 05:19 UTC. The lane's stages through detailed route were
+up to date there, since their inputs equal dd1a913's, so the run began with
+the lane's post-route ECO. Its repair found the one net again and inserted
+two buffers, and 30 nets changed. With only those nets routed again, the
+router lost the untouched wires, counted 912,743 violations after its first
+round and stopped::
+
+    [ERROR DRT-0206] checkConnectivity error.
+    Error: eco.tcl, 180 DRT-0206
+
+The lane build failed, and the run was stopped at 05:31 UTC. The top's
+post-route ECO routes every net again for the same router behaviour, and
+the lane's now does the same (bb22222).
+
+The lane of bb22222
+-------------------
+
+``make -f flow/lane.mk lane-views`` at bb22222 in the same clone ran the
+lane's post-route ECO from 05:31 UTC, then the lane's finish and views, and
+ended at 06:21 UTC (``runs/release14_lane_route.png`` shows the routed
+lane). The repair inserted two buffers on the one net, and the
+router took every signal net again from its global route in 39 min (10,196
+violations after its first round, 0 after its fifth). On the extracted
+wires the lane then read +14.5 ps of setup and +8.4 ps of hold with no
+slew or capacitance violation, and the flow's final report counts no
+slew violation. In the same clone after it:
+
+* ``make -f flow/lane.mk lane-limit`` passed: +14.5 ps of setup at SS and
+  +8.4 ps of hold at FF at L in ``func``, no slew or capacitance violation;
+* ``signoff run signoff/fdts_lane.toml -j 8 --record`` ended ``SIGNOFF PASS`` with 27 checks passed, the lock compared, at 11.431 mW, +14.5 ps of setup at SS and +8.4 ps of hold at FF, with
+  29 of 30 mutants caught and 19 of 20 in control, the survivor
+  ``drop_count[15]`` stuck at 0 as in release 1.3
+  (``runs/release14_lane_signoff.txt``);
+* ``make sim-scan-lane sim-reset-lane sim-reset-rtl`` passed: 5 chains of
+  5,113 flops, and every control output known after reset in the lane's
+  netlist and in the RTL of both levels;
+* ``make cell-share-lane ir-rails-lane`` passed: SLVT 1.96% of 35,871
+  cells, and 0.351% on ``VDD`` and 0.407% on ``VSS`` of static IR drop in
+  the lane, on an activity file from the four-state workload simulation
+  that had stopped at 350 ns on the first layout;
+* ``make lane-bench fifo-bench`` passed.
+
+The lane's figures were written to that clone's ``runs/signoff.csv`` and not
+committed, so the file keeps release 1.3's figures until both levels are
+recorded. The top has not been built on this lane yet, so 1.4 has no top
+sign-off, flat timing, clock checks across the hierarchy, top gate
+simulations or power checks over both levels, and no hand-off views.
+
+What failed or went unchecked
+-----------------------------
+
+- Release 1.4 is not signed off: the top has not been built on the lane of
+  bb22222, so its sign-off, the flat timing and clock checks, its gate
+  simulations, the power checks over both levels and the hand-off views
+  were not run, and ``runs/signoff.csv`` and ``eco/base`` are release 1.3's.
+- The hazard of a word group read while its track leaves frame A is run
+  through an overflow only. A ``dsk_lost`` or a ``TRACK_ENABLE`` write in
+  that window is not run (top-level testbench notes, Known weaknesses).
+- With random initial values (``+verilator+seed+6
+  +verilator+rand+reset+2``) the top-level bench fails the Gray-step
+  assertion of ``fdts_async_fifo`` at 3 ns in lane 2, on release 1.3's RTL
+  and on 1.4's alike. It was seen once in a run of the bench by hand and was
+  not looked into further.
+- The SRAM power is an estimate on the abstract SRAM model.

@@ -11,11 +11,25 @@ or a failing test.
 
 ![Routed top of release 1.3: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7 (the second build's final database, which the release run rebuilt exactly; runs/release13_top_route_second_picture.txt)](runs/release13_top_route_second.png)
 
+The RTL in `main` is that of release 1.4, which mends four faults of
+release 1.3: a late track that opened a frame of its own, a stalled word
+that the next frame overwrote after an overflow, a sync mark completed
+across a lane reset, and a FIFO pointer that restarted ahead of its reset
+request. Each mend has a test that fails on 1.3 and passes now
+(`runs/release14.rst`, "The faults and their mends"). The layout of 1.4 is
+not signed off yet. Its first layouts failed the power checks' four-state
+simulation, the lane's data slew limit and the lane's first post-route ECO,
+whose causes are mended (a FIFO reset flag without a defined power-up
+value, a lane flow without a post-route repair, and a reroute of the changed
+nets alone). At bb22222 the lane is signed off (`SIGNOFF PASS`, 27
+checks), and the top has not been built on it yet. Until the top is signed
+off too, the figures and views below are release 1.3's
+(`runs/release14.rst`).
+
 Release 1.3 is the released design. It is a base-layer respin that
 clock-gates both levels, the SRAM clock pins among them, to take power out,
 and it folds release 1.2's lock-loss flag into the base (`LOCK_LOST` is in
-`rtl/`, and `tb/` holds release 1.2's testbench, which equals the locked
-copy). Its release run, `make signoff SIGNOFF_FLAGS='--release'` from a
+`rtl/`). Its release run, `make signoff SIGNOFF_FLAGS='--release'` from a
 fresh clone of 1e49389 with an empty build folder, ended `SIGNOFF PASS` at
 both levels with the release bars, every own check passed, and its routed
 databases match the record runs' digests in `eco/base`
@@ -76,6 +90,7 @@ targets are in Releases. `runs/runs.rst` lists every run.
 | 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8) | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` at 2b37f13 | released, the base of 1.2 |
 | 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49) | "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` at 3ca6904 | released, the released design until 1.3 |
 | 1.3 | "Release 1.3: the release run of 1e49389, its record and figures" (7333b61) | "Clock check: the lane's clk_core share is 230 ps and the trunk's 270 ps ..." (1e49389) | `make signoff SIGNOFF_FLAGS='--release'` at 1e49389 | released, the released design |
+| 1.4 | not yet | "Lane post-route ECO routes every signal net again from its global route ..." (bb22222) | `make signoff SIGNOFF_FLAGS='--record'` at bb22222 | RTL mended and tested; layout not signed off |
 
 To rebuild an earlier release, check out its design inputs and run the
 command of its row. A commit before 1.3's fold (any commit up to 980134d)
@@ -97,14 +112,18 @@ The sign-off command builds its testbench without Verilator's `--assert`,
 so it never evaluates the clock-gate checkers or the RTL's other
 assertions, in the bench runs and in the mutant runs alike. `make
 bench-assert` evaluates them in every testbench run instead. The lane bench
-of `LOCK_LOST` counts for coverage and mutants but not at a release.
+(`LOCK_LOST`, and lane resets that cut a sync mark) counts for coverage and
+mutants but not at a release. The FIFO reset bench places
+`fdts_async_fifo` alone with a synchronizer model that can make a reset
+request or a Gray bus resolve late, which the sign-off command's bench
+cannot do, so it runs only through make.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane bench, the testbench with assertions and its self-test, the lane flow through global placement with its floorplan check, `signoff --early` on both levels, and the top placed on the placed lane's views with its floorplan check (spare clusters and port buffers of both levels) |
+| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane bench, the FIFO reset bench, the testbench with assertions and its self-test, the lane flow through global placement with its floorplan check, `signoff --early` on both levels, and the top placed on the placed lane's views with its floorplan check (spare clusters and port buffers of both levels) |
 | `make signoff` | both levels from a clean checkout to GDS and views, the full sign-off run of each, the own checks below and the hand-off views in `build/handoff`, with steps side by side (Releases, section Build and sign-off times); `SIGNOFF_FLAGS='--release'` hands both sign-off runs the release bars, under which the figures must lie within 2% of `runs/signoff.csv`, and `--record`, which rewrites that file, is refused beside it; the target fails at the end if any step failed |
 | `make model` | the reference model's tests |
-| `make cases` | regenerates `tests/cases/` from the channel generator |
+| `make cases` | regenerates `tests/cases/` from the channel generator (`make_cases.py`, `make_limits.py`, `make_frames.py`) |
 | `make bench` | the twelve testbench runs through `signoff` |
 | `make -f flow/lane.mk lane-views` | the lane partition to GDS and its LEF and Liberty views in `build/flow_lane` |
 | `make -f flow/top.mk top-views` | the top level to GDS and its views in `build/flow_top`, from the lane's views |
@@ -112,7 +131,8 @@ of `LOCK_LOST` counts for coverage and mutants but not at a release.
 | `make sta-checks` | flat timing, clock insertion and skew across the hierarchy, the Gray bus report, the port buffers behind the south ports (`doc/hierarchy_checks.rst`) and the edges at the lanes' input pins against the lane view's L (`make lane-pin-slew`); every check runs even when one before it fails, the status and report of each are written to `STA_CHECKS_OUT/summary.txt`, and the target fails at the end if any check failed |
 | `make -f flow/lane.mk lane-limit`, `make -f flow/top.mk top-limit` | each routed level timed with an edge of L at every non-clock input, SS and FF, both modes; `LIMIT_SCALE=2` shows the check failing |
 | `make power-checks` | utilization and SLVT share per level, and static IR drop per rail (`doc/power_and_area.rst`) |
-| `make lane-bench` | the lane bench of `LOCK_LOST` (`tb/fdts_lane_tb.sv`), built with assertions on |
+| `make lane-bench` | the lane bench (`tb/fdts_lane_tb.sv`), built with assertions on: `LOCK_LOST` with a clearing write in the cycle of a loss (`lock_lost`) and 30 lane resets that cut the end of a sync mark (`cut_sync`) |
+| `make fifo-bench` | the FIFO reset bench (`tb/fdts_async_fifo_tb.sv`, `flow/fifo_bench.mk`): both FIFO shapes reset on either side from a nonzero pointer, with the reset request or the Gray bus one edge late, 112 cases, built with assertions on |
 | `make bench-assert`, `make bench-assert-self-test` | the twelve testbench runs built with `--assert`, so that every clock-gate checker and RTL assertion is judged, and a copy with a broken gate enable that must fail |
 | `make -f flow/top.mk top-macro-clocks`, `make -f flow/top.mk top-macro-clocks-self-test` | every macro clock pin of the routed top traced to its port, which passes free-running or, for an SRAM `wclk` or `rclk`, behind exactly one clock gate whose `ENA` and the port's enable pin (`wen_in`, `ren_in`) reach the same driver through non-inverting buffers (a lane's clock pins take no gate), and the self-test, in which the good run must pass and the bad inputs `other_net`, `swapped` and `inverter` (`MACRO_CLOCKS_BAD`) must each fail |
 | `make eco-base-digest`, `make eco-base-check`, `make eco-base-self-test` | a digest of each routed level (every instance's master, place and orientation and every wire) for the next metal-only ECO, the check of a rebuilt level against it, and the check failing on bad copies |
@@ -121,7 +141,8 @@ of `LOCK_LOST` counts for coverage and mutants but not at a release.
 CI runs `.ci/run`, which installs pytest and calls `make ci`. In a clean
 clone with an empty `HOME` on a quiet `chip` machine it took 18 min 37 s at
 cb049eb, after the release run, and 33 min 36 s at 137a946 on an earlier
-machine of the same kind.
+machine of the same kind. At dd1a913, with the new benches, it passed in
+28 min 55 s at a lower priority beside a lane build.
 
 ## Repository layout
 
@@ -140,6 +161,19 @@ machine of the same kind.
 
 ## Open items
 
+- Release 1.4's layout is not signed off. The lane is signed off at bb22222,
+  and the top has not been built on it, so 1.4 has no top sign-off, flat
+  timing or hand-off views yet. The first
+  layout of the mends failed the power checks' four-state workload
+  simulation (the FIFO reset flag, mended at dd1a913), the second its lane's
+  data slew limit on one net (the lane's post-route ECO, added at c488c17),
+  and the third that ECO's route of the changed nets alone (every net routed
+  again at bb22222) (`runs/release14.rst`).
+- The hazard of a word group read while its track leaves frame A is tested
+  through an overflow only, not through `dsk_lost` or a `TRACK_ENABLE` write,
+  and with random initial values the top-level bench fails the Gray-step
+  assertion of `fdts_async_fifo` at 3 ns in lane 2, on 1.3's RTL and now
+  alike (top-level testbench notes, Known weaknesses).
 - No figure of the release run differs from the record runs, and both
   routed databases match their digests, so no difference is open
   (`runs/release13.rst`, "The release run").
