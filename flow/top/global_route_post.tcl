@@ -18,7 +18,7 @@ source $::env(TOP_FLOW)/columns.tcl
 columns::setup
 estimate_parasitics -global_routing
 set margin_nets {}
-set held {}
+set ::held {}
 set classes [dict create crossing 0 fanout 0 lane 0]
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
@@ -44,8 +44,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend margin_nets [$net getName]
     dict incr classes $class
   } else {
-    $net setDoNotTouch 1
-    lappend held $net
+    lappend ::held [$net getName]
   }
 }
 
@@ -61,11 +60,26 @@ proc worst_slew {names} {
 }
 set before [worst_slew $margin_nets]
 set instances [llength [[ord::get_db_block] getInsts]]
-global_route -start_incremental
-repair_design -slew_margin $::env(TOP_MARGIN_SLEW_MARGIN) -verbose
-foreach net $held {
-  $net setDoNotTouch 0
+
+# Repair the margin nets with every other net held
+# The held nets are kept by name, since a timing repair can remove a net.
+proc margin_repair {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name $::held {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  repair_design -slew_margin $::env(TOP_MARGIN_SLEW_MARGIN) -verbose
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
 }
+global_route -start_incremental
+margin_repair
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing.rpt
 
@@ -73,22 +87,46 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # On the record build of 6adb165 the incremental router's edge usage underflowed
 # in the first round of this repair, twice (GRT-0228 and GRT-0229, usage 65534 and
 # 65535 on limits of 3,300 and 3,400), the second time after every net had been
-# routed afresh. When the repair stops so, the moves it made are kept, the cells
-# are legalized, and every net is routed afresh; the post-route ECO repairs hold
-# below zero and recovers setup on the extracted wires.
-estimate_parasitics -global_routing
-global_route -start_incremental
-if {[catch {repair_timing_helper} message]} {
-  puts "global_route_post.tcl: the second timing repair stopped: $message"
+# routed afresh. A repair stopped so keeps the moves of the iteration it was in,
+# not its best state: on the first record run of 1.4 it stopped at iteration 130
+# with -57 ps in hand, and the stage ended at -105.7 ps of setup and 428 ps of
+# slew, which detailed routing took to -138 ps. So when the repair stops, the
+# cells are legalized, every net is routed afresh, and the margin and timing
+# repairs run once more on that route. If that round stops too, the stage fails
+# rather than hand such a top to detailed routing.
+# timing_round NAME: one timing repair in an incremental routing session;
+# returns the message of a stop, or an empty string
+proc timing_round {name} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {$name eq "second"} {
+    margin_repair
+  }
+  if {[catch {repair_timing_helper} message]} {
+    puts "global_route_post.tcl: the $name timing repair stopped: $message"
+    detailed_placement
+    check_placement -verbose
+    catch {global_route -end_incremental} ended
+    puts "global_route_post.tcl: incremental routing ended: $ended"
+    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing_timing_$name.rpt
+    return $message
+  }
   detailed_placement
   check_placement -verbose
-  catch {global_route -end_incremental} message
-  puts "global_route_post.tcl: incremental routing ended: $message"
-  global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing_timing.rpt
-} else {
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing_timing.rpt
+  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing_timing_$name.rpt} message]} {
+    puts "global_route_post.tcl: the end of the $name incremental route stopped: $message"
+    global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/congestion_post_crossing_timing_$name.rpt
+    return $message
+  }
+  return ""
+}
+set stopped [timing_round first]
+if {$stopped ne ""} {
+  set stopped_again [timing_round second]
+  if {$stopped_again ne ""} {
+    error "global_route_post.tcl: the timing repair stopped in both rounds ($stopped; $stopped_again)"
+  }
+  puts "global_route_post.tcl: the second timing repair ended on the fresh route"
 }
 estimate_parasitics -global_routing
 puts [format "global_route_post.tcl: %d nets repaired with a margin (%d cross an SRAM column, %d have %d loads or more, %d drive a lane pin), worst slew %.1f ps before and %.1f ps after, %d cells added" \
