@@ -2,7 +2,11 @@
 
 # Time the final database as top-limit does, at SS in func with an edge of L at
 # every data input, and list the RVT cells of each path under TOP_ECO_LIMIT_MARGIN
-# for their LVT flavour. Hold buffers keep their flavour, since they stand for
+# for their LVT flavour. A path with no RVT cell left gets its LVT cells' SLVT
+# flavour instead: on the record run of 67a7c1f the post-route ECO had swapped
+# every RVT cell of u_deskew_write0.event_valid to
+# u_frame_control.g_track[23].track_state[6], and routing every net again left
+# that path at -15.3 ps. Hold buffers keep their flavour, since they stand for
 # hold at FF. eco_swaps.tcl then makes the swaps on the routed database.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -32,13 +36,14 @@ foreach port [get_ports -filter "direction == input"] {
 source [file join $::env(TOP_FLOW) eco_common.tcl]
 puts [format "eco_limit.tcl: setup at L before the swaps %.1f ps" [sta::worst_slack -max]]
 
-# Swap the worst path's RVT cells a round
+# Swap the worst path's cells one step faster a round: RVT to LVT, or LVT to
+# SLVT where no RVT cell is left on the path
 set db [ord::get_db]
 set swaps {}
-for {set round 0} {$round < 100} {incr round} {
-  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $::env(TOP_ECO_LIMIT_MARGIN)]
-  if {![llength $paths]} break
-  set path [lindex $paths 0]
+# swap_path PATH FROM TO: swap the path's cells of suffix FROM to suffix TO; returns the count
+proc swap_path {path from to} {
+  upvar 1 swaps swaps
+  set db [ord::get_db]
   set moved 0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
@@ -46,18 +51,32 @@ for {set round 0} {$round < 100} {incr round} {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[string match hold* [$inst getName]]} continue
     set master [$inst getMaster]
-    if {![regsub {_ASAP7_75t_R$} [$master getName] {_ASAP7_75t_L} faster]} continue
+    if {![regsub "_ASAP7_75t_${from}\$" [$master getName] "_ASAP7_75t_${to}" faster]} continue
     set fast_master [$db findMaster $faster]
     if {$fast_master eq "NULL" || [pin_shapes $master] ne [pin_shapes $fast_master]} continue
     $inst swapMaster $fast_master
     lappend swaps [list [$inst getName] $faster]
     incr moved
   }
-  puts [format "eco_limit.tcl: round %d, %s at %.1f ps, %d cells swapped" $round \
-    [get_full_name [get_property $path endpoint]] [get_property $path slack] $moved]
+  return $moved
+}
+set slvt 0
+for {set round 0} {$round < 100} {incr round} {
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1 -slack_max $::env(TOP_ECO_LIMIT_MARGIN)]
+  if {![llength $paths]} break
+  set path [lindex $paths 0]
+  set flavour LVT
+  set moved [swap_path $path R L]
+  if {!$moved} {
+    set flavour SLVT
+    set moved [swap_path $path L SL]
+    incr slvt $moved
+  }
+  puts [format "eco_limit.tcl: round %d, %s at %.1f ps, %d cells swapped to %s" $round \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack] $moved $flavour]
   if {!$moved} break
 }
-puts [format "eco_limit.tcl: setup at L after %d swaps %.1f ps" [llength $swaps] [sta::worst_slack -max]]
+puts [format "eco_limit.tcl: setup at L after %d swaps (%d of them to SLVT) %.1f ps" [llength $swaps] $slvt [sta::worst_slack -max]]
 
 # Write the list for eco_swaps.tcl
 file mkdir $::env(ECO_DIR)
