@@ -507,9 +507,16 @@ repair inserted two buffers on the one net, but a route of the changed nets
 alone stopped on a router error (DRT-0206), so the lane's ECO now routes
 every net again, as the top's does (bb22222). At bb22222 the lane was
 built again from its ECO on and signed off (``SIGNOFF PASS``, 27 checks,
-with ``--record``), and its analysis at L passed, but the top has not been
-built on it yet. Release 1.4 is not signed off, and release 1.3 stays the
-released design.
+with ``--record``), and its analysis at L passed. Two record runs then
+built the top on it. In the first, the global-route stage's timing repair
+stopped on a router error (GRT-0228) and kept a poor state, and the top's
+sign-off failed slew, setup and hold; that stage now routes afresh and
+repairs a second time (67a7c1f). In the second, the top's sign-off failed
+setup by 15.3 ps on one path with no RVT cell left, and the hierarchy
+checks read the lane's own ``clk_core`` skew at 50.8 ps against its 40 ps
+share. The top's limit ECO may now swap to SLVT (0e442f4); the lane's clock
+skew is not mended. Release 1.4 is not signed off, and release 1.3 stays
+the released design.
 ``runs/release14.rst`` gives every run.
 
 Build and sign-off times

@@ -7,9 +7,10 @@ next frame overwrote after an overflow, a sync mark completed across a lane
 reset, and a FIFO pointer that restarted ahead of its reset request. The
 outline, pins, ports, modes, clocks, floorplan, grid, port buffers, spare
 clusters and view limits are release 1.3's. The layout of the mends is not
-signed off yet. The first three layouts failed own checks or the lane
-build, whose causes are mended. At bb22222 the lane is signed off
-(``SIGNOFF PASS``, 27 checks), and the top has not been built on it yet.
+signed off yet. The lane of bb22222 is signed off (``SIGNOFF PASS``, 27
+checks). The top built on it failed its sign-off twice, and the second
+build's clock checks found the lane's own ``clk_core`` skew over its share
+(sections The first record run and The second record run).
 
 Every run used the ``chip`` machine kind (15 cores, 48 GiB) with OpenROAD
 26Q2, Yosys 0.69, Verilator 5.046, Icarus Verilog 13 and the sign-off
@@ -186,23 +187,110 @@ slew violation. In the same clone after it:
 
 The lane's figures were written to that clone's ``runs/signoff.csv`` and not
 committed, so the file keeps release 1.3's figures until both levels are
-recorded. The top has not been built on this lane yet, so 1.4 has no top
-sign-off, flat timing, clock checks across the hierarchy, top gate
-simulations or power checks over both levels, and no hand-off views.
+recorded. The two record runs below built the top on this lane.
+
+The first record run
+--------------------
+
+``make signoff SIGNOFF_FLAGS='--record'`` at a216dbb, whose flow inputs
+equal bb22222's, ran in the clone of the second layout from 07:40 UTC. The
+lane's stages were up to date, its analysis at L passed, and its sign-off
+ended ``SIGNOFF PASS`` again with 27 checks and the same figures. The top
+was built from placement in 68 min. In its global-route stage the
+incremental router's edge usage underflowed at iteration 130 of the timing
+repair::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (296, 175) usage=65535 limit=3300
+    global_route_post.tcl: the second timing repair stopped: GRT-0228
+
+The stage then kept the moves of that iteration, which stood at -57 ps,
+and not the repair's best state. It routed every net afresh and ended at
+-105.7 ps of setup at SS, -42.7 ps of hold at FF and 29 pins over the slew
+limit, up to 428 ps on the ``SE`` pins of the read gate's copies. Detailed
+routing took the top to -138.4 ps of setup and -33.3 ps of hold. The
+post-route ECO swapped 80 cells from RVT to LVT, inserted 15 slew and 16
+hold buffers and routed every net again, and left -6.3 ps and -2.4 ps with
+10 pins over the slew limit. Its slew repair works on wire-load estimates
+(EST-0027), so it did not see the long wires of those pins. The top's
+sign-off failed::
+
+    FAIL  electrical   7 of 13 items passed, 85 s
+            fail slew/func/SS: 10 pins over; worst _40480_/A1 0.3886 ns (at most 0.32), _46976_/B 0.3885 ns (at most 0.32)
+    FAIL  slack        39 of 42 items passed, 86 s
+            fail setup/func/SS: -0.003564 ns (at least 0), u_deskew_write0.event_track[2]$_SDFFE_PN0P_/QN to u_frame_control.g_track[16].track_state[1]$_SDFF_PN0_/D; 5 of 11338 endpoints miss, by 0.01024 ns in all
+            fail hold/func/FF: -0.002421 ns (at least 0), u_deskew_write0.write_byte[4]$_SDFFE_PN0P_/QN to u_sram0.u_macro/wdata_in[20]; 7 of 11330 endpoints miss, by 0.0127 ns in all
+
+and so did ``top-limit`` (-3.6 ps of setup at SS and -2.4 ps of hold at FF
+at L, 10 slew violations). The lane bench, the FIFO reset bench, the bench
+with assertions, the gate simulations, the power checks, the macro clock
+pins and the hand-off views passed on that layout. The run was stopped at
+08:58 UTC, during the top's sign-off, so its flat timing was not run.
+
+The global-route hook now runs a second round when the timing repair stops:
+it legalizes the cells, routes every net afresh and runs the margin and
+timing repairs again on that route, and it fails the stage if that round
+stops too (67a7c1f). Run again from the tree database at 8 threads, the
+first repair stopped at the same iteration, the second ended, and the stage
+read -20.4 ps of setup at SS, no hold miss and no pin over a slew or
+capacitance limit (worst margin-net slew 239.9 ps).
+
+The second record run
+---------------------
+
+``make signoff SIGNOFF_FLAGS='--record'`` at 67a7c1f ran in the same clone
+from 09:19 UTC. The lane's sign-off ended ``SIGNOFF PASS`` again (27
+checks, 34 min). The top was built again from placement in 73 min, since
+the lane's views had been written again; its global-route stage took the
+second round as above. Detailed routing left -40.6 ps of setup at SS, and
+the post-route ECO swapped 24 cells to LVT (-3.1 ps, no RVT cell left on the
+worst path). Routing every net again then left -15.3 ps, which the limit
+ECO could not take, since it swapped RVT cells only. The top's sign-off
+failed slack alone::
+
+    FAIL  slack        41 of 42 items passed, 90 s
+            fail setup/func/SS: -0.015323 ns (at least 0), u_deskew_write0.event_valid$_SDFF_PN0_/QN to u_frame_control.g_track[23].track_state[6]$_SDFF_PN0_/D; 29 of 11338 endpoints miss, by 0.1223 ns in all
+
+Its electrical check passed, as did the power checks (IR drop 1.154% on
+``VSS`` with a lane, at most 3%), the gate simulations, the hand-off views
+and the benches. ``top-limit`` failed on the same path (-15.3 ps at SS in
+``func``), and ``make sta-checks`` failed flat timing on it (-15.3 ps, 29
+endpoints) and the clock check of the lane::
+
+    FAIL lane slow clk_core from the lane pin: skew 50.8 ps over 40 ps
+
+The lane's ``clk_core`` skew inside the lane, 30.7 ps in release 1.3, is
+now over the plan's 40 ps share. The lane's post-route ECO, added in 1.4,
+takes the wires off every net that is not a supply, so the clock nets are
+routed again as well, which is the likely cause; it was not looked into
+further. It fails the lane, and a rebuilt lane means a new top.
+
+The limit ECO now swaps a path's LVT cells to SLVT where no RVT cell is left
+(0e442f4). Run again on that routed top, it swapped 19 cells to SLVT and 27
+to LVT, and the stage read +14.4 ps of setup at L on its own extraction.
+The steps after it (the top's sign-off, its analysis at L, the gate
+simulations, the power checks and the hierarchy checks) were started on
+that top at 14:27 UTC and had not ended when this record was written, so
+their results are not part of it.
 
 What failed or went unchecked
 -----------------------------
 
-- Release 1.4 is not signed off: the top has not been built on the lane of
-  bb22222, so its sign-off, the flat timing and clock checks, its gate
-  simulations, the power checks over both levels and the hand-off views
-  were not run, and ``runs/signoff.csv`` and ``eco/base`` are release 1.3's.
+- Release 1.4 is not signed off. The top of the second record run failed
+  setup by 15.3 ps at SS, and the lane's ``clk_core`` skew inside the lane
+  read 50.8 ps against the plan's 40 ps share in ``make sta-checks``. The
+  top after the SLVT swaps has no sign-off result yet, and the lane must be
+  built again once the cause of its clock skew is found.
+  ``runs/signoff.csv`` and ``eco/base`` are release 1.3's.
+- The post-route ECO's slew repair runs on wire-load estimates (EST-0027),
+  not on the extracted wires that it reports, so it misses pins that only
+  the routed wires take over the limit.
 - The hazard of a word group read while its track leaves frame A is run
   through an overflow only. A ``dsk_lost`` or a ``TRACK_ENABLE`` write in
   that window is not run (top-level testbench notes, Known weaknesses).
 - With random initial values (``+verilator+seed+6
   +verilator+rand+reset+2``) the top-level bench fails the Gray-step
-  assertion of ``fdts_async_fifo`` at 3 ns in lane 2, on release 1.3's RTL
-  and on 1.4's alike. It was seen once in a run of the bench by hand and was
-  not looked into further.
+  assertion of ``fdts_async_fifo`` at 3 ns in lane 2. A trace shows a
+  power-up ``in_reset`` setting the assertion's enable before the core reset
+  arrives, so the assertion's enable is at fault, not the design (top-level
+  testbench notes, Known weaknesses). The assertion is unchanged.
 - The SRAM power is an estimate on the abstract SRAM model.

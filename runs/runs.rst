@@ -505,3 +505,36 @@ fixes.
      - 0
      - 4,827.0 (sign-off; 34,982 cells)
      - ``release14.rst``
+   * - release 1.4 first record run: ``make signoff SIGNOFF_FLAGS='--record'`` in the clone of the second layout, top from placement
+     - a216dbb
+     - ``fdts_top``
+     - global-route repair stopped on GRT-0228 (-105.7 ps at global route); ECO left 10 pins over the slew limit; top sign-off FAIL (electrical, slack); stopped
+     - -3.6 (sign-off, SS)
+     - -10.2
+     - -2.4 (FF)
+     - 0
+     - 
+     - 
+     - ``release14.rst``
+   * - release 1.4 second record run: as above, with the second repair round of the global-route stage
+     - 67a7c1f
+     - ``fdts_top``
+     - top sign-off FAIL (slack only); ``top-limit`` and flat timing FAIL on one path; lane ``clk_core`` skew 50.8 ps over its 40 ps share; lane ``SIGNOFF PASS`` again
+     - -15.3 (sign-off, SS)
+     - -122.3
+     - +3.9 (FF, at L)
+     - 0
+     - 0
+     - 4,668.6 (sign-off; 31,648 cells)
+     - ``release14.rst``
+   * - release 1.4 limit ECO with SLVT swaps on the second record run's routed top
+     - 0e442f4
+     - ``fdts_top``
+     - 19 cells to SLVT, 27 to LVT; sign-off of the result not ended when recorded
+     - +14.4 (flow extraction, at L)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release14.rst``

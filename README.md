@@ -19,12 +19,14 @@ request. Each mend has a test that fails on 1.3 and passes now
 (`runs/release14.rst`, "The faults and their mends"). The layout of 1.4 is
 not signed off yet. Its first layouts failed the power checks' four-state
 simulation, the lane's data slew limit and the lane's first post-route ECO,
-whose causes are mended (a FIFO reset flag without a defined power-up
-value, a lane flow without a post-route repair, and a reroute of the changed
-nets alone). At bb22222 the lane is signed off (`SIGNOFF PASS`, 27
-checks), and the top has not been built on it yet. Until the top is signed
-off too, the figures and views below are release 1.3's
-(`runs/release14.rst`).
+whose causes are mended. The lane of bb22222 is signed off (`SIGNOFF PASS`,
+27 checks). The top built on it failed its sign-off twice: first after a
+router stop in its global-route stage (a second repair round added at
+67a7c1f), then by 15.3 ps of setup on one path (the limit ECO may now swap
+to SLVT, 0e442f4). That second build's clock checks also found the lane's
+own `clk_core` skew at 50.8 ps against its 40 ps share, so the lane must be
+built again. Until both levels are signed off, the figures and views below
+are release 1.3's (`runs/release14.rst`).
 
 Release 1.3 is the released design. It is a base-layer respin that
 clock-gates both levels, the SRAM clock pins among them, to take power out,
@@ -90,7 +92,7 @@ targets are in Releases. `runs/runs.rst` lists every run.
 | 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8) | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` at 2b37f13 | released, the base of 1.2 |
 | 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49) | "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` at 3ca6904 | released, the released design until 1.3 |
 | 1.3 | "Release 1.3: the release run of 1e49389, its record and figures" (7333b61) | "Clock check: the lane's clk_core share is 230 ps and the trunk's 270 ps ..." (1e49389) | `make signoff SIGNOFF_FLAGS='--release'` at 1e49389 | released, the released design |
-| 1.4 | not yet | "Lane post-route ECO routes every signal net again from its global route ..." (bb22222) | `make signoff SIGNOFF_FLAGS='--record'` at bb22222 | RTL mended and tested; layout not signed off |
+| 1.4 | not yet | "Top limit ECO: a path with no RVT cell left gets its LVT cells' SLVT flavour" (0e442f4) | `make signoff SIGNOFF_FLAGS='--record'` at 0e442f4 | RTL mended and tested; layout not signed off |
 
 To rebuild an earlier release, check out its design inputs and run the
 command of its row. A commit before 1.3's fold (any commit up to 980134d)
@@ -161,19 +163,21 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
 
 ## Open items
 
-- Release 1.4's layout is not signed off. The lane is signed off at bb22222,
-  and the top has not been built on it, so 1.4 has no top sign-off, flat
-  timing or hand-off views yet. The first
-  layout of the mends failed the power checks' four-state workload
-  simulation (the FIFO reset flag, mended at dd1a913), the second its lane's
-  data slew limit on one net (the lane's post-route ECO, added at c488c17),
-  and the third that ECO's route of the changed nets alone (every net routed
-  again at bb22222) (`runs/release14.rst`).
+- Release 1.4's layout is not signed off. The top of its second record run
+  missed setup by 15.3 ps at SS (the SLVT swaps of 0e442f4 read +14.4 ps at
+  L on the flow's extraction, with no sign-off result yet), and
+  `make sta-checks` read 50.8 ps of `clk_core` skew inside the lane against
+  the plan's 40 ps share, likely from the lane's post-route ECO routing the
+  clock nets again (not looked into) (`runs/release14.rst`).
+- The post-route ECO's slew repair runs on wire-load estimates (EST-0027),
+  not on the extracted wires, so it misses pins that only the routed wires
+  take over the limit.
 - The hazard of a word group read while its track leaves frame A is tested
   through an overflow only, not through `dsk_lost` or a `TRACK_ENABLE` write,
   and with random initial values the top-level bench fails the Gray-step
-  assertion of `fdts_async_fifo` at 3 ns in lane 2, on 1.3's RTL and now
-  alike (top-level testbench notes, Known weaknesses).
+  assertion of `fdts_async_fifo` at 3 ns in lane 2, because a power-up
+  `in_reset` sets the assertion's enable before the core reset arrives; the
+  assertion is unchanged (top-level testbench notes, Known weaknesses).
 - No figure of the release run differs from the record runs, and both
   routed databases match their digests, so no difference is open
   (`runs/release13.rst`, "The release run").
