@@ -52,16 +52,23 @@ lane-route:
 # fill, extraction and GDS from it. On the lane of dd1a913 one net of the
 # datapath with 96 loads read up to 369.7 ps against the 320 ps data slew
 # limit after detailed route, where placement had left it within the limit.
+# Ahead of the repairs, eco_clock_gates.tcl takes out single-load buffers that
+# the tree builder put in front of a clock gate whose registers arrive later
+# than every register that no gate feeds: on the lane of bb22222, a delay buffer
+# in front of the forwarding-register gate put its 26 registers 35 ps after the
+# latest free register, and the lane's clk_core skew at SS to 50.8 ps against
+# its 40 ps share.
 LANE_ECO_DIR ?= $(LANE_WORK)/eco
 LANE_ECO_ITERATIONS ?= 64
 LANE_ECO_MARGINS = TOP_FLOW=$(CURDIR)/flow/top TOP_ECO_SETUP_MARGIN=0 TOP_ECO_SLEW_MARGIN=10 TOP_ECO_HOLD_MARGIN=0
 
-$(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_2_route.odb
+$(LANE_RESULTS)/5_4_eco.odb: $(LANE_RESULTS)/5_2_route.odb flow/lane/eco_clock_gates.tcl
 	cp -p $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_before_eco.odb
 	rm -f $(LANE_ECO_DIR)/vt_swaps.txt $(LANE_ECO_DIR)/eco_result.txt
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_DIR=$(LANE_ECO_DIR) ECO_INPUT=5_route_before_eco.odb ECO_REROUTE=all ECO_HOLD=1 \
-	  ECO_ROUTE_ITERATIONS=$(LANE_ECO_ITERATIONS) $(LANE_ECO_MARGINS)
+	  ECO_ROUTE_ITERATIONS=$(LANE_ECO_ITERATIONS) ECO_CLOCK_TCL=$(CURDIR)/flow/lane/eco_clock_gates.tcl \
+	  $(LANE_ECO_MARGINS)
 	if [ -f $(LANE_ECO_DIR)/vt_swaps.txt ]; then \
 	  $(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swaps.tcl RUN_LOG_NAME_STEM=5_5_eco_swaps \
 	    ECO_DIR=$(LANE_ECO_DIR) ECO_INPUT=5_route_before_eco.odb $(LANE_ECO_MARGINS); \

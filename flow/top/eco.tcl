@@ -101,6 +101,12 @@ report_worst_slack -max
 remove_fillers
 global_route -start_incremental
 
+# A clock-tree edit ahead of the repairs, where the level names one
+# (the lane's: eco_clock_gates.tcl)
+if {[info exists ::env(ECO_CLOCK_TCL)] && $::env(ECO_CLOCK_TCL) ne ""} {
+  source $::env(ECO_CLOCK_TCL)
+}
+
 # Repair slew and capacitance, and hold below TOP_ECO_HOLD_MARGIN, on the extracted wires
 # Slew is repaired with TOP_ECO_SLEW_MARGIN in hand, because every changed net is
 # routed again afterwards: on the first 1.3 build, seven pins repaired to the limit
