@@ -286,6 +286,75 @@ only buffers (``BUF`` or ``HB`` cells), and fails every other bit.
 Latest results
 --------------
 
+Release 1.4
+~~~~~~~~~~~
+
+``make sta-checks`` ran as the last step of the record run of 1.4 at
+0fb6927 (Releases, "Release 1.4", and the Release 1.4 run record, "The
+record run"), on the netlists and SPEF of its two sign-off runs, and took
+16 min 26 s. Every check passed. Flat timing, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - flat setup
+     - flat hold
+   * - ``func``
+     - SS
+     - 13.1
+     - 30.6
+   * - ``func``
+     - FF
+     - 220.7
+     - 7.7
+   * - ``shift``
+     - SS
+     - 238.8
+     - 31.1
+   * - ``shift``
+     - FF
+     - 510.8
+     - 8.1
+
+There is no failing endpoint in any mode or corner. Clock insertion, in
+ps, counted from each clock's port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - budget or share
+   * - ``clk_core``, every sink (22,383)
+     - 379.1 to 459.8, skew 80.7
+     - 253.5 to 327.0, skew 73.5
+     - 600, 100
+   * - ``clk_core``, trunk to the four lane pins
+     - 210.0 to 224.2, spread 14.3
+     - 152.4 to 164.8, spread 12.4
+     - 270, 30
+   * - ``clk_core``, lane alone from its pin
+     - 171.9 to 206.5, skew 34.6
+     - 113.0 to 134.6, skew 21.6
+     - 230, 40
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 112.7 to 124.8, skew 12.1
+     - 74.7 to 81.6, skew 7.0
+     - 350, 80
+   * - ``reg_clk``
+     - 48.6 to 50.5
+     - 32.2 to 33.9
+     - for information
+
+The lane's ``clk_core`` skew from its pin, 34.6 ps at SS, is inside its
+40 ps share again; the second record run's lane had read 50.8 ps, with the
+26 registers behind one clock gate latest (Release 1.4 run record, "The
+lane's clock skew"). The Gray buses' largest spread was 27.8 ps and their
+longest bit 127.1 ps at SS, against 150 ps and 1.0 ns.
+
 Release 1.3
 ~~~~~~~~~~~
 

@@ -32,31 +32,36 @@ outline, clocks, port rules, resets, power feed and test modes below are
 unchanged by it. Where its figures differ from 1.1's, the section on
 release 1.2 gives them.
 
-Release 1.4 mends four faults of release 1.3 in the RTL (Releases, section
-Release 1.4). For you its function differs from 1.3's only in these cases.
-A track that the read side dropped for lateness and whose sync byte then
-comes inside the join window joins the open frame as absent, instead of
-opening a frame of its own. A track that leaves a frame while the SRAM
-reads of its word group are pending keeps that group's words unread until
-the group has been read, so the next frame's bytes are dropped rather than
-sent in their place. A lane reset that cuts a sync mark leaves the lane's
-tracks hunting until a whole mark. A FIFO side in reset keeps its pointers
-until the other side is held in reset. The layout of 1.4 is not signed off
-yet, so take release 1.3's views, which the rest of these notes describe.
+Release 1.4 mends four faults of release 1.3 in the base layers (Releases,
+section Release 1.4). For you its function differs from 1.3's only in
+these cases. A track that the read side dropped for lateness and whose sync
+byte then comes inside the join window joins the open frame as absent,
+instead of opening a frame of its own. A track that leaves a frame while the
+SRAM reads of its word group are pending keeps that group's words unread
+until the group has been read, so the next frame's bytes are dropped rather
+than sent in their place. A lane reset that cuts a sync mark leaves the
+lane's tracks hunting until a whole mark. A FIFO side in reset keeps its
+pointers until the other side is held in reset. Its outline, pins, port
+buffers, grid, modes, clocks, port rules and view limits are those of 1.3,
+and every view file of both levels changes. It is signed off at both levels
+by its record run, ``make signoff SIGNOFF_FLAGS='--record'`` at 0fb6927
+(Releases, section Release 1.4), in which every own check passed. Take
+the views of 1.4 from that run's ``build/handoff``. Its release run has
+not been made. The sections Clocks, "Release 1.4: mends of four
+faults" and "What was checked" give 1.4's figures.
 
 Release 1.3, "Release 1.3: the release run of 1e49389, its record and
-figures" (7333b61), is the released design. It is a respin of the base layers that
+figures" (7333b61), is the last released design. It is a respin of the base layers that
 clock-gates both levels, the SRAM clock pins among them, and folds 1.2's
 lock-loss flag into the RTL; its outline, pins, port buffers, grid, modes,
 clocks and port rules are those of 1.1. Its release run was
 ``make signoff SIGNOFF_FLAGS='--release'`` at 1e49389, from a fresh
 clone with an empty build folder (Releases, section Release 1.3). Both
 levels ended ``SIGNOFF PASS`` with the release bars, and every own check
-passed. Take the views of 1.3 from that run's ``build/handoff``. The
-sections Clocks, "Release 1.3: clock gating in the base layers" and "What
-was checked" give 1.3's figures. The other sections describe what 1.3
-keeps from 1.1, and where they quote a figure of the release run of 1.1
-or 1.2 they say so. Each SRAM clock pin of 1.3 stands behind a gate of its
+passed. The section "Release 1.3: clock gating in the base layers" and
+"Checked in release 1.3" give 1.3's figures. The other sections describe
+what 1.3 and 1.4 keep from 1.1, and where they quote a figure of the release
+run of 1.1 or 1.2 they say so. Each SRAM clock pin of 1.3 stands behind a gate of its
 own, enabled by that port's enable, so an SRAM takes a clock edge only in a
 cycle that reads or writes it.
 
@@ -347,11 +352,11 @@ front-end cluster at up to 120.6 MHz, and ``reg_clk`` runs at 100 MHz. In
 
 Balance the chip's clocks against the insertion delay below, counted from
 each clock pin to the register and SRAM clock pins that it reaches, without
-the port driver and without derates. The figures are release 1.3's,
+the port driver and without derates. The figures are release 1.4's,
 measured flat across both levels by ``scripts/clock_tree_report.py`` on the
-sign-off extraction of its release run (``make sta-checks``, Releases,
-section Release 1.3, and the hierarchy timing checks document, "Release
-1.3").
+sign-off extraction of its record run (``make sta-checks``, Releases,
+section Release 1.4, and the hierarchy timing checks document, "Release
+1.4").
 
 .. list-table::
    :header-rows: 1
@@ -363,36 +368,38 @@ section Release 1.3, and the hierarchy timing checks document, "Release
      - insertion at FF (ps)
    * - ``clk_core``
      - north edge, M5, x = 2.028 um
-     - 22,377 (top, SRAMs, four lanes)
-     - 374.8 to 448.8, skew 74.0
-     - 249.7 to 316.8, skew 67.1
+     - 22,383 (top, SRAMs, four lanes)
+     - 379.1 to 459.8, skew 80.7
+     - 253.5 to 327.0, skew 73.5
    * - ``lane_clk0`` to ``lane_clk3``
      - south edge, M3, at the middle of each lane
-     - 673 per lane
-     - 113.2 to 127.1, skew 13.9
-     - 74.7 to 82.4, skew 7.7
+     - 675 per lane
+     - 112.7 to 124.8, skew 12.1
+     - 74.7 to 81.6, skew 7.0
    * - ``reg_clk``
      - west edge, M4, y = 135.132 um
      - 88
-     - 49.4 to 51.4, skew 2.0
-     - 32.8 to 34.9, skew 2.2
+     - 48.6 to 50.5, skew 1.9
+     - 32.2 to 33.9, skew 1.7
 
 The earliest ``clk_core`` sink is a top register and the latest an SRAM
 clock pin. The 16 SRAM clock pins, each behind a clock gate of its own,
-lie at 393.9 to 448.8 ps at SS and 256.0 to 316.8 ps at FF; these are estimates,
-because they rest on the typical-only SRAM model. The top's registers span
-374.8 to 445.6 ps at SS and 249.7 to 315.5 ps at FF, and the lanes' registers
-389.6 to 429.9 ps at SS and 269.1 to 298.3 ps at FF. The trunk reaches the
-cell pins that the four lanes' ``clk_core`` pins drive at 213.7 to 225.7 ps at
-SS and 155.3 to 165.8 ps at FF, and a lane's own tree adds 172.8 to 203.5 ps at SS
-and 113.4 to 134.4 ps at FF from its pin. The block's budget is 600 ps of
-``clk_core`` insertion and 100 ps of skew across the hierarchy, shared as
-270 ps of trunk to a lane pin with 30 ps of spread between the four, 230 ps
-and 40 ps inside a lane and 100 ps of margin, and 350 ps and 80 ps for each
-lane clock (Astilbe-FDTS plan, "Clock trees and budgets"). These shares
-bound insertion only; the paths across the lane boundary are judged by
-flat timing. Release 1.1's figures (373.3 to 422.7 ps with 49.4 ps of skew
-at SS, a top register at both ends) are in Releases.
+lie at 391.8 to 459.8 ps at SS and 265.0 to 327.0 ps at FF; these are
+estimates, because they rest on the typical-only SRAM model. The top's
+registers span 379.1 to 453.5 ps at SS and 253.5 to 322.7 ps at FF, and the
+lanes' registers 384.8 to 431.8 ps at SS and 266.3 to 298.2 ps at FF. The
+trunk reaches the cell pins that the four lanes' ``clk_core`` pins drive at
+210.0 to 224.2 ps at SS and 152.4 to 164.8 ps at FF, and a lane's own tree
+adds 171.9 to 206.5 ps at SS and 113.0 to 134.6 ps at FF from its pin. The
+block's budget is 600 ps of ``clk_core`` insertion and 100 ps of skew
+across the hierarchy, shared as 270 ps of trunk to a lane pin with 30 ps of
+spread between the four, 230 ps and 40 ps inside a lane and 100 ps of
+margin, and 350 ps and 80 ps for each lane clock (Astilbe-FDTS plan, "Clock
+trees and budgets"). These shares bound insertion only; the paths across
+the lane boundary are judged by flat timing. The release run of 1.3 read
+374.8 to 448.8 ps with 74.0 ps of skew at SS, and 30.7 ps of skew inside a
+lane. Release 1.1's figures (373.3 to 422.7 ps with 49.4 ps of skew at SS,
+a top register at both ends) are in Releases.
 
 C1 port
 -------
@@ -834,11 +841,108 @@ digests of the release run's routed databases, against which
 lane pins (``make lane-pin-slew``) were at most 110.1 ps at SS and
 66.8 ps at FF, against the lane view's L of 160 and 80 ps.
 
+Release 1.4: mends of four faults
+---------------------------------
+
+Release 1.4 mends four faults of 1.3 in the RTL and lays both levels out
+again: the join window runs from the frame's opening and no longer ends at
+its first word, a word group's words stay unread until the group has been
+read, a lost word clears the sync search, and a FIFO side in reset keeps
+its pointers until the other side is held (the plan, sections "Frames",
+"Read side", "Sync mark and decoding" and "Asynchronous FIFOs and their
+reset"). The figures below are from its record run at 0fb6927.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``fdts_lane``
+     - ``fdts_top``
+   * - power on the bench's workload at 1.0 GHz
+     - 11.421 mW
+     - 85.003 mW, the four lanes and the SRAMs included (the SRAMs an
+       estimate on the abstract SRAM model)
+   * - setup at SS and hold at FF, ``func``
+     - +31.0 ps, +8.0 ps
+     - +13.1 ps, +8.0 ps
+   * - at the view limit L, setup at SS and hold at FF, ``func``
+     - +33.7 ps, +8.0 ps
+     - +13.1 ps, +8.0 ps
+   * - static IR drop, ``VDD`` and ``VSS``
+     - within the lane's 1%, in its sign-off run
+     - 0.82% VDD and 0.75% VSS at the top, 1.16% and 1.15% with a lane
+   * - SLVT share
+     - 1.96%
+     - 1.21% (1.82% in all)
+
+No spare cell is used in 1.4, so all 144 spares of the lane and all 504 of
+the top are free for the next metal-only ECO, and ``eco/base`` holds the
+digests of the record run's routed databases, against which
+``make eco-base-check`` checks a rebuilt base. The input edges at the
+lane pins (``make lane-pin-slew``) were at most 102.9 ps at SS and
+65.2 ps at FF, against the lane view's L of 160 and 80 ps.
+
 What was checked
 ----------------
 
+Every row below is the record run of 1.4 at 0fb6927 (Releases, section
+Release 1.4). The tables of releases 1.3 and 1.1 follow it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - full sign-off, ``fdts_lane``, with ``--record``
+     - ``SIGNOFF PASS``, 27 checks passed, lock included, figures
+       written to ``runs/signoff.csv``
+     - record run
+   * - full sign-off, ``fdts_top``, with ``--record``
+     - ``SIGNOFF PASS``, 29 checks passed, lock included, figures
+       written to ``runs/signoff.csv``
+     - record run
+   * - flat timing over both levels
+     - no violation in ``func`` and ``shift`` at SS and FF: +13.1 ps
+       setup at SS and +7.7 ps hold at FF in ``func``
+     - record run, hierarchy timing checks document
+   * - each level at its view limit L, both modes at SS and FF
+     - no violation (see the table above)
+     - record run
+   * - edges at the lanes' input pins against the lane view's L
+     - no pin over it
+     - record run
+   * - clock insertion and skew, across the hierarchy, at the lane pins
+       and inside a lane
+     - within every budget and share (see Clocks)
+     - record run
+   * - macro clock pins
+     - 16 SRAM clock pins behind one gate each, enabled by their port's
+       enable; 8 lane clock pins free-running
+     - record run
+   * - Gray pointer crossings, every bus flat at SS and FF
+     - within the 150 ps spread and 1.0 ns bit delay, at most 27.8
+       ps and 127.1 ps (SS)
+     - record run, hierarchy timing checks document
+   * - port buffers
+     - every port bit meets a buffer
+     - record run
+   * - scan shift and four-state reset simulation
+     - passed on both final netlists: 5 lane chains of 5,113 flops, 23 top chains of 25,143 flops
+     - record run
+   * - lane bench, FIFO reset bench, testbench with assertions
+     - every run passed
+     - record run
+   * - hand-off manifest
+     - ``make handoff`` wrote the files of both levels, and
+       ``scripts/check_handoff.py`` passed on them
+     - record run, ``build/handoff``
+
+Checked in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
 Every row below is the release run of 1.3 at 1e49389 (Releases,
-section Release 1.3). Release 1.1's table follows it.
+section Release 1.3).
 
 .. list-table::
    :header-rows: 1

@@ -4,9 +4,9 @@ Releases
 Every release of Astilbe-FDTS is a commit on ``main``. No tag marks any of
 them, so each is named by its title and hash. Release 1.3, "Release 1.3:
 the release run of 1e49389, its record and figures" (7333b61), is the
-released design; release 1.2 (db16f49) was the one before
-it. Release 1.4 mends four faults of 1.3 in the RTL, and its layout is not
-signed off yet.
+last released design; release 1.2 (db16f49) was the one before
+it. Release 1.4 mends four faults of 1.3 and is signed off by its record
+run at 0fb6927; its release run has not been made.
 
 Release 1.0
 -----------
@@ -506,18 +506,32 @@ since the lane's stages through detailed route were up to date there. Its
 repair inserted two buffers on the one net, but a route of the changed nets
 alone stopped on a router error (DRT-0206), so the lane's ECO now routes
 every net again, as the top's does (bb22222). At bb22222 the lane was
-built again from its ECO on and signed off (``SIGNOFF PASS``, 27 checks,
-with ``--record``), and its analysis at L passed. Two record runs then
-built the top on it. In the first, the global-route stage's timing repair
-stopped on a router error (GRT-0228) and kept a poor state, and the top's
-sign-off failed slew, setup and hold; that stage now routes afresh and
-repairs a second time (67a7c1f). In the second, the top's sign-off failed
-setup by 15.3 ps on one path with no RVT cell left, and the hierarchy
-checks read the lane's own ``clk_core`` skew at 50.8 ps against its 40 ps
-share. The top's limit ECO may now swap to SLVT (0e442f4); the lane's clock
-skew is not mended. Release 1.4 is not signed off, and release 1.3 stays
-the released design.
-``runs/release14.rst`` gives every run.
+built again from its ECO on and signed off, and two record runs built the
+top on it. In the first, the global-route stage's timing repair stopped on
+a router error (GRT-0228) and kept a poor state, and the top's sign-off
+failed slew, setup and hold; that stage now routes afresh and repairs a
+second time (67a7c1f). In the second, the top's sign-off failed setup by
+15.3 ps on one path with no RVT cell left, so the top's limit ECO may now
+swap to SLVT (0e442f4), and the hierarchy checks read the lane's own
+``clk_core`` skew at 50.8 ps against its 40 ps share. The tree builder had
+put a delay buffer in front of one clock gate, whose 26 registers came
+35 ps after every register that no gate feeds; the lane's post-route ECO
+now takes such a buffer out (0fb6927).
+
+The record run was ``make signoff SIGNOFF_FLAGS='--record'`` at 0fb6927,
+from 17:14 to 19:30 UTC on 2026-12-24 (2 h 16 min), in a build folder
+copied from the second record run's. Its lane had been taken through the
+new post-route ECO by ``make -f flow/lane.mk lane-eco`` at 0fb6927 just
+before, from the routed lane built from dd1a913's inputs, so the run's lane
+build wrote the lane's finish and views only; the top was built from
+synthesis. Both levels ended
+``SIGNOFF PASS`` with the lock judged, ``fdts_lane`` with 27 checks and
+``fdts_top`` with 29, and their figures were written to
+``runs/signoff.csv``. Every own step passed, the lane's ``clk_core`` skew
+among them at 34.6 ps. ``eco/base`` now holds the digests of this run's
+routed databases. ``runs/release14.rst``, "The record run", gives every
+step and figure. The release run of 1.4 has not been made, so release 1.3
+stays the last released design.
 
 Build and sign-off times
 ------------------------
@@ -541,12 +555,18 @@ empty ``HOME`` on a quiet ``chip`` machine after the release run
 and 54 to 58 min there beside a build or a sign-off run (395b4e8,
 6b96013).
 
-The times below are those of the release runs of 1.3 at 1e49389
+The times below are those of the record run of 1.4 at 0fb6927
+(``runs/release14_run.txt``), of the release runs of 1.3 at 1e49389
 (``runs/release13_run.txt``) and of 1.1 at 2b37f13
 (``runs/release11_run.txt``), from their ``steps.txt``, on the ``chip``
-machine. Beside the run of 1.3 ran only single-thread floorplan and digest
-checks of its databases; beside that of 1.1, a CI run of the project at a
-lower priority during its lane build. The run of 1.3 also ran the lane
+machine. The run of 1.4 built the lane's finish and views only, since its
+lane had been taken through its post-route ECO just before (51 min, 6
+threads); beside its top build ran single-thread clock and floorplan checks
+and two layout pictures. It also ran the FIFO reset bench, the lane bench,
+the bench with assertions and the macro clock-pin check beside the top's
+sign-off. Beside the run of 1.3 ran only single-thread
+floorplan and digest checks of its databases; beside that of 1.1, a CI run
+of the project at a lower priority during its lane build. The run of 1.3 also ran the lane
 bench (7 s), the bench with assertions (1 min 4 s, 2 threads) and the
 macro clock-pin check (1 s) beside the top's sign-off, and its top build
 includes the post-route ECO and the swaps at L. The last column gives the
@@ -559,72 +579,84 @@ check.
    * - step
      - beside
      - threads
+     - record run 1.4
      - release run 1.3
      - release run 1.1
      - release run 1.0
    * - lane build, synthesis to views
      - nothing
      - 6
+     - 4.6 min (finish and views)
      - 44 min
      - 40 min
      - 61 min
    * - lane at L
      - lane sign-off, top build
      - 1
+     - 2.5 min
      - 1.4 min
      - 1.5 min
      -
    * - lane sign-off
      - top build
      - ``-j 4``
+     - 38 min
      - 25 min
      - 22 min
      - 36 min
    * - top build, synthesis to views
      - lane sign-off
      - 6, 8 for the tree and global route, 10 for detailed route and the ECO
+     - 83 min
      - 58 min
      - 37 min
      - 59 min
    * - top at L
      - top sign-off
      - 1
+     - 2.1 min
      - 1.5 min
      - 1.6 min
      -
    * - top sign-off
      - gate simulations, power checks, hand-off, top at L
      - ``-j 8``
+     - 32 min
      - 23 min
      - 18 min
      - 27 min
    * - gate simulations
      - top sign-off
      - 2
+     - 4.4 min
      - 2.5 min
      - 2.4 min
      - 4.1 min
    * - power checks
      - top sign-off
      - 2
+     - 15 min
      - 10 min
      - 13 min
      - 20 min
    * - hand-off views
      - top sign-off
      - 1
+     - 2.0 min
      - 1.5 min
      - 1.5 min
      - 2.3 min
    * - hierarchy timing and lane-pin slew
      - nothing
      - 2
+     - 16 min
      - 12 min
      - 12 min
      - 15 min
    * - whole run
      -
      - at most 15
+     - 2 h 16 min
      - 2 h 16 min
      - 1 h 47 min
      - 2 h 43 min

@@ -1,4 +1,4 @@
-# Digest of the routed base that the next metal-only ECO starts from (release 1.3)
+# Digest of the routed base that the next metal-only ECO starts from (release 1.4)
 
 PYTHON ?= python3
 BASE_DIGEST ?= $(PYTHON) scripts/base_digest.py

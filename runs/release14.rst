@@ -6,11 +6,12 @@ faults: a late track that opened a frame of its own, a stalled word that the
 next frame overwrote after an overflow, a sync mark completed across a lane
 reset, and a FIFO pointer that restarted ahead of its reset request. The
 outline, pins, ports, modes, clocks, floorplan, grid, port buffers, spare
-clusters and view limits are release 1.3's. The layout of the mends is not
-signed off yet. The lane of bb22222 is signed off (``SIGNOFF PASS``, 27
-checks). The top built on it failed its sign-off twice, and the second
-build's clock checks found the lane's own ``clk_core`` skew over its share
-(sections The first record run and The second record run).
+clusters and view limits are release 1.3's. The lane of bb22222 was signed off, but the top built on it failed its
+sign-off twice, and the second top's hierarchy checks found the lane's own
+``clk_core`` skew over its share (sections The first record run and The
+second record run). The cause lay in the lane's clock tree, and the lane's
+post-route ECO now mends it (section The lane's clock skew). The record run
+on that lane is in section The record run.
 
 Every run used the ``chip`` machine kind (15 cores, 48 GiB) with OpenROAD
 26Q2, Yosys 0.69, Verilator 5.046, Icarus Verilog 13 and the sign-off
@@ -162,8 +163,7 @@ The lane of bb22222
 
 ``make -f flow/lane.mk lane-views`` at bb22222 in the same clone ran the
 lane's post-route ECO from 05:31 UTC, then the lane's finish and views, and
-ended at 06:21 UTC (``runs/release14_lane_route.png`` shows the routed
-lane). The repair inserted two buffers on the one net, and the
+ended at 06:21 UTC. The repair inserted two buffers on the one net, and the
 router took every signal net again from its global route in 39 min (10,196
 violations after its first round, 0 after its fifth). On the extracted
 wires the lane then read +14.5 ps of setup and +8.4 ps of hold with no
@@ -258,29 +258,157 @@ endpoints) and the clock check of the lane::
 
     FAIL lane slow clk_core from the lane pin: skew 50.8 ps over 40 ps
 
-The lane's ``clk_core`` skew inside the lane, 30.7 ps in release 1.3, is
-now over the plan's 40 ps share. The lane's post-route ECO, added in 1.4,
-takes the wires off every net that is not a supply, so the clock nets are
-routed again as well, which is the likely cause; it was not looked into
-further. It fails the lane, and a rebuilt lane means a new top.
+The lane's ``clk_core`` skew inside the lane, 30.7 ps in release 1.3, was
+over the plan's 40 ps share; section The lane's clock skew gives its cause.
 
 The limit ECO now swaps a path's LVT cells to SLVT where no RVT cell is left
 (0e442f4). Run again on that routed top, it swapped 19 cells to SLVT and 27
 to LVT, and the stage read +14.4 ps of setup at L on its own extraction.
-The steps after it (the top's sign-off, its analysis at L, the gate
-simulations, the power checks and the hierarchy checks) were started on
-that top at 14:27 UTC and had not ended when this record was written, so
-their results are not part of it.
+The steps after it were run by hand on that top from 14:27 UTC, with the
+commands of ``flow/scripts/signoff_all.sh``, steps 3 and 4. ``top-limit``
+passed (+14.4 ps of setup at SS, +3.9 ps of hold at FF at L), and so did the
+gate simulations, the power checks (SLVT 1.20% of the top's cells, 1.82% in
+all), the hand-off views, the three benches and the macro clock pins.
+``signoff run signoff/fdts_top.toml -j 8 --record`` ended ``SIGNOFF PASS``
+with 29 checks, 85.12 mW, +14.4 ps of setup at SS and +3.9 ps of hold at FF.
+``make sta-checks`` passed flat timing and failed the clock check on the
+lane's skew alone (50.8 ps over 40 ps), so this top is not a sign-off of the
+release: it sits on a lane that fails a check of the plan. Its figures were
+not written to ``runs/signoff.csv``.
+
+The lane's clock skew
+---------------------
+
+The clock check's figures of that lane, read from its sign-off extraction at
+SS, put the latest 26 ``clk_core`` register pins behind one clock gate,
+``u_regs/u_forward_gate``, at 219.0 to 222.7 ps from the lane pin, 35 ps
+after the latest register that no gate feeds (187.8 ps). Every other gate's
+registers ended by 204.8 ps, and the earliest register sat at 171.8 ps. The
+tree builder had put a delay buffer, ``delaybuf_0_clk_core``, in front of
+that gate's ``CLK`` pin and nothing else. The lane's clock report after the
+tree stage (``lane_cts_clocks.txt``) already shows the same registers
+latest, so the post-route ECO's routing was not the cause.
+
+The lane's post-route ECO now runs ``flow/lane/eco_clock_gates.tcl`` ahead
+of its repairs (0fb6927). Where a clock gate's latest register arrives after
+the latest register that no gate feeds, it takes out each buffer that drives
+that gate's ``CLK`` pin alone, nearest the gate first, while the buffer's
+delay is no more than the excess. ``make -f flow/lane.mk lane-eco`` at
+0fb6927, from the lane's routed database before its ECO, ran from 16:23 to
+17:14 UTC. In its session, with both corners loaded, the gate was 36.1 ps
+late; the script took out that buffer (23.5 ps) and left it 10.7 ps late.
+The slew repair inserted two buffers on one net as before, no hold
+violation was found, and the router took every signal net again from its
+global route (10,140 violations after the first round, 0 after the
+seventh). The flow then read +31.0 ps of setup and +8.0 ps of hold on the
+extracted wires. ``runs/release14_lane_route.png`` shows this lane.
+
+The record run
+--------------
+
+The record run was ``make signoff SIGNOFF_FLAGS='--record'`` at 0fb6927,
+from 17:14:22 to 19:30:38 UTC (2 h 16 min), in a build folder copied from
+the second record run's, whose lane had been taken through its new
+post-route ECO just before (section The lane's clock skew). The run's lane
+build therefore wrote the lane's finish and views only, and the top was
+built again from synthesis, since the lane's views had changed.
+``runs/release14_run.txt`` holds its summary and
+``runs/release14_own_checks.txt`` excerpts of every own step, of the
+floorplan checks, the base digests and the self-tests run on the same
+outputs after it. Both levels ended ``SIGNOFF PASS``: ``fdts_lane`` with 27
+checks and ``fdts_top`` with 29, the lock compared in both, and the
+figures of both were written to ``runs/signoff.csv``. Every own step
+passed. During the top's sign-off the working tree held that file and the
+two layout pictures of this record as uncommitted changes.
+
+The top's global-route stage repaired 3,005 nets with a margin and its
+timing repair ended without a router stop, at +0.1 ps of setup at SS and
++0.8 ps of hold at FF. Detailed routing left -27.3 ps of setup; the
+post-route ECO swapped 30 cells to LVT (-5.0 ps, no RVT cell left on the
+worst path), inserted two slew buffers and one hold buffer and routed every
+net again, for -1.35 ps on its own extraction. The limit ECO then swapped 47
+cells, 19 of them to SLVT, for +13.1 ps at L. ``runs/release14_top_route.png``
+shows the routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (release run)
+     - release 1.4 (record run)
+   * - lane ``power_mw``
+     - 11.407 mW
+     - 11.421 mW
+   * - top ``power_mw``
+     - 85.115 mW
+     - 85.003 mW
+   * - lane setup SS, hold FF (sign-off)
+     - +7.1, +6.4 ps
+     - +31.0, +8.0 ps
+   * - top setup SS, hold FF (sign-off)
+     - +10.9, +1.7 ps
+     - +13.1, +8.0 ps
+   * - top setup SS, hold FF at L
+     - +10.9, +1.7 ps
+     - +13.1, +8.0 ps
+   * - flat ``func`` setup SS, hold FF
+     - +7.0, +0.4 ps
+     - +13.1, +7.7 ps
+   * - ``clk_core`` every sink, SS
+     - 374.8 to 448.8, skew 74.0 ps
+     - 379.1 to 459.8, skew 80.7 ps
+   * - trunk to the lane pins, SS
+     - 213.7 to 225.7, spread 12.0 ps
+     - 210.0 to 224.2, spread 14.3 ps
+   * - lane ``clk_core`` from its pin, SS
+     - 172.8 to 203.5, skew 30.7 ps
+     - 171.9 to 206.5, skew 34.6 ps
+   * - Gray bus spread, bit delay (SS)
+     - 16.8, 115.4 ps
+     - 27.8, 127.1 ps
+   * - lane-pin edges SS, FF
+     - 110.1, 66.8 ps
+     - 102.9, 65.2 ps
+   * - synthesized cells, lane and top
+     - 35,073 and 31,983
+     - 34,982 and 31,648
+   * - mutants caught, lane and top
+     - 29 of 30 and 19 of 20; 29 of 30 and 18 of 20
+     - 29 of 30 and 19 of 20; 29 of 30 and 18 of 20
+   * - top coverage
+     - 98.9% of lines, 98.4% of branches
+     - 99.2% of lines, 98.8% of branches
+   * - scan chains
+     - 5 of 5,109 flops (lane), 23 of 25,129 (top)
+     - 5 of 5,113 flops (lane), 23 of 25,143 (top)
+
+The top's survivors are mutants 7, 99 and 102, the same three faults as in
+release 1.3 under other numbers; the lane's is ``drop_count[15]`` stuck at
+0, with one more in the control set that the report does not name. After
+the run, in the same checkout: the floorplan checks of both placed
+databases passed (lane 12 clusters, farthest row point 19.15 um; top 42
+clusters, 19.78 um; the lane's placement is that of the second layout),
+``make eco-base-digest`` wrote ``eco/base`` from the two final databases
+and ``make eco-base-check`` passed on them, and the self-tests of the
+hierarchy checks, of the macro clock-pin check and of the base digests
+failed each bad input as they should.
+
+Step times, from ``steps.txt``: lane build (finish and views) 4 min 38 s,
+lane at L 2 min 32 s, lane sign-off 38 min 25 s, top build 83 min 14 s, top
+at L 2 min 7 s, top sign-off 31 min 58 s, gate simulations 4 min 25 s, power
+checks 15 min 16 s, hand-off 1 min 57 s, hierarchy checks 16 min 26 s.
 
 What failed or went unchecked
 -----------------------------
 
-- Release 1.4 is not signed off. The top of the second record run failed
-  setup by 15.3 ps at SS, and the lane's ``clk_core`` skew inside the lane
-  read 50.8 ps against the plan's 40 ps share in ``make sta-checks``. The
-  top after the SLVT swaps has no sign-off result yet, and the lane must be
-  built again once the cause of its clock skew is found.
-  ``runs/signoff.csv`` and ``eco/base`` are release 1.3's.
+- The release run of 1.4, from a fresh clone with an empty build folder,
+  has not been made; release 1.3 stays the last released design. The
+  record run's lane took its stages through detailed route from the second
+  layout's build of the same inputs, and its post-route ECO from a run made
+  just before the record run.
+- The lane's clock-gate edit takes out only a buffer that drives a late
+  gate alone; a late gate behind a shared buffer would be reported and
+  left.
 - The post-route ECO's slew repair runs on wire-load estimates (EST-0027),
   not on the extracted wires that it reports, so it misses pins that only
   the routed wires take over the limit.

@@ -530,11 +530,33 @@ fixes.
    * - release 1.4 limit ECO with SLVT swaps on the second record run's routed top
      - 0e442f4
      - ``fdts_top``
-     - 19 cells to SLVT, 27 to LVT; sign-off of the result not ended when recorded
-     - +14.4 (flow extraction, at L)
+     - 19 cells to SLVT, 27 to LVT; steps 3 and 4 by hand: top ``SIGNOFF PASS`` (29 checks, 85.12 mW), every own step passed but the clock check, which read the lane's ``clk_core`` skew at 50.8 ps over its 40 ps share
+     - +14.4 (sign-off, SS)
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
      - 
+     - ``release14.rst``
+   * - release 1.4 lane post-route ECO with the clock-gate buffer edit: ``make -f flow/lane.mk lane-eco`` from the routed lane before its ECO
+     - 0fb6927
+     - ``fdts_lane``
+     - one delay buffer taken out of the forwarding-register gate's feed (36.1 ps late, 10.7 ps after); two slew buffers; every net routed again, 10,140 violations after the first round, 0 after the seventh; 51 min
+     - +31.0 (flow extraction)
+     - 0
+     - +8.0 (flow extraction)
+     - 0
+     - 0
      - 
-     - 
-     - 
-     - 
+     - ``release14.rst``
+   * - release 1.4 record run: ``make signoff SIGNOFF_FLAGS='--record'`` on that lane, top from synthesis
+     - 0fb6927
+     - both
+     - lane ``SIGNOFF PASS`` (27 checks, 11.421 mW) and top ``SIGNOFF PASS`` (29 checks, 85.003 mW), figures written to ``runs/signoff.csv``, every own step passed (lane ``clk_core`` skew 34.6 ps), 2 h 16 min
+     - +13.1 top, +31.0 lane (sign-off, SS)
+     - 0
+     - +8.0 top, +8.0 lane (FF)
+     - 0
+     - 0
+     - 4,629.3 (31,648 cells) top, 4,826.8 (34,982 cells) lane
      - ``release14.rst``

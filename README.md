@@ -9,80 +9,68 @@ aligned 64-bit words to the C1 decoder. The outline is frozen, and RTL
 freeze is declared, so an RTL change needs a reason from a report, a review
 or a failing test.
 
-![Routed top of release 1.3: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7 (the second build's final database, which the release run rebuilt exactly; runs/release13_top_route_second_picture.txt)](runs/release13_top_route_second.png)
+![Routed top of release 1.4: four lanes along the south edge, SRAM pairs above them, top registers by unit, clock wires on M6 and M7 (the record run's final database; runs/release14_top_route_picture.txt)](runs/release14_top_route.png)
 
-The RTL in `main` is that of release 1.4, which mends four faults of
-release 1.3: a late track that opened a frame of its own, a stalled word
-that the next frame overwrote after an overflow, a sync mark completed
-across a lane reset, and a FIFO pointer that restarted ahead of its reset
-request. Each mend has a test that fails on 1.3 and passes now
-(`runs/release14.rst`, "The faults and their mends"). The layout of 1.4 is
-not signed off yet. Its first layouts failed the power checks' four-state
-simulation, the lane's data slew limit and the lane's first post-route ECO,
-whose causes are mended. The lane of bb22222 is signed off (`SIGNOFF PASS`,
-27 checks). The top built on it failed its sign-off twice: first after a
-router stop in its global-route stage (a second repair round added at
-67a7c1f), then by 15.3 ps of setup on one path (the limit ECO may now swap
-to SLVT, 0e442f4). That second build's clock checks also found the lane's
-own `clk_core` skew at 50.8 ps against its 40 ps share, so the lane must be
-built again. Until both levels are signed off, the figures and views below
-are release 1.3's (`runs/release14.rst`).
-
-Release 1.3 is the released design. It is a base-layer respin that
-clock-gates both levels, the SRAM clock pins among them, to take power out,
-and it folds release 1.2's lock-loss flag into the base (`LOCK_LOST` is in
-`rtl/`). Its release run, `make signoff SIGNOFF_FLAGS='--release'` from a
-fresh clone of 1e49389 with an empty build folder, ended `SIGNOFF PASS` at
-both levels with the release bars, every own check passed, and its routed
-databases match the record runs' digests in `eco/base`
-(`runs/release13.rst`, "The release run"). Every release is described in
+The design in `main` is release 1.4, a base-layer respin of release 1.3
+that mends four faults of 1.3: a late track that opened a frame of its
+own, a stalled word that the next frame overwrote after an overflow, a
+sync mark completed across a lane reset, and a FIFO pointer that restarted
+ahead of its reset request. Each mend has a test that fails on 1.3
+(`runs/release14.rst`, "The faults and their mends"). Its record run,
+`make signoff SIGNOFF_FLAGS='--record'` at 0fb6927, ended `SIGNOFF PASS` at
+both levels, every own check passed, and `eco/base` holds the digests of
+its routed databases (`runs/release14.rst`, "The record run"). Release 1.4
+adds a post-route ECO to the lane's flow, which repairs slew and hold on
+the extracted wires and takes single-load buffers out of a late clock
+gate's feed. Its release run has not been made, so release 1.3, which
+clock-gates both levels and folds release 1.2's lock-loss flag into the
+base, stays the last released design. Every release is described in
 [Releases](doc/releases.rst), and the
 [Integration notes](doc/integration.rst) tell a chip integrator how to
 place the block.
 
-## Targets against release 1.3
+## Targets against release 1.4
 
-The figures are those of the release run of 1.3 at 1e49389, each from the
-step of that run named in the last column (`runs/release13_run.txt`,
-`runs/release13_own_checks.txt`). Every figure that the second build's
-record runs give is equal here; the lane-pin edges and the spare reach,
-which they gave only as passing checks, are recorded here for the first
-time (`runs/release13.rst`, "Figures against the record runs").
+The figures are those of the record run of 1.4 at 0fb6927, each from the
+step of that run named in the last column (`runs/release14_run.txt`,
+`runs/release14_own_checks.txt`). Release 1.3's figures against the same
+targets are in `runs/release13.rst`, and beside 1.4's in
+`runs/release14.rst`, "The record run".
 
-| target | limit | release 1.3 | run |
+| target | limit | release 1.4 | run |
 |---|---|---|---|
-| lane power (`power_mw`) | at most 12.0 mW | 11.407 mW | release run, lane sign-off |
-| top power (`power_mw`) | at most 125.0 mW | 85.115 mW (SRAMs 33.89 mW of it, an estimate on the abstract SRAM model) | release run, top sign-off; breakdown of the record run in `runs/power_breakdown_13_top_second.txt` |
-| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | release run, both sign-offs |
-| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | release run, both sign-offs |
-| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | release run, both sign-offs |
-| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | release run, both sign-offs |
-| lane coverage | 90% of lines and branches | coverage check passes, 4 of 4 items | release run, lane sign-off |
-| top coverage | 90% of lines and branches | 98.9% of lines, 98.4% of branches | release run, top sign-off |
-| mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run, lane sign-off |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release run, top sign-off |
-| lane setup and hold, `func` (SS and FF, 5% OCV) | no violation | +7.1 ps setup SS, +28.8 ps hold SS, +6.4 ps hold FF | release run, lane sign-off and `lane-limit` |
-| top setup at SS, `func` | at least +7.3 ps (1.2: +7.3 ps) | +10.9 ps at sign-off and at L | release run, top sign-off and `top-limit` |
-| top hold | no violation | +1.7 ps at FF | release run, top sign-off |
-| flat timing over both levels | no violation | `func` +7.0 ps setup SS, +0.4 ps hold FF; `shift` +249.8 and +0.4 ps | release run, `make sta-checks` |
-| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 374.8 to 448.8 ps, 74.0 ps at SS | release run, `make sta-checks` |
-| trunk to the four lane `clk_core` pins, insertion and spread | 270 ps, 30 ps (the plan's share) | 213.7 to 225.7 ps, spread 12.0 ps at SS | release run, `make sta-checks` |
-| lane `clk_core`, insertion and skew | 230 ps, 40 ps (the plan's share) | 203.5 ps, 30.7 ps at SS | release run, `make sta-checks` |
-| lane clocks, insertion and skew | 350 ps, 80 ps | 127.1 ps, 13.9 ps at SS | release run, `make sta-checks` |
-| clock-pin slew at TT | 60 ps (ASAP7) | top 40.1 ps; lane clocks check passes | release run, both sign-offs |
-| port skew at SS | 50 ps | 30.4 ps (`u_skid_buffer.credit_return`) | release run, top sign-off |
-| data slew | 320 ps, and the lane view's L at the lane pins | both electrical checks pass; lane-pin edges at most 110.1 ps at SS and 66.8 ps at FF against 160 and 80 ps | release run, both sign-offs, `make sta-checks` |
-| each level at its view limit L | no violation | `lane-limit` and `top-limit` pass | release run |
-| spare cells | every point of a level's own rows within about 20 um of a cluster | lane 12 clusters, farthest row point 19.15 um; top 42 clusters, 19.78 um; none used | floorplan checks on the release run's placed databases |
-| Gray bus spread and bit delay | 150 ps, 1.0 ns | 16.8 ps, 115.4 ps at SS | release run, `make sta-checks` |
-| static IR drop | 1% lane, 2% top, 3% per rail | top 0.81% VDD and 0.75% VSS, 1.17% and 1.07% with a lane; lane check passes | release run, `make power-checks` and lane sign-off |
-| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | release run, both sign-offs |
-| SLVT share | at most 35% of cells, per level and in all | lane 1.98%, top 1.18%, all 1.83% | release run, `make power-checks` |
-| cells and utilization | 58% lane and 53% top as starting figures | lane 35,073 synthesized cells, 59.9%; top 31,983 synthesized cells, 46.4% | release run, both sign-offs and `make power-checks` |
+| lane power (`power_mw`) | at most 12.0 mW | 11.421 mW | record run, lane sign-off |
+| top power (`power_mw`) | at most 125.0 mW | 85.003 mW (the SRAMs an estimate on the abstract SRAM model) | record run, top sign-off |
+| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | record run, both sign-offs |
+| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | record run, both sign-offs |
+| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | record run, both sign-offs |
+| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | record run, both sign-offs |
+| lane coverage | 90% of lines and branches | 100.0% of lines, 100.0% of branches | record run, lane sign-off |
+| top coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | record run, top sign-off |
+| mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | record run, lane sign-off |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | record run, top sign-off |
+| lane setup and hold, `func` (SS and FF, 5% OCV) | no violation | +31.0 ps setup SS, +31.1 ps hold SS, +8.0 ps hold FF | record run, lane sign-off and `lane-limit` |
+| top setup at SS, `func` | at least +7.3 ps (1.2: +7.3 ps) | +13.1 ps at sign-off, +13.1 ps at L | record run, top sign-off and `top-limit` |
+| top hold | no violation | +8.0 ps at FF | record run, top sign-off |
+| flat timing over both levels | no violation | `func` +13.1 ps setup SS, +7.7 ps hold FF; `shift` +238.8 and +8.1 ps | record run, `make sta-checks` |
+| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 379.1 to 459.8 ps, skew 80.7 ps at SS | record run, `make sta-checks` |
+| trunk to the four lane `clk_core` pins, insertion and spread | 270 ps, 30 ps (the plan's share) | 210.0 to 224.2 ps, spread 14.3 ps at SS | record run, `make sta-checks` |
+| lane `clk_core`, insertion and skew | 230 ps, 40 ps (the plan's share) | 206.5 ps, skew 34.6 ps at SS | record run, `make sta-checks` |
+| lane clocks, insertion and skew | 350 ps, 80 ps | 124.8 ps, skew 12.1 ps at SS | record run, `make sta-checks` |
+| clock-pin slew at TT | 60 ps (ASAP7) | both electrical checks pass | record run, both sign-offs |
+| port skew at SS | 50 ps | the top's port checks pass | record run, top sign-off |
+| data slew | 320 ps, and the lane view's L at the lane pins | both electrical checks pass; lane-pin edges at most 102.9 ps at SS and 65.2 ps at FF against 160 and 80 ps | record run, both sign-offs, `make sta-checks` |
+| each level at its view limit L | no violation | `lane-limit` and `top-limit` pass | record run |
+| spare cells | every point of a level's own rows within about 20 um of a cluster | lane 12 clusters, farthest row point 19.15 um; top 42 clusters, 19.78 um; none used | floorplan checks on the record run's placed databases |
+| Gray bus spread and bit delay | 150 ps, 1.0 ns | 27.8 ps, 127.1 ps at SS | record run, `make sta-checks` |
+| static IR drop | 1% lane, 2% top, 3% per rail | top 0.82% VDD and 0.75% VSS, 1.16% and 1.15% with a lane; lane check passes | record run, `make power-checks` and lane sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | record run, both sign-offs |
+| SLVT share | at most 35% of cells, per level and in all | lane 1.96%, top 1.21%, all 1.82% | record run, `make power-checks` |
+| cells and utilization | 58% lane and 53% top as starting figures | lane 34,982 synthesized cells, 59.9%; top 31,648 synthesized cells, 46.3% | record run, both sign-offs and `make power-checks` |
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | the plan, section Sizes and floorplan |
 
-The first build's figures and those of release 1.2 against the same
-targets are in Releases. `runs/runs.rst` lists every run.
+The figures of earlier releases against the same targets are in Releases.
+`runs/runs.rst` lists every run.
 
 ## Releases
 
@@ -91,8 +79,8 @@ targets are in Releases. `runs/runs.rst` lists every run.
 | 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4) | "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` at 0b305f9 | released |
 | 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8) | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` at 2b37f13 | released, the base of 1.2 |
 | 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49) | "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` at 3ca6904 | released, the released design until 1.3 |
-| 1.3 | "Release 1.3: the release run of 1e49389, its record and figures" (7333b61) | "Clock check: the lane's clk_core share is 230 ps and the trunk's 270 ps ..." (1e49389) | `make signoff SIGNOFF_FLAGS='--release'` at 1e49389 | released, the released design |
-| 1.4 | not yet | "Top limit ECO: a path with no RVT cell left gets its LVT cells' SLVT flavour" (0e442f4) | `make signoff SIGNOFF_FLAGS='--record'` at 0e442f4 | RTL mended and tested; layout not signed off |
+| 1.3 | "Release 1.3: the release run of 1e49389, its record and figures" (7333b61) | "Clock check: the lane's clk_core share is 230 ps and the trunk's 270 ps ..." (1e49389) | `make signoff SIGNOFF_FLAGS='--release'` at 1e49389 | released, the last released design |
+| 1.4 | "Release 1.4 record: the record run of 0fb6927, its figures and documents" | "Lane post-route ECO: take single-load buffers out of a late clock gate's feed" (0fb6927) | `make signoff SIGNOFF_FLAGS='--record'` at 0fb6927 | signed off by its record run; release run not made |
 
 To rebuild an earlier release, check out its design inputs and run the
 command of its row. A commit before 1.3's fold (any commit up to 980134d)
@@ -107,8 +95,8 @@ Verilator 5, OpenROAD-flow-scripts in `$FLOW_HOME`, KLayout, Python 3 with
 NumPy and pytest, and the project's sign-off command `signoff`, which
 judges every check of the design. Only its `SIGNOFF PASS` is a sign-off. A
 level whose sign-off ends OPEN still exits 0, so read the verdict line and
-not the exit status. The runs of release 1.3 used OpenROAD 26Q2, Yosys
-0.69, Verilator 5.046 and `signoff` 1.6d (`runs/release13.rst`).
+not the exit status. The runs of releases 1.3 and 1.4 used OpenROAD 26Q2, Yosys
+0.69, Verilator 5.046 and `signoff` 1.6d (`runs/release13.rst`, `runs/release14.rst`).
 
 The sign-off command builds its testbench without Verilator's `--assert`,
 so it never evaluates the clock-gate checkers or the RTL's other
@@ -163,12 +151,14 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
 
 ## Open items
 
-- Release 1.4's layout is not signed off. The top of its second record run
-  missed setup by 15.3 ps at SS (the SLVT swaps of 0e442f4 read +14.4 ps at
-  L on the flow's extraction, with no sign-off result yet), and
-  `make sta-checks` read 50.8 ps of `clk_core` skew inside the lane against
-  the plan's 40 ps share, likely from the lane's post-route ECO routing the
-  clock nets again (not looked into) (`runs/release14.rst`).
+- Release 1.4 is signed off by its record run only; its release run, from
+  a fresh clone with an empty build folder, has not been made. The record
+  run's lane took its stages through detailed route from an earlier build
+  of the same inputs (`runs/release14.rst`, "The record run").
+- The lane's post-route ECO takes out only a buffer that drives a late
+  clock gate alone. Had the tree builder put a late gate behind a shared
+  buffer, the script would report it and leave it; the lane's `clk_core`
+  skew then rests on the tree builder alone.
 - The post-route ECO's slew repair runs on wire-load estimates (EST-0027),
   not on the extracted wires, so it misses pins that only the routed wires
   take over the limit.
@@ -178,9 +168,6 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
   assertion of `fdts_async_fifo` at 3 ns in lane 2, because a power-up
   `in_reset` sets the assertion's enable before the core reset arrives; the
   assertion is unchanged (top-level testbench notes, Known weaknesses).
-- No figure of the release run differs from the record runs, and both
-  routed databases match their digests, so no difference is open
-  (`runs/release13.rst`, "The release run").
 - The SRAM power is an estimate on the abstract SRAM model. The sign-off
   command counts each SRAM at its Liberty power plus the 4 mW of the
   configuration, where the requirements give 4 mW per SRAM for the IR
@@ -189,9 +176,10 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
   enable of lane 0's masked-count gate (mutant 7), whose gate checker only
   `make bench-assert` evaluates, a read-chain slice bit stuck at 1 in
   `sram_read_enable`, which adds an extra read of the other SRAM of a pair
-  (mutant 97), and the `frame_open` term of `slots_changed` (mutant 105)
-  (top-level testbench notes, Known weaknesses). In the lane,
-  `drop_count[15]` stuck at 0 and a `dsk_sync` term survive.
+  (mutant 99 in 1.4's record run), and the `frame_open` term of
+  `slots_changed` (mutant 102) (top-level testbench notes, Known
+  weaknesses). In the lane, `drop_count[15]` stuck at 0 survives, and one
+  mutant of the control set that the sign-off's report does not name.
 - The `pipe_valid[6]` term of the lane's loss register survives a mutant
   made by hand. An empty slot carries track 0 and the last word's frame and
   lost bits, and track 0 left lock on that word eight cycles before, so no
@@ -205,8 +193,9 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
 - On the top the incremental global router can stop the second timing
   repair of the global-route stage (GRT-0228/0229, edge usage underflow, on
   the first build). The stage then keeps the repair's moves, legalizes and
-  routes every net afresh. The second build and the release run did not
-  meet it.
+  routes every net afresh and repairs a second time; it fails the stage
+  if that round stops too. The first two record runs of 1.4 met it, the
+  third did not.
 - Top utilization is below the 53% starting figure, because the upright
   SRAMs and the 11.76 um band fix the north region across the full width of
   the four lanes.
