@@ -12,7 +12,7 @@ include flow/fifo_bench.mk
 include eco/base.mk
 include eco/spares.mk
 
-.PHONY: model cases bench lane-bench bench-assert bench-assert-self-test mutants test early-lane early-top early-top-place ci ci-function ci-layout
+.PHONY: model cases bench lane-bench frames-bench bench-assert bench-assert-self-test mutants test early-lane early-top early-top-place ci ci-function ci-layout
 
 # Reference model and cases
 model:
@@ -51,6 +51,18 @@ lane-bench:
 	  grep -qx "BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log || failed="$$failed $$test"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "lane-bench: failed:$$failed"; exit 1; fi
+
+# Frames bench
+# The frame timing runs of fdts_tb with assertions on, in a build of their own.
+# stall_lane_reset and stall_disable are in no sign-off list, because the list
+# is full, so they run only here. FRAMES_BENCH_SRC names another tree to build.
+FRAMES_BENCH_JOBS ?= 2
+FRAMES_BENCH_SRC ?= .
+
+frames-bench:
+	$(MAKE) --no-print-directory bench-assert BENCH_ASSERT_WORK=build/frames_bench \
+	  BENCH_ASSERT_SRC=$(FRAMES_BENCH_SRC) BENCH_ASSERT_JOBS=$(FRAMES_BENCH_JOBS) \
+	  BENCH_ASSERT_RUNS='late_track stall_overflow stall_lane_reset stall_disable'
 
 # Testbench with assertions on
 # The sign-off command builds the bench without Verilator's --assert, so the
@@ -126,6 +138,7 @@ ci-function: model
 	$(SIGNOFF) run signoff/fdts_top.toml --only lock,design,bench,mutants,coverage --out build/ci_top_function
 	$(SIGNOFF) run signoff/fdts_lane.toml --only lock,design,coverage --out build/ci_lane_function
 	$(MAKE) --no-print-directory lane-bench
+	$(MAKE) --no-print-directory frames-bench
 	$(MAKE) --no-print-directory fifo-bench
 	$(MAKE) --no-print-directory bench-assert
 	$(MAKE) --no-print-directory bench-assert-self-test

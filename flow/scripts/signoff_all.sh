@@ -5,9 +5,10 @@
 #   2. lane sign-off  |  lane at its view limit  |  top build to its views
 #      (sign-off -j LANE_SIGNOFF_JOBS, limit 1, flow: 6, 8 and 10 threads by stage)
 #   3. top sign-off  |  top at its view limit  |  gate simulations  |  power
-#      checks  |  hand-off views  |  lane bench  |  FIFO reset bench  |  bench
-#      with assertions  |  macro clock pins (sign-off -j TOP_SIGNOFF_JOBS,
-#      limit 1, simulations 2, power 2, hand-off 1, benches 2, clock pins 1)
+#      checks  |  hand-off views  |  lane bench  |  FIFO reset bench, then
+#      frames bench  |  bench with assertions  |  macro clock pins (sign-off
+#      -j TOP_SIGNOFF_JOBS, limit 1, simulations 2, power 2, hand-off 1,
+#      benches 2, clock pins 1)
 #   4. hierarchy timing checks, once both sign-off runs have extracted
 #      (two sta sessions at a time)
 #
@@ -90,7 +91,8 @@ run_step handoff make_quiet handoff &
 handoff=$!
 run_step lane-bench make_quiet lane-bench &
 lane_bench=$!
-run_step fifo-bench make_quiet fifo-bench FIFO_BENCH_JOBS=1 &
+( run_step fifo-bench make_quiet fifo-bench FIFO_BENCH_JOBS=1
+  run_step frames-bench make_quiet frames-bench FRAMES_BENCH_JOBS=1 ) &
 fifo_bench=$!
 run_step bench-assert make_quiet bench-assert BENCH_ASSERT_JOBS=2 &
 bench_assert=$!
@@ -114,7 +116,7 @@ done
 echo "signoff: steps (start, end, wall seconds, result)"
 sed 1d "$LOGS/steps.txt" | sed 's/^/  /'
 failed=""
-for name in lane-build lane-signoff lane-limit top-build top-signoff top-limit gate-sims power-checks handoff lane-bench fifo-bench bench-assert macro-clocks sta-checks; do
+for name in lane-build lane-signoff lane-limit top-build top-signoff top-limit gate-sims power-checks handoff lane-bench fifo-bench frames-bench bench-assert macro-clocks sta-checks; do
   if [ ! -f "$LOGS/$name.rc" ] || [ "$(cat "$LOGS/$name.rc")" != 0 ]; then
     failed="$failed $name"
     echo "signoff: last lines of $LOGS/$name.log"

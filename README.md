@@ -106,11 +106,13 @@ bench-assert` evaluates them in every testbench run instead. The lane bench
 mutants but not at a release. The FIFO reset bench places
 `fdts_async_fifo` alone with a synchronizer model that can make a reset
 request or a Gray bus resolve late, which the sign-off command's bench
-cannot do, so it runs only through make.
+cannot do, so it runs only through make. The frames bench runs the
+testbench's frame timing runs with assertions on, among them two runs that
+the sign-off command's full list of twelve leaves out.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane bench, the FIFO reset bench, the testbench with assertions and its self-test, the lane flow through global placement with its floorplan check, `signoff --early` on both levels, and the top placed on the placed lane's views with its floorplan check (spare clusters and port buffers of both levels) |
+| `make ci` | the test command: model tests, the testbench, mutants and coverage through `signoff`, the lane bench, the frames bench, the FIFO reset bench, the testbench with assertions and its self-test, the lane flow through global placement with its floorplan check, `signoff --early` on both levels, and the top placed on the placed lane's views with its floorplan check (spare clusters and port buffers of both levels) |
 | `make signoff` | both levels from a clean checkout to GDS and views, the full sign-off run of each, the own checks below and the hand-off views in `build/handoff`, with steps side by side (Releases, section Build and sign-off times); `SIGNOFF_FLAGS='--release'` hands both sign-off runs the release bars, under which the figures must lie within 2% of `runs/signoff.csv`, and `--record`, which rewrites that file, is refused beside it; the target fails at the end if any step failed |
 | `make model` | the reference model's tests |
 | `make cases` | regenerates `tests/cases/` from the channel generator (`make_cases.py`, `make_limits.py`, `make_frames.py`) |
@@ -122,6 +124,7 @@ cannot do, so it runs only through make.
 | `make -f flow/lane.mk lane-limit`, `make -f flow/top.mk top-limit` | each routed level timed with an edge of L at every non-clock input, SS and FF, both modes; `LIMIT_SCALE=2` shows the check failing |
 | `make power-checks` | utilization and SLVT share per level, and static IR drop per rail (`doc/power_and_area.rst`) |
 | `make lane-bench` | the lane bench (`tb/fdts_lane_tb.sv`), built with assertions on: `LOCK_LOST` with a clearing write in the cycle of a loss (`lock_lost`) and 30 lane resets that cut the end of a sync mark (`cut_sync`) |
+| `make frames-bench` | the testbench's frame timing runs, built with assertions on: a late track that must join the open frame as absent (`late_track`), and a C1 stall while tracks leave frame A by overflow, by a lane reset (`stall_lane_reset`) and by a `TRACK_ENABLE` write (`stall_disable`), in which the stalled word must come as written or as zeros |
 | `make fifo-bench` | the FIFO reset bench (`tb/fdts_async_fifo_tb.sv`, `flow/fifo_bench.mk`): both FIFO shapes reset on either side from a nonzero pointer, with the reset request or the Gray bus one edge late, 112 cases, built with assertions on |
 | `make bench-assert`, `make bench-assert-self-test` | the twelve testbench runs built with `--assert`, so that every clock-gate checker and RTL assertion is judged, and a copy with a broken gate enable that must fail |
 | `make -f flow/top.mk top-macro-clocks`, `make -f flow/top.mk top-macro-clocks-self-test` | every macro clock pin of the routed top traced to its port, which passes free-running or, for an SRAM `wclk` or `rclk`, behind exactly one clock gate whose `ENA` and the port's enable pin (`wen_in`, `ren_in`) reach the same driver through non-inverting buffers (a lane's clock pins take no gate), and the self-test, in which the good run must pass and the bad inputs `other_net`, `swapped` and `inverter` (`MACRO_CLOCKS_BAD`) must each fail |
@@ -163,8 +166,10 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
   not on the extracted wires, so it misses pins that only the routed wires
   take over the limit.
 - The hazard of a word group read while its track leaves frame A is tested
-  through an overflow only, not through `dsk_lost` or a `TRACK_ENABLE` write,
-  and with random initial values the top-level bench fails the Gray-step
+  at one byte for each way of leaving (overflow, `dsk_lost`, `TRACK_ENABLE`),
+  never with a leaving track beside tracks that overflow in the same frame,
+  and the `ABSENT` bit of a track disabled in frame A alone is not checked.
+  With random initial values the top-level bench fails the Gray-step
   assertion of `fdts_async_fifo` at 3 ns in lane 2, because a power-up
   `in_reset` sets the assertion's enable before the core reset arrives; the
   assertion is unchanged (top-level testbench notes, Known weaknesses).
