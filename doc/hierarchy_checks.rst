@@ -292,7 +292,10 @@ Release 1.4
 ``make sta-checks`` ran as the last step of the record run of 1.4 at
 0fb6927 (Releases, "Release 1.4", and the Release 1.4 run record, "The
 record run"), on the netlists and SPEF of its two sign-off runs, and took
-16 min 26 s. Every check passed. Flat timing, in ps:
+16 min 26 s. Every check passed. The release run of 1.4 at c2bdb7d ran it
+again as its last step, on databases equal to the record run's, in 16 min
+26 s, and every figure below came out the same (Release 1.4 run record,
+"The release run"). Flat timing, in ps:
 
 .. list-table::
    :header-rows: 1

@@ -43,15 +43,18 @@ than sent in their place. A lane reset that cuts a sync mark leaves the
 lane's tracks hunting until a whole mark. A FIFO side in reset keeps its
 pointers until the other side is held in reset. Its outline, pins, port
 buffers, grid, modes, clocks, port rules and view limits are those of 1.3,
-and every view file of both levels changes. It is signed off at both levels
-by its record run, ``make signoff SIGNOFF_FLAGS='--record'`` at 0fb6927
-(Releases, section Release 1.4), in which every own check passed. Take
-the views of 1.4 from that run's ``build/handoff``. Its release run has
-not been made. The sections Clocks, "Release 1.4: mends of four
-faults" and "What was checked" give 1.4's figures.
+and every view file of both levels changes. Release 1.4, "Release 1.4:
+the release run of c2bdb7d, its record and figures", is the last released
+design. Its release run, ``make signoff SIGNOFF_FLAGS='--release'`` from a
+fresh clone of c2bdb7d (Releases, section Release 1.4), built the routed
+databases of its record run at 0fb6927 exactly, ended ``SIGNOFF PASS`` at
+both levels with the release bars, and every own check passed. Take the
+views of 1.4 from a run of that command at c2bdb7d (``build/handoff``).
+The sections Clocks, "Release 1.4: mends of four faults" and "What was
+checked" give 1.4's figures.
 
 Release 1.3, "Release 1.3: the release run of 1e49389, its record and
-figures" (7333b61), is the last released design. It is a respin of the base layers that
+figures" (7333b61), was the released design until 1.4. It is a respin of the base layers that
 clock-gates both levels, the SRAM clock pins among them, and folds 1.2's
 lock-loss flag into the RTL; its outline, pins, port buffers, grid, modes,
 clocks and port rules are those of 1.1. Its release run was
@@ -354,7 +357,7 @@ Balance the chip's clocks against the insertion delay below, counted from
 each clock pin to the register and SRAM clock pins that it reaches, without
 the port driver and without derates. The figures are release 1.4's,
 measured flat across both levels by ``scripts/clock_tree_report.py`` on the
-sign-off extraction of its record run (``make sta-checks``, Releases,
+sign-off extraction of its release run (``make sta-checks``, Releases,
 section Release 1.4, and the hierarchy timing checks document, "Release
 1.4").
 
@@ -850,7 +853,8 @@ its first word, a word group's words stay unread until the group has been
 read, a lost word clears the sync search, and a FIFO side in reset keeps
 its pointers until the other side is held (the plan, sections "Frames",
 "Read side", "Sync mark and decoding" and "Asynchronous FIFOs and their
-reset"). The figures below are from its record run at 0fb6927.
+reset"). The figures below are from its release run at c2bdb7d, and
+equal those of its record run at 0fb6927.
 
 .. list-table::
    :header-rows: 1
@@ -877,7 +881,8 @@ reset"). The figures below are from its record run at 0fb6927.
 
 No spare cell is used in 1.4, so all 144 spares of the lane and all 504 of
 the top are free for the next metal-only ECO, and ``eco/base`` holds the
-digests of the record run's routed databases, against which
+digests of the record run's routed databases, which the release run
+built again exactly, and against which
 ``make eco-base-check`` checks a rebuilt base. The input edges at the
 lane pins (``make lane-pin-slew``) were at most 102.9 ps at SS and
 65.2 ps at FF, against the lane view's L of 160 and 80 ps.
@@ -885,7 +890,7 @@ lane pins (``make lane-pin-slew``) were at most 102.9 ps at SS and
 What was checked
 ----------------
 
-Every row below is the record run of 1.4 at 0fb6927 (Releases, section
+Every row below is the release run of 1.4 at c2bdb7d (Releases, section
 Release 1.4). The tables of releases 1.3 and 1.1 follow it.
 
 .. list-table::
@@ -894,49 +899,51 @@ Release 1.4). The tables of releases 1.3 and 1.1 follow it.
    * - check
      - result
      - run
-   * - full sign-off, ``fdts_lane``, with ``--record``
-     - ``SIGNOFF PASS``, 27 checks passed, lock included, figures
-       written to ``runs/signoff.csv``
-     - record run
-   * - full sign-off, ``fdts_top``, with ``--record``
-     - ``SIGNOFF PASS``, 29 checks passed, lock included, figures
-       written to ``runs/signoff.csv``
-     - record run
+   * - full sign-off, ``fdts_lane``, with the release bars
+     - ``SIGNOFF PASS``, 27 checks passed, record included; the lock
+       compared in a run of its own (3 of 3 items)
+     - release run
+   * - full sign-off, ``fdts_top``, with the release bars
+     - ``SIGNOFF PASS``, 30 checks passed, lock and record included
+     - release run
+   * - routed databases against the record run's digests (``eco/base``)
+     - all five sections match at both levels
+     - release run
    * - flat timing over both levels
      - no violation in ``func`` and ``shift`` at SS and FF: +13.1 ps
        setup at SS and +7.7 ps hold at FF in ``func``
-     - record run, hierarchy timing checks document
+     - release run, hierarchy timing checks document
    * - each level at its view limit L, both modes at SS and FF
      - no violation (see the table above)
-     - record run
+     - release run
    * - edges at the lanes' input pins against the lane view's L
      - no pin over it
-     - record run
+     - release run
    * - clock insertion and skew, across the hierarchy, at the lane pins
        and inside a lane
      - within every budget and share (see Clocks)
-     - record run
+     - release run
    * - macro clock pins
      - 16 SRAM clock pins behind one gate each, enabled by their port's
        enable; 8 lane clock pins free-running
-     - record run
+     - release run
    * - Gray pointer crossings, every bus flat at SS and FF
      - within the 150 ps spread and 1.0 ns bit delay, at most 27.8
        ps and 127.1 ps (SS)
-     - record run, hierarchy timing checks document
+     - release run, hierarchy timing checks document
    * - port buffers
      - every port bit meets a buffer
-     - record run
+     - release run
    * - scan shift and four-state reset simulation
      - passed on both final netlists: 5 lane chains of 5,113 flops, 23 top chains of 25,143 flops
-     - record run
+     - release run
    * - lane bench, FIFO reset bench, testbench with assertions
      - every run passed
-     - record run
+     - release run
    * - hand-off manifest
      - ``make handoff`` wrote the files of both levels, and
        ``scripts/check_handoff.py`` passed on them
-     - record run, ``build/handoff``
+     - release run, ``build/handoff``
 
 Checked in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -2,11 +2,10 @@ Releases
 ========
 
 Every release of Astilbe-FDTS is a commit on ``main``. No tag marks any of
-them, so each is named by its title and hash. Release 1.3, "Release 1.3:
-the release run of 1e49389, its record and figures" (7333b61), is the
-last released design; release 1.2 (db16f49) was the one before
-it. Release 1.4 mends four faults of 1.3 and is signed off by its record
-run at 0fb6927; its release run has not been made.
+them, so each is named by its title and hash. Release 1.4, "Release 1.4:
+the release run of c2bdb7d, its record and figures", is the last released
+design. It mends four faults of release 1.3 (7333b61), which was the one
+before it.
 
 Release 1.0
 -----------
@@ -530,8 +529,29 @@ synthesis. Both levels ended
 ``runs/signoff.csv``. Every own step passed, the lane's ``clk_core`` skew
 among them at 34.6 ps. ``eco/base`` now holds the digests of this run's
 routed databases. ``runs/release14.rst``, "The record run", gives every
-step and figure. The release run of 1.4 has not been made, so release 1.3
-stays the last released design.
+step and figure.
+
+The release run was ``make signoff SIGNOFF_FLAGS='--release'``, once and
+whole, from a fresh clone of c2bdb7d with an empty build folder, from 21:19
+UTC on 2026-12-24 to 01:28:49 UTC on 2026-12-25 (4 h 9 min 26 s). The design inputs
+of c2bdb7d are those of 0fb6927, and the commits between them add the
+record only. Both levels ended ``SIGNOFF PASS`` with the release bars,
+``fdts_lane`` with 27 checks and ``fdts_top`` with 30, and every own step
+passed. Both routed databases match the digests in ``eco/base`` in all
+five sections, so the fresh clone built the record run's databases exactly,
+and every figure equals the record run's. The lane's sign-off in that run
+did not compare the lock, because the clone lay outside the folder that
+holds the locked files; the lock was compared in the clone afterwards and
+in the top's sign-off (``runs/release14.rst``, "The release run").
+
+Release 1.4 contains the RTL, constraints and flow of 0fb6927, the hand-off
+views that ``make signoff`` writes into ``build/handoff`` (not kept in the
+repository), and the integration notes with the release run's figures. To
+rebuild the views, run ``make signoff SIGNOFF_FLAGS='--release'`` in a
+clean checkout of c2bdb7d (about 4 h 10 min on the ``chip`` machine). The
+frames bench (``make frames-bench``), with two tests of a track that leaves
+a frame while its word group's reads wait, came after c2bdb7d and runs on
+the same RTL.
 
 Build and sign-off times
 ------------------------
@@ -555,23 +575,23 @@ empty ``HOME`` on a quiet ``chip`` machine after the release run
 and 54 to 58 min there beside a build or a sign-off run (395b4e8,
 6b96013).
 
-The times below are those of the record run of 1.4 at 0fb6927
-(``runs/release14_run.txt``), of the release runs of 1.3 at 1e49389
+The times below are those of the release runs of 1.4 at c2bdb7d
+(``runs/release14_release_run.txt``), of 1.3 at 1e49389
 (``runs/release13_run.txt``) and of 1.1 at 2b37f13
 (``runs/release11_run.txt``), from their ``steps.txt``, on the ``chip``
-machine. The run of 1.4 built the lane's finish and views only, since its
-lane had been taken through its post-route ECO just before (51 min, 6
-threads); beside its top build ran single-thread clock and floorplan checks
-and two layout pictures. It also ran the FIFO reset bench, the lane bench,
-the bench with assertions and the macro clock-pin check beside the top's
-sign-off. Beside the run of 1.3 ran only single-thread
-floorplan and digest checks of its databases; beside that of 1.1, a CI run
-of the project at a lower priority during its lane build. The run of 1.3 also ran the lane
-bench (7 s), the bench with assertions (1 min 4 s, 2 threads) and the
-macro clock-pin check (1 s) beside the top's sign-off, and its top build
-includes the post-route ECO and the swaps at L. The last column gives the
-release run of 1.0 at 0b305f9, which had no analyses at L and no lane-pin
-check.
+machine. The lane build of 1.4 includes its post-route ECO, which routes
+every net again (48.5 min), and beside it ran two CI runs and testbench
+builds on two threads. The run of 1.4 also ran the FIFO reset bench
+(28 s), the lane bench (34 s), the bench with assertions (3 min 9 s, 2
+threads) and the macro clock-pin check (2 s) beside the top's sign-off.
+Beside the run of 1.3 ran only single-thread floorplan and digest checks of
+its databases; beside that of 1.1, a CI run of the project at a lower
+priority during its lane build. The run of 1.3 also ran the lane bench (7
+s), the bench with assertions (1 min 4 s, 2 threads) and the macro
+clock-pin check (1 s) beside the top's sign-off. The top builds of 1.3 and
+1.4 include the post-route ECO and the swaps at L. The last column gives
+the release run of 1.0 at 0b305f9, which had no analyses at L and no
+lane-pin check.
 
 .. list-table::
    :header-rows: 1
@@ -579,49 +599,49 @@ check.
    * - step
      - beside
      - threads
-     - record run 1.4
+     - release run 1.4
      - release run 1.3
      - release run 1.1
      - release run 1.0
    * - lane build, synthesis to views
      - nothing
      - 6
-     - 4.6 min (finish and views)
+     - 115 min
      - 44 min
      - 40 min
      - 61 min
    * - lane at L
      - lane sign-off, top build
      - 1
-     - 2.5 min
+     - 1.8 min
      - 1.4 min
      - 1.5 min
      -
    * - lane sign-off
      - top build
      - ``-j 4``
-     - 38 min
+     - 37 min
      - 25 min
      - 22 min
      - 36 min
    * - top build, synthesis to views
      - lane sign-off
      - 6, 8 for the tree and global route, 10 for detailed route and the ECO
-     - 83 min
+     - 85 min
      - 58 min
      - 37 min
      - 59 min
    * - top at L
      - top sign-off
      - 1
-     - 2.1 min
+     - 2.2 min
      - 1.5 min
      - 1.6 min
      -
    * - top sign-off
      - gate simulations, power checks, hand-off, top at L
      - ``-j 8``
-     - 32 min
+     - 33 min
      - 23 min
      - 18 min
      - 27 min
@@ -635,14 +655,14 @@ check.
    * - power checks
      - top sign-off
      - 2
-     - 15 min
+     - 14 min
      - 10 min
      - 13 min
      - 20 min
    * - hand-off views
      - top sign-off
      - 1
-     - 2.0 min
+     - 2.2 min
      - 1.5 min
      - 1.5 min
      - 2.3 min
@@ -656,7 +676,7 @@ check.
    * - whole run
      -
      - at most 15
-     - 2 h 16 min
+     - 4 h 9 min
      - 2 h 16 min
      - 1 h 47 min
      - 2 h 43 min

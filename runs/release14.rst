@@ -11,7 +11,9 @@ sign-off twice, and the second top's hierarchy checks found the lane's own
 ``clk_core`` skew over its share (sections The first record run and The
 second record run). The cause lay in the lane's clock tree, and the lane's
 post-route ECO now mends it (section The lane's clock skew). The record run
-on that lane is in section The record run.
+on that lane is in section The record run, and the release run, which built
+the same databases from a fresh clone and released 1.4, in section The
+release run.
 
 Every run used the ``chip`` machine kind (15 cores, 48 GiB) with OpenROAD
 26Q2, Yosys 0.69, Verilator 5.046, Icarus Verilog 13 and the sign-off
@@ -398,23 +400,137 @@ lane at L 2 min 32 s, lane sign-off 38 min 25 s, top build 83 min 14 s, top
 at L 2 min 7 s, top sign-off 31 min 58 s, gate simulations 4 min 25 s, power
 checks 15 min 16 s, hand-off 1 min 57 s, hierarchy checks 16 min 26 s.
 
+The release run
+---------------
+
+The release run was ``make signoff SIGNOFF_FLAGS='--release'``, once and
+whole, from a fresh clone of c2bdb7d with an empty build folder, from
+21:19:23 UTC on 2026-12-24 to 01:28:49 UTC on 2026-12-25 (4 h 9 min 26 s), on a new
+``chip`` machine (15 cores, 48 GiB) with the tool versions above. The design
+inputs of c2bdb7d are those of 0fb6927, and its ``runs/signoff.csv`` holds
+the record run's figures, against which the release bars judge.
+``release14_release_run.txt`` holds the summary that the run printed.
+Beside its lane build ran two CI runs of the project (21:16 to 21:41 and
+22:33 to 22:59 UTC) and testbench builds and runs on two threads; beside the
+rest only single-thread floorplan, lock and digest checks of its outputs.
+
+The clone lay outside the folder that holds the locked files, so the lane's
+sign-off reported its lock check as not applicable. A link to that folder
+was then made beside the clone, after which ``signoff run
+signoff/fdts_lane.toml --only lock`` passed in the clone (3 of 3 items) and
+the top's sign-off, which started later, compared the lock in its own run.
+
+Both sign-off runs ended ``SIGNOFF PASS`` with the release bars and the
+record judged: ``fdts_lane`` with 27 checks and ``fdts_top`` with 30,
+each with 20 of 20 figures within the release bars of
+``runs/signoff.csv``. Every own step passed: both levels at L, the gate
+simulations, the power checks, the hand-off views and their check, the
+lane bench, the FIFO reset bench, the twelve bench runs with assertions,
+the macro clock-pin check and the hierarchy timing checks. The frames
+bench came after this commit (eb352ef) and is not a step of this run; it
+passed on the same RTL in ``make frames-bench`` and in CI at eb352ef.
+The mutant survivors are the record run's. The lane's report names its
+control survivor this time (mutant 105, ``valid7 && event_valid7`` stuck at
+1 in the term of ``dsk_sync``, which the testbench notes describe), beside
+``drop_count[15]`` stuck at 0; the top's are mutants 7, 99 and 102.
+
+``scripts/base_digest.py --check`` compared each routed database with its
+digest in ``eco/base``, written from the record run's databases
+(``make -f eco/base.mk eco-base-check`` in the clone after the run). All
+five sections match at both levels (``fdts_lane``: 74,536 instances, 35,505
+nets with 1,994,647 wire lines; ``fdts_top``: 84,342 instances, 34,011 nets
+with 2,222,131 wire lines), so the fresh clone built the record run's
+lane and top exactly, the lane's stages through detailed route and its
+post-route ECO included, which the record run had taken from an earlier
+build. The lane's ECO again found the forwarding-register gate 36.1 ps late
+and took out its 23.5 ps delay buffer, and read +31.02 ps of setup and
++7.95 ps of hold on its extraction. Every figure of the README's targets
+table, the own checks' lines among them, equals the record run's. The
+floorplan checks of both placed databases passed (lane 12 clusters, 19.15
+um; top 42 clusters, 19.78 um, port buffers 11.05 um at most).
+
+.. list-table:: Steps of the release run (``steps.txt``)
+   :header-rows: 1
+
+   * - step
+     - beside
+     - threads
+     - time
+   * - lane build, synthesis to views, with its post-route ECO
+     - CI runs, testbench builds
+     - 6
+     - 115 min 6 s (detailed route 43.6 min, ECO 48.5 min)
+   * - lane sign-off
+     - top build
+     - ``-j 4``
+     - 36 min 38 s
+   * - lane at L
+     - lane sign-off, top build
+     - 1
+     - 1 min 46 s
+   * - top build, synthesis to views, with the post-route ECO and the swaps at L
+     - lane sign-off
+     - 6, 8 for the tree and global route, 10 for detailed route and the ECO
+     - 84 min 54 s
+   * - top sign-off
+     - top at L, gate simulations, power checks, hand-off, benches, macro clock pins
+     - ``-j 8``
+     - 33 min 0 s
+   * - top at L
+     - top sign-off
+     - 1
+     - 2 min 10 s
+   * - gate simulations
+     - top sign-off
+     - 2
+     - 4 min 25 s
+   * - power checks
+     - top sign-off
+     - 2
+     - 14 min 27 s
+   * - hand-off views
+     - top sign-off
+     - 1
+     - 2 min 12 s
+   * - lane bench, FIFO reset bench
+     - top sign-off
+     - 1
+     - 34 s, 28 s
+   * - bench with assertions
+     - top sign-off
+     - 2
+     - 3 min 9 s
+   * - macro clock pins
+     - top sign-off
+     - 1
+     - 2 s
+   * - hierarchy timing checks and lane-pin slew
+     - nothing
+     - 2
+     - 16 min 26 s
+   * - whole run
+     -
+     - at most 15
+     - 4 h 9 min 26 s
+
 What failed or went unchecked
 -----------------------------
 
-- The release run of 1.4, from a fresh clone with an empty build folder,
-  has not been made; release 1.3 stays the last released design. The
-  record run's lane took its stages through detailed route from the second
-  layout's build of the same inputs, and its post-route ECO from a run made
-  just before the record run.
+- The lane's sign-off in the release run did not compare the lock, since
+  the clone lay outside the folder that holds the locked files; the lock
+  was compared in a run of its own and in the top's sign-off (section The
+  release run).
 - The lane's clock-gate edit takes out only a buffer that drives a late
   gate alone; a late gate behind a shared buffer would be reported and
   left.
 - The post-route ECO's slew repair runs on wire-load estimates (EST-0027),
   not on the extracted wires that it reports, so it misses pins that only
   the routed wires take over the limit.
-- The hazard of a word group read while its track leaves frame A is run
-  through an overflow only. A ``dsk_lost`` or a ``TRACK_ENABLE`` write in
-  that window is not run (top-level testbench notes, Known weaknesses).
+- In both runs the hazard of a word group read while its track leaves
+  frame A ran through an overflow only. The frames bench of eb352ef adds a
+  lane reset (``dsk_lost``) and a ``TRACK_ENABLE`` write in that window,
+  each at one byte of one frame, and both fail on release 1.3's RTL; they
+  are in no sign-off list (top-level testbench notes, Known weaknesses).
 - With random initial values (``+verilator+seed+6
   +verilator+rand+reset+2``) the top-level bench fails the Gray-step
   assertion of ``fdts_async_fifo`` at 3 ns in lane 2. A trace shows a

@@ -560,3 +560,14 @@ fixes.
      - 0
      - 4,629.3 (31,648 cells) top, 4,826.8 (34,982 cells) lane
      - ``release14.rst``
+   * - release 1.4 release run: ``make signoff SIGNOFF_FLAGS='--release'`` from a fresh clone with an empty build folder
+     - c2bdb7d (design inputs of 0fb6927)
+     - both
+     - lane ``SIGNOFF PASS`` (27 checks, lock not applicable outside the locked files' folder, compared in a run of its own) and top ``SIGNOFF PASS`` (30 checks, lock and record), 20 of 20 figures within the release bars at each level, every own step passed, both routed databases equal to ``eco/base`` in all five sections, 4 h 9 min 26 s
+     - +13.1 top, +31.0 lane (sign-off, SS)
+     - 0
+     - +8.0 top, +8.0 lane (FF)
+     - 0
+     - 0
+     - 4,629.3 (31,648 cells) top, 4,826.8 (34,982 cells) lane
+     - ``release14.rst``

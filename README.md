@@ -16,57 +16,59 @@ that mends four faults of 1.3: a late track that opened a frame of its
 own, a stalled word that the next frame overwrote after an overflow, a
 sync mark completed across a lane reset, and a FIFO pointer that restarted
 ahead of its reset request. Each mend has a test that fails on 1.3
-(`runs/release14.rst`, "The faults and their mends"). Its record run,
-`make signoff SIGNOFF_FLAGS='--record'` at 0fb6927, ended `SIGNOFF PASS` at
-both levels, every own check passed, and `eco/base` holds the digests of
-its routed databases (`runs/release14.rst`, "The record run"). Release 1.4
-adds a post-route ECO to the lane's flow, which repairs slew and hold on
-the extracted wires and takes single-load buffers out of a late clock
-gate's feed. Its release run has not been made, so release 1.3, which
-clock-gates both levels and folds release 1.2's lock-loss flag into the
-base, stays the last released design. Every release is described in
+(`runs/release14.rst`, "The faults and their mends"). Release 1.4 adds a
+post-route ECO to the lane's flow, which repairs slew and hold on the
+extracted wires and takes single-load buffers out of a late clock gate's
+feed. Its record run, `make signoff SIGNOFF_FLAGS='--record'` at 0fb6927,
+ended `SIGNOFF PASS` at both levels with every own check passing, and its
+release run, `make signoff SIGNOFF_FLAGS='--release'` from a fresh clone of
+c2bdb7d, built the same routed databases (`eco/base`), passed both levels
+and every own check again and released 1.4 (`runs/release14.rst`, "The
+release run"). Every release is described in
 [Releases](doc/releases.rst), and the
 [Integration notes](doc/integration.rst) tell a chip integrator how to
 place the block.
 
 ## Targets against release 1.4
 
-The figures are those of the record run of 1.4 at 0fb6927, each from the
-step of that run named in the last column (`runs/release14_run.txt`,
+The figures are those of the release run of 1.4 at c2bdb7d, each from the
+step of that run named in the last column
+(`runs/release14_release_run.txt`). Every one of them equals the record
+run's at 0fb6927 (`runs/release14_run.txt`,
 `runs/release14_own_checks.txt`). Release 1.3's figures against the same
 targets are in `runs/release13.rst`, and beside 1.4's in
 `runs/release14.rst`, "The record run".
 
 | target | limit | release 1.4 | run |
 |---|---|---|---|
-| lane power (`power_mw`) | at most 12.0 mW | 11.421 mW | record run, lane sign-off |
-| top power (`power_mw`) | at most 125.0 mW | 85.003 mW (the SRAMs an estimate on the abstract SRAM model) | record run, top sign-off |
-| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | record run, both sign-offs |
-| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | record run, both sign-offs |
-| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | record run, both sign-offs |
-| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | record run, both sign-offs |
-| lane coverage | 90% of lines and branches | 100.0% of lines, 100.0% of branches | record run, lane sign-off |
-| top coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | record run, top sign-off |
-| mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | record run, lane sign-off |
-| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | record run, top sign-off |
-| lane setup and hold, `func` (SS and FF, 5% OCV) | no violation | +31.0 ps setup SS, +31.1 ps hold SS, +8.0 ps hold FF | record run, lane sign-off and `lane-limit` |
-| top setup at SS, `func` | at least +7.3 ps (1.2: +7.3 ps) | +13.1 ps at sign-off, +13.1 ps at L | record run, top sign-off and `top-limit` |
-| top hold | no violation | +8.0 ps at FF | record run, top sign-off |
-| flat timing over both levels | no violation | `func` +13.1 ps setup SS, +7.7 ps hold FF; `shift` +238.8 and +8.1 ps | record run, `make sta-checks` |
-| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 379.1 to 459.8 ps, skew 80.7 ps at SS | record run, `make sta-checks` |
-| trunk to the four lane `clk_core` pins, insertion and spread | 270 ps, 30 ps (the plan's share) | 210.0 to 224.2 ps, spread 14.3 ps at SS | record run, `make sta-checks` |
-| lane `clk_core`, insertion and skew | 230 ps, 40 ps (the plan's share) | 206.5 ps, skew 34.6 ps at SS | record run, `make sta-checks` |
-| lane clocks, insertion and skew | 350 ps, 80 ps | 124.8 ps, skew 12.1 ps at SS | record run, `make sta-checks` |
-| clock-pin slew at TT | 60 ps (ASAP7) | both electrical checks pass | record run, both sign-offs |
-| port skew at SS | 50 ps | the top's port checks pass | record run, top sign-off |
-| data slew | 320 ps, and the lane view's L at the lane pins | both electrical checks pass; lane-pin edges at most 102.9 ps at SS and 65.2 ps at FF against 160 and 80 ps | record run, both sign-offs, `make sta-checks` |
-| each level at its view limit L | no violation | `lane-limit` and `top-limit` pass | record run |
-| spare cells | every point of a level's own rows within about 20 um of a cluster | lane 12 clusters, farthest row point 19.15 um; top 42 clusters, 19.78 um; none used | floorplan checks on the record run's placed databases |
-| Gray bus spread and bit delay | 150 ps, 1.0 ns | 27.8 ps, 127.1 ps at SS | record run, `make sta-checks` |
-| static IR drop | 1% lane, 2% top, 3% per rail | top 0.82% VDD and 0.75% VSS, 1.16% and 1.15% with a lane; lane check passes | record run, `make power-checks` and lane sign-off |
-| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | record run, both sign-offs |
-| SLVT share | at most 35% of cells, per level and in all | lane 1.96%, top 1.21%, all 1.82% | record run, `make power-checks` |
-| cells and utilization | 58% lane and 53% top as starting figures | lane 34,982 synthesized cells, 59.9%; top 31,648 synthesized cells, 46.3% | record run, both sign-offs and `make power-checks` |
+| lane power (`power_mw`) | at most 12.0 mW | 11.421 mW | release run, lane sign-off |
+| top power (`power_mw`) | at most 125.0 mW | 85.003 mW (the SRAMs an estimate on the abstract SRAM model) | release run, top sign-off |
+| lane sample rate (`bench_lane_msps`) | at least 960 MS/s | 965 | release run, both sign-offs |
+| elastic-buffer overflows (`bench_eb_overflows`) | 0 | 0 | release run, both sign-offs |
+| elastic-buffer headroom (`bench_eb_min_headroom`) | no overflow | 7 of 8 entries free | release run, both sign-offs |
+| deskew ring headroom (`bench_deskew_min_headroom`) | no overflow | 6 of 32 words free | release run, both sign-offs |
+| lane coverage | 90% of lines and branches | 100.0% of lines, 100.0% of branches | release run, lane sign-off |
+| top coverage | 90% of lines and branches | 99.2% of lines, 98.8% of branches | release run, top sign-off |
+| mutants caught, lane | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | release run, lane sign-off |
+| mutants caught, top | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release run, top sign-off |
+| lane setup and hold, `func` (SS and FF, 5% OCV) | no violation | +31.0 ps setup SS, +31.1 ps hold SS, +8.0 ps hold FF | release run, lane sign-off and `lane-limit` |
+| top setup at SS, `func` | at least +7.3 ps (1.2: +7.3 ps) | +13.1 ps at sign-off, +13.1 ps at L | release run, top sign-off and `top-limit` |
+| top hold | no violation | +8.0 ps at FF | release run, top sign-off |
+| flat timing over both levels | no violation | `func` +13.1 ps setup SS, +7.7 ps hold FF; `shift` +238.8 and +8.1 ps | release run, `make sta-checks` |
+| `clk_core` insertion and skew across the hierarchy | 600 ps, 100 ps | 379.1 to 459.8 ps, skew 80.7 ps at SS | release run, `make sta-checks` |
+| trunk to the four lane `clk_core` pins, insertion and spread | 270 ps, 30 ps (the plan's share) | 210.0 to 224.2 ps, spread 14.3 ps at SS | release run, `make sta-checks` |
+| lane `clk_core`, insertion and skew | 230 ps, 40 ps (the plan's share) | 206.5 ps, skew 34.6 ps at SS | release run, `make sta-checks` |
+| lane clocks, insertion and skew | 350 ps, 80 ps | 124.8 ps, skew 12.1 ps at SS | release run, `make sta-checks` |
+| clock-pin slew at TT | 60 ps (ASAP7) | both electrical checks pass | release run, both sign-offs |
+| port skew at SS | 50 ps | the top's port checks pass | release run, top sign-off |
+| data slew | 320 ps, and the lane view's L at the lane pins | both electrical checks pass; lane-pin edges at most 102.9 ps at SS and 65.2 ps at FF against 160 and 80 ps | release run, both sign-offs, `make sta-checks` |
+| each level at its view limit L | no violation | `lane-limit` and `top-limit` pass | release run |
+| spare cells | every point of a level's own rows within about 20 um of a cluster | lane 12 clusters, farthest row point 19.15 um; top 42 clusters, 19.78 um; none used | floorplan checks on the release run's placed databases |
+| Gray bus spread and bit delay | 150 ps, 1.0 ns | 27.8 ps, 127.1 ps at SS | release run, `make sta-checks` |
+| static IR drop | 1% lane, 2% top, 3% per rail | top 0.82% VDD and 0.75% VSS, 1.16% and 1.15% with a lane; lane check passes | release run, `make power-checks` and lane sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS pass at both levels; the kit has no antenna rules | release run, both sign-offs |
+| SLVT share | at most 35% of cells, per level and in all | lane 1.96%, top 1.21%, all 1.82% | release run, `make power-checks` |
+| cells and utilization | 58% lane and 53% top as starting figures | lane 34,982 synthesized cells, 59.9%; top 31,648 synthesized cells, 46.3% | release run, both sign-offs and `make power-checks` |
 | outline | about 3:1 | 381.888 x 136.62 um (2.80:1), lane 95.472 x 89.10 um, frozen | the plan, section Sizes and floorplan |
 
 The figures of earlier releases against the same targets are in Releases.
@@ -79,8 +81,8 @@ The figures of earlier releases against the same targets are in Releases.
 | 1.0 | "Release 1.0: the release run of 0b305f9, its record and figures" (88b31b4) | "make signoff: a release run takes --release alone" (0b305f9) | `make signoff SIGNOFF_FLAGS='--release'` at 0b305f9 | released |
 | 1.1 | "Release 1.1: the release run of 2b37f13, its record and figures" (048d3d8) | "Release 1.1 record: both levels signed off with --record; the top's view limit L at 120/85/60 ps" (2b37f13) | `make signoff SIGNOFF_FLAGS='--release'` at 2b37f13 | released, the base of 1.2 |
 | 1.2 | "Release 1.2: the release run of 3ca6904, its record and figures" (db16f49) | "Release 1.2 record: both ECO configurations recorded; the top's frozen start is its 1.1 DEF" (3ca6904) | `make eco-signoff ECO_SIGNOFF_FLAGS='--release'` at 3ca6904 | released, the released design until 1.3 |
-| 1.3 | "Release 1.3: the release run of 1e49389, its record and figures" (7333b61) | "Clock check: the lane's clk_core share is 230 ps and the trunk's 270 ps ..." (1e49389) | `make signoff SIGNOFF_FLAGS='--release'` at 1e49389 | released, the last released design |
-| 1.4 | "Release 1.4 record: the record run of 0fb6927, its figures and documents" | "Lane post-route ECO: take single-load buffers out of a late clock gate's feed" (0fb6927) | `make signoff SIGNOFF_FLAGS='--record'` at 0fb6927 | signed off by its record run; release run not made |
+| 1.3 | "Release 1.3: the release run of 1e49389, its record and figures" (7333b61) | "Clock check: the lane's clk_core share is 230 ps and the trunk's 270 ps ..." (1e49389) | `make signoff SIGNOFF_FLAGS='--release'` at 1e49389 | released, the released design until 1.4 |
+| 1.4 | "Release 1.4: the release run of c2bdb7d, its record and figures" | "Lane post-route ECO: take single-load buffers out of a late clock gate's feed" (0fb6927), with the record of c2bdb7d | `make signoff SIGNOFF_FLAGS='--release'` at c2bdb7d | released, the last released design |
 
 To rebuild an earlier release, check out its design inputs and run the
 command of its row. A commit before 1.3's fold (any commit up to 980134d)
@@ -135,7 +137,9 @@ CI runs `.ci/run`, which installs pytest and calls `make ci`. In a clean
 clone with an empty `HOME` on a quiet `chip` machine it took 18 min 37 s at
 cb049eb, after the release run, and 33 min 36 s at 137a946 on an earlier
 machine of the same kind. At dd1a913, with the new benches, it passed in
-28 min 55 s at a lower priority beside a lane build.
+28 min 55 s at a lower priority beside a lane build. Beside the lane build
+of 1.4's release run it passed in 24 min 8 s at c2bdb7d and in 25 min 26 s
+at eb352ef, with the frames bench.
 
 ## Repository layout
 
@@ -154,10 +158,6 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
 
 ## Open items
 
-- Release 1.4 is signed off by its record run only; its release run, from
-  a fresh clone with an empty build folder, has not been made. The record
-  run's lane took its stages through detailed route from an earlier build
-  of the same inputs (`runs/release14.rst`, "The record run").
 - The lane's post-route ECO takes out only a buffer that drives a late
   clock gate alone. Had the tree builder put a late gate behind a shared
   buffer, the script would report it and leave it; the lane's `clk_core`
@@ -183,8 +183,9 @@ machine of the same kind. At dd1a913, with the new benches, it passed in
   `sram_read_enable`, which adds an extra read of the other SRAM of a pair
   (mutant 99 in 1.4's record run), and the `frame_open` term of
   `slots_changed` (mutant 102) (top-level testbench notes, Known
-  weaknesses). In the lane, `drop_count[15]` stuck at 0 survives, and one
-  mutant of the control set that the sign-off's report does not name.
+  weaknesses). In the lane, `drop_count[15]` stuck at 0 survives, and in
+  the control set the `valid7 && event_valid7` term of `dsk_sync` stuck at
+  1, which only a bench of the lane alone could see.
 - The `pipe_valid[6]` term of the lane's loss register survives a mutant
   made by hand. An empty slot carries track 0 and the last word's frame and
   lost bits, and track 0 left lock on that word eight cycles before, so no
