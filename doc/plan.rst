@@ -371,7 +371,7 @@ sync mark, the coded data and the postamble 010 000 000 000. The sync mark
 0x802004 holds two runs of nine zeros, which no data sequence holds. After
 the last data word, the postamble decodes to two pairs and its zero run then
 ends the frame, so the partial byte is dropped. Between frames the tape
-carries coded data, and a preamble or an erased stretch is at most 2,000
+carries coded data, and a preamble or an erased stretch is at most 1,000
 code bits long. The adaptation runs through such a stretch as well, and with
 the reset ``TRACK_CONFIG`` a longer one lets the sign-error LMS drift until
 frames decode with wrong bytes or their sync mark is missed.
