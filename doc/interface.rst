@@ -662,11 +662,16 @@ buffer behind the output register holds them.
 
 That buffer has 8 entries. The read side issues the SRAM reads of a beat only
 against a free entry, and the entry's credit returns when its beat leaves the
-buffer for the output register. After the 32 beats of a word the read side
+buffer for the output register, 9 cycles after the read was issued. With
+``c1_ready`` high, 8 beats therefore move in every 9 cycles, and the 32 beats
+of a word move within 35 cycles. After the 32 beats of a word the read side
 waits for their SRAM reads and settles before it starts the next word. With
 words waiting and ``c1_ready`` high, a word of 32 beats therefore takes
-44 cycles (727 M beats/s), eighteen times the 40.2 M beats/s that 32 tracks
-need at 120.6 Msamples/s.
+45 cycles (711 M beats/s), nearly eighteen times the 40.2 M beats/s that 32
+tracks need at 120.6 Msamples/s. The testbench's ``backpressure`` run checks
+the 45 cycles on the words that wait after it raises ``c1_ready``, and every
+run checks the 35 cycles on each word whose beats all move with ``c1_ready``
+high.
 
 ``c1_valid`` is low while no frame is open and while the core is in reset. It
 falls without a transfer only when the core enters reset. The beat on the port

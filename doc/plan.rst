@@ -510,14 +510,17 @@ A read request starts at the west end and travels east with the data, one
 register stage per SRAM pair. Track t's SRAM is read when the request passes
 its pair, and every beat reaches the 8-entry C1 buffer at the east edge with
 the same latency. Reads are issued only against free buffer credit, and a
-credit returns when its beat leaves the buffer for the output register. That
+credit returns when its beat leaves the buffer for the output register, 9
+cycles after its read was issued, so with ``c1_ready`` high 8 beats leave in
+every 9 cycles and a group's 32 beats within 35 cycles. That
 register loads when ``c1_ready`` is high or ``c1_valid`` is low, so a beat
 and ``c1_valid`` hold until the C1 decoder takes it. After the 32 reads of a
 group the read side waits for them to complete and settles before the next
-group, so with words waiting a word of 32 beats takes 44 cycles
-(727 M beats/s), eighteen times the 40.2 M beats/s that 32 tracks need at
-120.6 Msamples/s. ``c1_valid`` falls without a transfer only when the
-core enters reset, so the C1 decoder must be reset with ``rst_core_n``. By
+group, so with words waiting a word of 32 beats takes 45 cycles
+(711 M beats/s), nearly eighteen times the 40.2 M beats/s that 32 tracks
+need at 120.6 Msamples/s (the testbench's ``backpressure`` run).
+``c1_valid`` falls without a transfer only when the core enters reset, so
+the C1 decoder must be reset with ``rst_core_n``. By
 the ready rule a read never targets a word in the cycle in which that word
 is written.
 

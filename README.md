@@ -190,6 +190,11 @@ at eb352ef, with the frames bench.
   made by hand. An empty slot carries track 0 and the last word's frame and
   lost bits, and track 0 left lock on that word eight cycles before, so no
   bench can see the term.
+- Removing the assignment of `lane_absent_slot` in the frame control changes
+  no output of `fdts_top`, so no bench can see it: it lets only a track
+  dropped from frame A for lateness count its bytes there, and an absent
+  track's words are never read or counted (top-level testbench notes, Known
+  weaknesses).
 - `duplicates` lists three pairs that stay as written, since the released
   databases were made with them: the centre of a gate copy's registers in
   `flow/top/cts_pre.tcl` beside `columns::centre` in `flow/top/columns.tcl`
