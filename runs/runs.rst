@@ -571,3 +571,14 @@ fixes.
      - 0
      - 4,629.3 (31,648 cells) top, 4,826.8 (34,982 cells) lane
      - ``release14.rst``
+   * - testbench C1 rate and ``RING_MIN_HEADROOM`` checks: ``signoff run --only lock,design,bench,mutants,coverage`` at both levels, and ``make bench-assert`` (sixteen runs) on the RTL and on copies with one line changed
+     - 26959c4
+     - both
+     - RTL simulation; top 30 of 30 and 18 of 20 mutants (99 and 102 survive), 99.4% of lines and 99.0% of branches; lane 29 of 30, control 95.0%, 100% coverage; every bench-assert run passes on the RTL, and the outstanding-count and restart faults fail it
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``bench_c1_rate.txt``

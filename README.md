@@ -177,15 +177,17 @@ at eb352ef, with the frames bench.
   command counts each SRAM at its Liberty power plus the 4 mW of the
   configuration, where the requirements give 4 mW per SRAM for the IR
   budget. This accounting was not changed.
-- Three mutants of the top survive the sign-off's mutant run: the inverted
-  enable of lane 0's masked-count gate (mutant 7), whose gate checker only
-  `make bench-assert` evaluates, a read-chain slice bit stuck at 1 in
-  `sram_read_enable`, which adds an extra read of the other SRAM of a pair
-  (mutant 99 in 1.4's record run), and the `frame_open` term of
+- Two mutants of the top survive the sign-off's mutant run with the
+  present bench (`signoff run signoff/fdts_top.toml --only
+  lock,design,bench,mutants,coverage` at 26959c4, 30 of 30 and 18 of 20): a
+  read-chain slice bit stuck at 1 in `sram_read_enable`, which adds an extra
+  read of the other SRAM of a pair (mutant 99), and the `frame_open` term of
   `slots_changed` (mutant 102) (top-level testbench notes, Known
-  weaknesses). In the lane, `drop_count[15]` stuck at 0 survives, and in
-  the control set the `valid7 && event_valid7` term of `dsk_sync` stuck at
-  1, which only a bench of the lane alone could see.
+  weaknesses). The inverted enable of lane 0's masked-count gate (mutant 7),
+  which survived 1.4's release run, is caught there by the ring-high runs of
+  `lost`. In the lane's mutant run of 1.4's release, `drop_count[15]` stuck
+  at 0 survives, and in the control set the `valid7 && event_valid7` term of
+  `dsk_sync` stuck at 1, which only a bench of the lane alone could see.
 - The `pipe_valid[6]` term of the lane's loss register survives a mutant
   made by hand. An empty slot carries track 0 and the last word's frame and
   lost bits, and track 0 left lock on that word eight cycles before, so no
